@@ -1,0 +1,369 @@
+Kadina-HSN specification
+========================
+
+Kadina is the hit-record compaction and scatter network of the ray-tracing core. It takes hit
+records from the sort unit, holds them in a record buffer, and packs the records of each warp
+contiguously into staging, from which the register file drains them. It is one flat block
+(level ``kadina``) in ASAP7 at 1.0 GHz, with twelve SRAM macros and about 50,000 standard
+cells. The ports and registers are specified in the interface document. This document covers
+the design, its units and pipeline, the memories, the clocking and resets, the floorplan and
+the power grid.
+
+Data flow
+---------
+
+Records arrive on two 256-bit record lanes, one record a beat, each with its slot and size.
+A record is one to four 64-bit words. The record ingest writes it into the record buffer, eight
+``fakeram_256x128`` macros with consecutive memory words interleaved across the banks.
+
+Sorted index lists arrive on the index port, eight lanes of one warp a beat and four beats a
+warp. The index expander prefix-sums the record sizes over the warp's 32 lanes, so every active
+lane gets the warp word offset of its first word. The warp's records are packed from word 0
+in lane order. Each warp starts on a new staging line of 16 words.
+
+The bank picker holds a window of records and issues up to eight bank reads a cycle, one per
+bank, so up to 16 words. The routing unit turns the resulting partial permutation from the 16
+memory-word halves to the 16 word positions of a staging line into the 56 switch settings of a
+16-lane, 64-bit Benes network. The network delivers the words to the staging writer, which
+collects them in line buffers and writes whole rows into four ``fakeram7_256x256`` staging
+macros. The drain reads two staging macros a beat and sends 512-bit beats to the register file
+with the warp ID, the beat offset within the warp and a word mask.
+
+Memories
+--------
+
+Record buffer
+~~~~~~~~~~~~~
+
+Record slot ``s`` (ten bits, 1,024 slots) keeps words 0 and 1 in bank ``s mod 8``, row
+``s div 8``, and words 2 and 3 in bank ``(s+1) mod 8``, row ``128 + s div 8``. Word 0 (or 2)
+is the low half of the 128-bit memory word, word 1 (or 3) the high half. A two-word record is
+one read and a four-word record is two reads in different banks. The macros have no write mask,
+so every memory word belongs to exactly one record and is written whole. The unused half of a
+one-word or three-word record is written with don't-care data.
+
+Network input ``i`` is bank ``i div 2``, half ``i mod 2``.
+
+Staging
+~~~~~~~
+
+A staging line is row ``r`` of all four staging macros. Macro ``m`` holds words ``4m`` to
+``4m+3`` of each line, word ``4m+j`` at bits ``64j+63:64j``. The staging ring holds 256 lines.
+Drain beat ``j`` of a warp is words ``8j`` to ``8j+7`` of the warp, which is line
+``first + j div 2``, half ``j mod 2``. Half ``h`` is macros ``2h`` and ``2h+1``, the lower
+macro giving ``drain_data[255:0]``.
+
+Macro models
+~~~~~~~~~~~~
+
+The kit's Verilog models of both macros OR each write into the stored word and start at X, so
+a reused slot or a March test cannot pass on them. Every simulation of the project uses its own
+models of the same ports (``tb/models``), which overwrite the word, return the old word on a
+read during a write, and hold ``rd_out`` while ``ce_in`` is low. Sign-off names these models
+for the two macros. Both macros have only a typical timing view, so their figures are
+estimates and they carry a 10% derate at sign-off.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Record ingest
+     - ``kadina_record_ingest``
+     - Per-bank write queues fed by both lanes, round-robin on a clash
+   * - Index expander
+     - ``kadina_index_expander``
+     - Prefix sums, destinations, staging line and line buffer allocation, line close and beat summaries
+   * - Bank picker
+     - ``kadina_bank_picker``
+     - Record window, one read per bank a cycle, credit and order rules
+   * - Routing unit
+     - ``kadina_routing_unit``
+     - Completes the permutation, computes the switch settings level by level
+   * - Network
+     - ``kadina_benes``
+     - 16-lane, 64-bit Benes network, seven columns in four register stages
+   * - Staging writer
+     - ``kadina_staging_writer``
+     - Line buffers, row write rule, in-order line release
+   * - Drain
+     - ``kadina_drain``
+     - Drain beat generation, staging reads, output FIFO
+   * - Register bridge and file
+     - ``kadina_reg_bridge``, ``kadina_reg_file``
+     - Four-phase register port across the two clocks, registers
+   * - Memory BIST
+     - ``kadina_mbist``
+     - March C- with solid and checkerboard backgrounds on any set of the twelve macros
+   * - Wrappers
+     - ``kadina_buffer_ram``, ``kadina_staging_ram``, ``kadina_clock_gate``, ``kadina_sync``, ``kadina_reset_sync``
+     - Macro interface registers and BIST multiplexer, ICG, two-flop synchronizer, reset synchronizer
+
+Record ingest
+~~~~~~~~~~~~~
+
+Each bank has a write queue of two entries (``QUEUE_DEPTH``). An accepted record is enqueued in
+the cycle it is accepted, its first row into bank ``s mod 8`` and, for three or four words, its second row into
+bank ``(s+1) mod 8``. When both lanes enqueue into one bank in the same cycle, a round-robin
+pointer decides the order and flips after each such clash. A non-empty queue pops its head every
+cycle into a write register, which drives the bank interface register one cycle later, because
+writes win the bank over reads. The ready outputs are registered
+and are high only while every queue will hold at most one entry in the next cycle, so a queue
+never overflows and a write waits at most one cycle behind another.
+
+The picker issues no read to a bank whose queue is not empty in its pick cycle. The write
+register delays every write by the same cycle that the pick register delays a read, so a record
+accepted at the pick edge reaches the bank after that read and never meets it at the interface
+register. A record accepted before an index beat that names it is therefore written before any
+read of it, which is the
+ordering rule of the index port (finding R5). A lane that keeps one bank busy delays reads of
+that bank for as long as it does so, and no read is ever lost or stale.
+
+Index expander
+~~~~~~~~~~~~~~
+
+The expander is a three-stage pipeline. A beat moves from its last stage into the picker window
+only when the window has room for all of its records, and the earlier stages close up behind it.
+``idx_ready`` is high for the next cycle when one of the first two stages will be empty, or when
+the last stage will move and the beat summary FIFO, the line close FIFO (12 entries) and the
+staging ring have room for one more beat. Reserving window entries at acceptance instead would
+take up to 24 entries out of the window.
+It allocates staging lines in sequence (nine-bit line numbers, the staging address being the
+low eight bits) and line buffers in sequence modulo the number of line buffers. A warp with no
+active lane allocates no line.
+
+For every record word the expander also gives its row group mask: the words of the same
+staging row that the same index beat assigns. The staging writer uses it for the row write
+rule below.
+
+A line is closed once the warp's word count reaches its end or the warp's fourth beat is in.
+Its final word mask is then pushed to the staging writer, one line a cycle, in line order.
+Every beat also pushes a summary (warp, first line, word count before and after the beat,
+last beat) to the drain.
+
+Bank picker
+~~~~~~~~~~~
+
+The window holds ``WINDOW`` (24) records in arrival order. An entry is freed when its last read
+is picked, and the head moves over freed entries. A record has read A (words 0 and 1) and, with three
+or four words, read B (words 2 and 3). A pending read is eligible in a cycle when:
+
+- its bank has no queued write in that cycle,
+- the line of each of its words owns its line buffer (the line buffer of line ``L`` is given to
+  line ``L + LINE_BUFFERS`` only once every row of line ``L`` is written, finding R2),
+- no older pending read has a word at one of its word positions.
+
+Per bank, the oldest eligible read is picked. So a word for line ``L+1`` takes position ``p``
+only once position ``p`` of line ``L`` has been picked, and all picked words of a cycle have
+distinct positions, which is a partial permutation of the network.
+
+Routing unit and network
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routing unit first completes the partial permutation: the k-th unused input, in index
+order, goes to the k-th unused output. It then runs the looping algorithm one level at a time.
+Each level's two-colouring is done by pointer doubling over the loops of the level, in log2 of
+the level's switch count rounds. Level ``k`` sets column ``k`` and its mirror ``8-k``, and is
+registered one stage before the data reach column ``k``. The mirrored column reuses the
+setting, delayed.
+
+The network has seven columns of eight 2x2 switches, registered after columns 2, 4, 6 and 7.
+Input switch ``i`` takes lanes ``2i`` and ``2i+1`` and sends its upper output to input ``i``
+of the upper sub-network. Output switch ``j`` takes output ``j`` of both sub-networks. A
+setting of 0 is straight.
+
+Staging writer
+~~~~~~~~~~~~~~
+
+The writer has ``LINE_BUFFERS`` (8) line buffers of 16 words. Each word has a filled flag, a
+written flag and the row group mask it arrived with. A row is written when some filled,
+unwritten word in it has every word of its group mask filled. Every word filled at that moment
+is then marked written. So a row is written as soon as the words that the earliest beat with
+unwritten words in it assigns are in. Words of later beats do not delay this write and are added
+by a rewrite of the whole row from the line buffer when they arrive (findings R3 and R4).
+
+Each staging macro takes one row write a cycle, from the oldest line with a row ready. Drain
+reads win the staging ports: in a cycle in which the drain reads macros ``2h`` and ``2h+1``, the
+writer writes only rows of the other two macros. With writes winning, a line arriving in one
+burst would write all four macros at once and stop the drain, which costs about four cycles a
+warp in the cycle model. The oldest line is released when its final mask has
+arrived from the expander and every word of that mask is written. The release returns the line
+buffer to the picker and advances the count of released lines seen by the drain.
+
+Drain
+~~~~~
+
+The drain turns beat summaries into drain beats. Beat ``j`` of a warp leaves only when every
+one of its words is staged (its line is released) and either a later beat of the warp is known
+to exist or the warp's fourth index beat has been accepted. The mask is the low
+``min(8, total - 8j)`` bits, and ``drain_last`` marks beat ``ceil(total/8) - 1``. A warp with
+no active lane drains one beat with an empty mask and ``drain_last`` set. Words outside the
+mask are undefined.
+
+The drain reads both macros of the beat's half in one cycle and collects the data in a
+four-entry output FIFO whose head drives the port. A line's
+staging entry is returned to the expander when its last beat is accepted.
+
+Latency
+~~~~~~~
+
+Edges are counted from the clock edge at which the index beat is accepted, with no bank clash.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 1
+     - Index input register
+   * - 2
+     - Prefix sum, destinations, line allocation
+   * - 3
+     - Window entry, per-bank request vectors
+   * - 4
+     - Pick
+   * - 5
+     - Buffer interface register
+   * - 6
+     - Buffer read (data 218 ps after the edge)
+   * - 7
+     - Network input register
+   * - 8 to 11
+     - Network columns 1-2, 3-4, 5-6 and 7
+   * - 12
+     - Line buffer
+   * - 13
+     - Staging interface register
+   * - 14
+     - Staging write
+
+The first word of a beat is written to staging at edge 14 when its row group is complete and no
+drain read holds its macro. Drain reads can delay a row write by up to two cycles, so the cycle
+model gives at most 16 edges (throughput model note), within the 17 allowed. The staging write is not visible at a port. The latency probe
+(``make latency``) measures it in simulation with gaps of 0 to 20 cycles between index beats.
+The first drain beat of a warp can leave at the earliest three cycles after the release of its
+line, because the read goes through the staging interface register and the macro into the
+output FIFO.
+
+Throughput
+----------
+
+At 16 lanes the block must sustain 6.4 words a cycle, which is one warp of two-word records
+(64 words, four lines) every 10 cycles. The eight banks give up to 16 words a cycle and the
+drain gives 8. The cycle model (throughput model note) sets the window (24 records), the line
+buffer count (8) and the queue depth (2). On random slots it gives 8.04 cycles a warp from a
+preloaded buffer and 9.65 in the throughput run. A line buffer comes back to the picker about
+11 cycles after the last pick of its line, so a warp every 9 cycles needs about five lines in
+flight plus the spread of the picks, and eight buffers cover it.
+
+The record lanes bring one record a beat each. Two-word records therefore arrive at 4 words
+(2 records) a cycle at most, while the stated rate needs 3.2 records a cycle. This conflict is
+in the requirements and is not resolved here. The throughput run preloads the buffer with 32
+warps, streams new records on both lanes, and measures 64 warps at the drain. The stream run
+writes nothing ahead and reports the rate that the record lanes allow.
+
+Clocks, resets and modes
+------------------------
+
+``clk_core`` (1.0 ns) clocks everything but the register side of the register bridge, which
+runs on ``clk_reg`` (5.0 ns, asynchronous). In mode ``shift`` both clocks run at 10 ns from
+their own pins, ``scan_en`` is 1 and both resets are held inactive.
+
+Every register group has its own clock gate (``kadina_clock_gate``, the kit's ICG with its test
+enable on ``scan_en``). The gate's enable is the group's load condition or the synchronized
+reset, so a synchronous reset reaches every gated flop (finding R8).
+
+Resets
+~~~~~~
+
+Each reset asserts asynchronously and is released through a two-flop reset synchronizer in its
+own domain. The synchronizer flops are the only flops with an asynchronous reset and are kept
+off the scan chains. Every other control flop has a synchronous reset, and datapath registers
+have none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronized reset
+     - Source
+     - Clears
+   * - Core reset
+     - ``rst_core_n``
+     - The core datapath and its control, the register file
+   * - Core bridge reset
+     - ``rst_core_n`` and ``rst_reg_n``
+     - The core half of the register bridge, and holds every ready low
+   * - Register reset
+     - ``rst_core_n`` and ``rst_reg_n``
+     - The register half of the register bridge, and holds ``reg_ack`` low
+
+A reset of one domain alone thus also resets the other domain's half of the register bridge,
+so that both halves return to idle together. ``rst_reg_n`` alone does not clear the core
+datapath or the registers, and traffic in flight continues. While either reset or its
+synchronized copy is active, no port accepts a transfer (``rec0_ready``, ``rec1_ready``,
+``idx_ready`` and ``reg_ack`` are low). ``drain_valid`` is low while the core reset is active.
+
+Each reset must be held low for at least 20 ns (four ``clk_reg`` periods) with both clocks
+running. This covers the register half's synchronous clear (one ``clk_reg`` edge after the
+synchronizer asserts), the flush of the request level through the core synchronizer (two
+``clk_core`` edges), the two-stage reset synchronizer release, and the longest pipeline that
+a reset clears, which needs only one edge because every valid flag has a synchronous reset.
+
+Floorplan
+---------
+
+Macros take 22,408 um2. The outline is 2:1, long side west to east, at 48% starting
+utilization (cells and macros over the core). The figures from the first synthesis are in
+``runs/``.
+
+- All twelve macros stand in one row along the north edge, flush with the core's top edge,
+  the eight buffer macros to the west and the four staging macros to the east. They are mirrored
+  in pairs so that each pair's pins face one shared channel, which holds both macros' interface
+  registers. That gives six channels.
+- The logic band below the row runs west to east in the order of the data: ingest near the west
+  pins, expander and picker, routing unit and network in the middle, staging writer under the
+  staging channels and the drain at the east edge.
+- Record and index pins are on the west edge, drain pins on the east edge (M4 and M6), and
+  register, scan, clock and reset pins on the south edge (M5 and M7). Signals use M1 to M7.
+
+Power grid and bumps
+--------------------
+
+Bumps sit on the chip's 50 um grid, VDD where the column and row indices add to an even number
+and VSS elsewhere. The outline is placed on that grid so that the outermost bump rows and columns
+lie at most 25 um inside every edge (finding R9). A bump's 16 um landing pad sits above M9 and
+joins only its own rail's M9 straps inside its footprint, so both rails' M9 straps run the full
+height in alternation and no pad is drawn in M9 (finding R7). The bump map and sign-off's
+feed points are generated from the outline by ``scripts/bump_map.py``.
+
+The grid runs M1 and M2 rails on the cell rows, M5 to M7 straps that leave signal tracks in the
+channels and over the network, M8 straps in parallel groups of at most 2 um, and M9. Macros
+connect from their M4 rails to M5 straps. The drop limit of 3% at 1.25 times the peak power is
+2.4% at the peak power, which is what sign-off measures. The SRAM models carry no power, so 3 mW
+per buffer macro and 5 mW per staging macro are added when accessed every cycle, and the IR
+figures are estimates.
+
+Scan and BIST
+-------------
+
+Sixteen chains of mux-D scan flops are stitched by placement after global placement. Chains 0
+to 14 hold the ``clk_core`` flops, balanced within 5%, and chain 15 holds the ``clk_reg`` flops.
+Reset synchronizer flops stay off the chains, and no chain ends on a synchronizer's first stage.
+The scan ports stand in the RTL with ``scan_out`` tied low until the chains are stitched.
+
+The memory BIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) over
+256 addresses on any set of the twelve macros at once, first with a solid and then with a
+checkerboard background, one operation a cycle. Each macro wrapper compares its own read data
+and keeps a sticky fail flag. The register port starts BIST and reads the flags. BIST starts
+only while the datapath is idle, holds every ready low while it runs, and leaves the memory
+contents undefined.
+
+Size
+----
+
+The lane count ``LANES`` (8 or 16) is set from the first synthesis. The figures are in
+``runs/``.

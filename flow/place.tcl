@@ -1,0 +1,52 @@
+source flow/common.tcl
+set start [clock seconds]
+set_thread_count $threads
+
+read_libraries
+read_db $build_dir/pdn.odb
+read_constraints constraints/func.sdc
+set_parasitic_estimates
+check_constrained $report_dir/place_check_setup.txt
+set_dont_use $dont_use
+
+# GLOBAL PLACEMENT
+global_placement -skip_io -density $place_density
+place_io_pins
+global_placement -timing_driven -routability_driven -density $place_density
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+set timing_report $report_dir/place_timing.txt
+tee -file $timing_report {report_worst_slack -max}
+tee -append -file $timing_report {report_tns -max}
+tee -append -file $timing_report {report_worst_slack -min}
+tee -append -file $timing_report {report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end}
+tee -append -file $timing_report {report_checks -path_delay max -fields {slew cap fanout} -digits 1}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+set stream [open $report_dir/place.txt w]
+puts $stream [format "wns_ps %.1f" [sta::worst_slack_cmd max]]
+puts $stream [format "tns_ps %.1f" [sta::total_negative_slack_cmd max]]
+puts $stream [format "utilization %.3f" [expr {$cell_area / $core_area}]]
+puts $stream "instances [llength [$block getInsts]]"
+close $stream
+
+write_db $build_dir/place.odb
+stage_time place $start

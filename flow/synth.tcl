@@ -1,0 +1,65 @@
+yosys -import
+source flow/settings.tcl
+set start [clock seconds]
+
+# LIBRARIES
+foreach lib [concat $cell_libs $macro_libs] {
+    read_liberty -lib -overwrite $lib
+}
+
+# ELABORATION
+read_verilog {*}$rtl_files
+hierarchy -check -top $top
+synth -top $top -flatten -run :fine
+
+# The Kogge-Stone carry map replaces the stock ripple adders, and the kit adder cells are left out.
+synth -top $top -run fine:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -purge
+
+# FLOPS
+set dont_use_args {}
+foreach pattern $dont_use {
+    lappend dont_use_args -dont_use $pattern
+}
+dfflibmap -liberty $flop_lib {*}$dont_use_args
+opt
+
+# LOGIC
+setundef -zero
+set constraints $build_dir/abc.constr
+set stream [open $constraints w]
+puts $stream "set_driving_cell $abc_driver"
+puts $stream "set_load $abc_load"
+close $stream
+
+set liberty_args {}
+foreach lib $cell_libs {
+    lappend liberty_args -liberty $lib
+}
+abc -D $clock_period -constr $constraints {*}$liberty_args {*}$dont_use_args
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf {*}$pass_buffer
+opt_clean -purge
+
+# REPORTS
+check -assert -mapped
+tee -o $report_dir/synth_stat.txt stat {*}$liberty_args {*}[concat {*}[lmap lib $macro_libs {list -liberty $lib}]]
+
+set cells [llength [split [string trim [tee -q -s result.string select -list t:*]] "\n"]]
+set buffers [llength [split [string trim [tee -q -s result.string select -list t:BUFx* t:HB*]] "\n"]]
+set flops [llength [split [string trim [tee -q -s result.string select -list t:DFF* t:SDF*]] "\n"]]
+set summary [open $report_dir/synth_cells.txt w]
+puts $summary "cells $cells"
+puts $summary "buffers $buffers"
+puts $summary "cells_without_buffers [expr {$cells - $buffers}]"
+puts $summary "flops $flops"
+close $summary
+
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v
+
+set stream [open $report_dir/stage_times.txt a]
+puts $stream "synth [expr {[clock seconds] - $start}]"
+close $stream

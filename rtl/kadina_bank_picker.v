@@ -1,0 +1,552 @@
+// Bank picker: record window and per-bank read selection.
+module kadina_bank_picker #(
+    parameter WINDOW = 16,
+    parameter LINE_BUFFERS = 6
+) (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         test_enable,
+
+    input  wire [7:0]   record_valid,
+    input  wire [79:0]  record_slot,
+    input  wire [15:0]  record_size,
+    input  wire [71:0]  record_line,
+    input  wire [23:0]  record_buffer,
+    input  wire [23:0]  record_next_buffer,
+    input  wire [31:0]  record_position,
+    input  wire [31:0]  record_group_a,
+    input  wire [31:0]  record_group_b,
+    output reg  [$clog2(WINDOW+1)-1:0] window_free,
+
+    input  wire [7:0]   bank_write_valid,
+    input  wire         release_valid,
+    input  wire [2:0]   release_buffer,
+
+    output reg  [7:0]   read_valid,
+    output reg  [63:0]  read_row,
+    output reg  [15:0]  in_valid,
+    output reg  [63:0]  in_dest,
+    output reg  [15:0]  out_valid,
+    output reg  [47:0]  out_buffer,
+    output reg  [63:0]  out_group,
+    output wire         picker_busy
+);
+
+    localparam ENTRY_BITS = $clog2(WINDOW);
+    localparam COUNT_BITS = $clog2(WINDOW+1);
+    localparam READS = 2 * WINDOW;
+    localparam WORDS = 4 * WINDOW;
+    localparam READ_BITS = ENTRY_BITS + 1;     // read id = {entry, half}
+
+    genvar e;
+    genvar b;
+    genvar p;
+
+    // CONTROL STATE
+    reg  [WINDOW-1:0]          entry_valid;
+    reg  [READS-1:0]           pending;        // bit 2e = read A, 2e+1 = read B
+    reg  [WINDOW-1:0]          owned_first;    // line of word 0 owns its buffer
+    reg  [WINDOW-1:0]          owned_second;   // following line owns its buffer
+    reg  [WORDS-1:0]           depend_valid;   // word 4e+k waits on an older read
+    reg  [ENTRY_BITS-1:0]      tail;
+    reg  [9*LINE_BUFFERS-1:0]  owner;
+    reg  [15:0]                last_valid;     // youngest pending read per position
+    reg  [16*READ_BITS-1:0]    last_read;
+    reg  [WINDOW*WINDOW-1:0]   older;          // bit WINDOW*e+i: entry i is older than e
+
+    // ENTRY FIELDS
+    wire [10*WINDOW-1:0]        entry_slot;
+    wire [2*WINDOW-1:0]         entry_size;
+    wire [4*WINDOW-1:0]         entry_position;
+    wire [9*WINDOW-1:0]         entry_line;
+    wire [3*WINDOW-1:0]         entry_buffer;
+    wire [3*WINDOW-1:0]         entry_next_buffer;
+    wire [4*WINDOW-1:0]         entry_group_a;
+    wire [4*WINDOW-1:0]         entry_group_b;
+    wire [WORDS*READ_BITS-1:0]  entry_depend;
+
+    // ==================================================================
+    // PICK
+    // ==================================================================
+
+    // WORD DECODE
+    wire [WORDS-1:0] word_present;
+    wire [WORDS-1:0] word_crosses;
+    wire [WORDS-1:0] word_first_row;
+    wire [WORDS-1:0] word_blocked;
+    wire [WORDS-1:0] word_ready;
+    wire [4*WORDS-1:0] word_position;
+    wire [3*WORDS-1:0] word_buffer;
+    wire [4*WORDS-1:0] word_group;
+
+    generate
+        for (e = 0; e < WINDOW; e = e + 1) begin : word_decode
+            wire [1:0] size = entry_size[2*e+1:2*e];
+            wire [3:0] position = entry_position[4*e+3:4*e];
+            genvar w;
+            for (w = 0; w < 4; w = w + 1) begin : word
+                localparam integer INDEX = 4 * e + w;
+                wire [4:0] sum = {1'b0, position} + w;
+                wire [2:0] row_fill = {1'b0, position[1:0]} + w;
+                wire [READ_BITS-1:0] depend = entry_depend[READ_BITS*INDEX +: READ_BITS];
+
+                assign word_present[INDEX] = (size >= w);
+                assign word_position[4*INDEX +: 4] = sum[3:0];
+                assign word_crosses[INDEX] = sum[4];
+                assign word_first_row[INDEX] = ~row_fill[2];
+                assign word_blocked[INDEX] = depend_valid[INDEX] & pending[depend];
+                assign word_buffer[3*INDEX +: 3] = sum[4] ? entry_next_buffer[3*e +: 3] : entry_buffer[3*e +: 3];
+                assign word_group[4*INDEX +: 4] = row_fill[2] ? entry_group_b[4*e +: 4] : entry_group_a[4*e +: 4];
+                assign word_ready[INDEX] = ~word_present[INDEX]
+                                         | ((sum[4] ? owned_second[e] : owned_first[e]) & ~word_blocked[INDEX]);
+            end
+        end
+    endgenerate
+
+    // READ READY
+    wire [READS-1:0] read_ready;
+    wire [8*WINDOW-1:0] bank_of_a;     // one-hot bank per entry
+    wire [8*WINDOW-1:0] bank_of_b;
+
+    generate
+        for (e = 0; e < WINDOW; e = e + 1) begin : read_decode
+            wire [2:0] bank_a = entry_slot[10*e +: 3];
+            wire [2:0] bank_b = bank_a + 3'd1;
+
+            assign read_ready[2*e] = pending[2*e] & word_ready[4*e] & word_ready[4*e+1];
+            assign read_ready[2*e+1] = pending[2*e+1] & word_ready[4*e+2] & word_ready[4*e+3];
+            assign bank_of_a[8*e +: 8] = 8'd1 << bank_a;
+            assign bank_of_b[8*e +: 8] = 8'd1 << bank_b;
+        end
+    endgenerate
+
+    // BANK REQUESTS AND OLDEST GRANT
+    wire [8*WINDOW-1:0] request;       // bit WINDOW*b+e
+    wire [8*WINDOW-1:0] grant;
+    wire [7:0]          bank_request;
+
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : bank_select
+            for (e = 0; e < WINDOW; e = e + 1) begin : entry
+                assign request[WINDOW*b+e] = ~bank_write_valid[b]
+                                           & ((read_ready[2*e] & bank_of_a[8*e+b]) | (read_ready[2*e+1] & bank_of_b[8*e+b]));
+                assign grant[WINDOW*b+e] = request[WINDOW*b+e]
+                                         & ~|(request[WINDOW*b +: WINDOW] & older[WINDOW*e +: WINDOW]);
+            end
+            assign bank_request[b] = |request[WINDOW*b +: WINDOW];
+        end
+    endgenerate
+
+    // READ GRANTS
+    wire [READS-1:0] read_grant;
+
+    generate
+        for (e = 0; e < WINDOW; e = e + 1) begin : read_grant_decode
+            wire [7:0] column;
+            for (b = 0; b < 8; b = b + 1) begin : bank
+                assign column[b] = grant[WINDOW*b+e];
+            end
+            assign read_grant[2*e] = |(column & bank_of_a[8*e +: 8]);
+            assign read_grant[2*e+1] = |(column & bank_of_b[8*e +: 8]);
+        end
+    endgenerate
+
+    // BANK SIDE RESULT
+    reg [63:0] read_row_next;
+    reg [15:0] in_valid_next;
+    reg [63:0] in_dest_next;
+
+    always @* begin : bank_result
+        integer n;
+        integer j;
+        read_row_next = 64'd0;
+        in_valid_next = 16'd0;
+        in_dest_next = 64'd0;
+        for (n = 0; n < 8; n = n + 1) begin
+            for (j = 0; j < WINDOW; j = j + 1) begin
+                if (grant[WINDOW*n+j]) begin
+                    if (bank_of_a[8*j+n]) begin
+                        read_row_next[8*n +: 8] = read_row_next[8*n +: 8] | {1'b0, entry_slot[10*j+3 +: 7]};
+                        in_valid_next[2*n +: 2] = in_valid_next[2*n +: 2] | word_present[4*j +: 2];
+                        in_dest_next[8*n +: 8] = in_dest_next[8*n +: 8] | word_position[16*j +: 8];
+                    end else begin
+                        read_row_next[8*n +: 8] = read_row_next[8*n +: 8] | {1'b1, entry_slot[10*j+3 +: 7]};
+                        in_valid_next[2*n +: 2] = in_valid_next[2*n +: 2] | word_present[4*j+2 +: 2];
+                        in_dest_next[8*n +: 8] = in_dest_next[8*n +: 8] | word_position[16*j+8 +: 8];
+                    end
+                end
+            end
+        end
+    end
+
+    // POSITION SIDE RESULT
+    // Words are mapped to positions straight from the read grants, not through the
+    // bank result, to keep the position tags off the end of the grant path.
+    reg [15:0] out_valid_next;
+    reg [47:0] out_buffer_next;
+    reg [63:0] out_group_next;
+
+    always @* begin : position_result
+        integer q;
+        integer k;
+        out_valid_next = 16'd0;
+        out_buffer_next = 48'd0;
+        out_group_next = 64'd0;
+        for (q = 0; q < 16; q = q + 1) begin
+            for (k = 0; k < WORDS; k = k + 1) begin
+                if (read_grant[k/2] & word_present[k] & (word_position[4*k +: 4] == q)) begin
+                    out_valid_next[q] = 1'b1;
+                    out_buffer_next[3*q +: 3] = out_buffer_next[3*q +: 3] | word_buffer[3*k +: 3];
+                    out_group_next[4*q +: 4] = out_group_next[4*q +: 4] | word_group[4*k +: 4];
+                end
+            end
+        end
+    end
+
+    // ==================================================================
+    // WINDOW ENTRY
+    // ==================================================================
+
+    // LANE OFFSETS
+    reg [3:0] lane_offset [0:7];
+    reg [3:0] new_count;
+
+    always @* begin : offsets
+        integer j;
+        new_count = 4'd0;
+        for (j = 0; j < 8; j = j + 1) begin
+            lane_offset[j] = new_count;
+            new_count = new_count + record_valid[j];
+        end
+    end
+
+    // ENTRY RANK FROM TAIL
+    wire [WINDOW-1:0] written;
+    wire [8*WINDOW-1:0] lane_select;   // bit 8e+j: entry e takes lane j
+    wire [ENTRY_BITS*8-1:0] lane_entry;
+
+    generate
+        for (e = 0; e < WINDOW; e = e + 1) begin : entry_rank
+            wire [ENTRY_BITS:0] index = e;
+            wire [ENTRY_BITS:0] ahead = index - {1'b0, tail};
+            wire [ENTRY_BITS:0] rank = (e >= tail) ? ahead : ahead + WINDOW;
+            genvar l;
+            assign written[e] = (rank < new_count);
+            for (l = 0; l < 8; l = l + 1) begin : lane
+                assign lane_select[8*e+l] = record_valid[l] & (rank == lane_offset[l]);
+            end
+        end
+
+        for (p = 0; p < 8; p = p + 1) begin : lane_target
+            wire [ENTRY_BITS:0] sum = {1'b0, tail} + lane_offset[p];
+            assign lane_entry[ENTRY_BITS*p +: ENTRY_BITS] = (sum >= WINDOW) ? sum - WINDOW : sum;
+        end
+    endgenerate
+
+    // POSITION CHAINS
+    // Each new word takes as its predecessor the youngest read that covers the same
+    // position, either an earlier lane of this batch or the last table.
+    wire [15:0] last_effective;
+    reg  [15:0] chain_valid;
+    reg  [16*READ_BITS-1:0] chain_read;
+    reg  [31:0] lane_depend_valid;
+    reg  [32*READ_BITS-1:0] lane_depend;
+    reg  [4:0] lane_sum;
+
+    generate
+        for (p = 0; p < 16; p = p + 1) begin : last_check
+            assign last_effective[p] = last_valid[p] & pending[last_read[READ_BITS*p +: READ_BITS]];
+        end
+    endgenerate
+
+    always @* begin : chains
+        integer j;
+        integer k;
+        integer q;
+        chain_valid = last_effective;
+        chain_read = last_read;
+        lane_depend_valid = 32'd0;
+        lane_depend = {32*READ_BITS{1'b0}};
+        for (j = 0; j < 8; j = j + 1) begin
+            for (k = 0; k < 4; k = k + 1) begin
+                lane_sum = {1'b0, record_position[4*j +: 4]} + k;
+                for (q = 0; q < 16; q = q + 1) begin
+                    if (lane_sum[3:0] == q) begin
+                        lane_depend_valid[4*j+k] = chain_valid[q];
+                        lane_depend[READ_BITS*(4*j+k) +: READ_BITS] = chain_read[READ_BITS*q +: READ_BITS];
+                    end
+                end
+            end
+            for (k = 0; k < 4; k = k + 1) begin
+                lane_sum = {1'b0, record_position[4*j +: 4]} + k;
+                if (record_valid[j] && record_size[2*j +: 2] >= k) begin
+                    for (q = 0; q < 16; q = q + 1) begin
+                        if (lane_sum[3:0] == q) begin
+                            chain_valid[q] = 1'b1;
+                            chain_read[READ_BITS*q +: READ_BITS] = {lane_entry[ENTRY_BITS*j +: ENTRY_BITS], k[1]};
+                        end
+                    end
+                end
+            end
+        end
+    end
+
+    // OWNER TABLE
+    reg [9*LINE_BUFFERS-1:0] owner_next;
+
+    always @* begin : owner_update
+        integer n;
+        for (n = 0; n < LINE_BUFFERS; n = n + 1) begin
+            owner_next[9*n +: 9] = owner[9*n +: 9];
+            if (release_valid && release_buffer == n)
+                owner_next[9*n +: 9] = owner[9*n +: 9] + LINE_BUFFERS;
+        end
+    end
+
+    function owns;
+        input [9*LINE_BUFFERS-1:0] owners;
+        input [2:0] buffer;
+        input [8:0] line;
+        integer index;
+        begin
+            owns = 1'b0;
+            for (index = 0; index < LINE_BUFFERS; index = index + 1) begin
+                if (buffer == index && owners[9*index +: 9] == line)
+                    owns = 1'b1;
+            end
+        end
+    endfunction
+
+    // LANE OWNERSHIP
+    wire [7:0] lane_owned_first;
+    wire [7:0] lane_owned_second;
+
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : lane_owner
+            wire [8:0] line = record_line[9*p +: 9];
+            assign lane_owned_first[p] = owns(owner_next, record_buffer[3*p +: 3], line);
+            assign lane_owned_second[p] = owns(owner_next, record_next_buffer[3*p +: 3], line + 9'd1);
+        end
+    endgenerate
+
+    // ==================================================================
+    // WINDOW RETIRE
+    // ==================================================================
+
+    // An entry leaves the window one cycle after its last pick, and only behind
+    // older entries that have left, so window_free follows the head pointer.
+    wire [WINDOW-1:0] freed;
+    wire [WINDOW-1:0] passed;
+    reg  [COUNT_BITS-1:0] pass_count;
+
+    generate
+        for (e = 0; e < WINDOW; e = e + 1) begin : retire
+            assign freed[e] = entry_valid[e] & ~pending[2*e] & ~pending[2*e+1];
+            assign passed[e] = freed[e] & ~|(older[WINDOW*e +: WINDOW] & entry_valid & ~freed);
+        end
+    endgenerate
+
+    always @* begin : pass_total
+        integer j;
+        pass_count = {COUNT_BITS{1'b0}};
+        for (j = 0; j < WINDOW; j = j + 1)
+            pass_count = pass_count + passed[j];
+    end
+
+    // ==================================================================
+    // REGISTERS
+    // ==================================================================
+
+    // ENTRY STORAGE
+    generate
+        for (e = 0; e < WINDOW; e = e + 1) begin : entry
+            wire entry_clk;
+            reg [9:0] slot;
+            reg [1:0] size;
+            reg [3:0] position;
+            reg [8:0] line;
+            reg [2:0] buffer;
+            reg [2:0] next_buffer;
+            reg [3:0] group_a;
+            reg [3:0] group_b;
+            reg [4*READ_BITS-1:0] depend;
+            reg [2:0] source;
+            integer lane;
+
+            kadina_clock_gate entry_gate (
+                .clk         (clk),
+                .enable      (written[e] | rst),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clk)
+            );
+
+            always @* begin
+                source = 3'd0;
+                for (lane = 0; lane < 8; lane = lane + 1) begin
+                    if (lane_select[8*e+lane])
+                        source = lane;
+                end
+            end
+
+            always @(posedge entry_clk) begin
+                slot <= record_slot[10*source +: 10];
+                size <= record_size[2*source +: 2];
+                position <= record_position[4*source +: 4];
+                line <= record_line[9*source +: 9];
+                buffer <= record_buffer[3*source +: 3];
+                next_buffer <= record_next_buffer[3*source +: 3];
+                group_a <= record_group_a[4*source +: 4];
+                group_b <= record_group_b[4*source +: 4];
+                depend <= lane_depend[4*READ_BITS*source +: 4*READ_BITS];
+            end
+
+            assign entry_slot[10*e +: 10] = slot;
+            assign entry_size[2*e +: 2] = size;
+            assign entry_position[4*e +: 4] = position;
+            assign entry_line[9*e +: 9] = line;
+            assign entry_buffer[3*e +: 3] = buffer;
+            assign entry_next_buffer[3*e +: 3] = next_buffer;
+            assign entry_group_a[4*e +: 4] = group_a;
+            assign entry_group_b[4*e +: 4] = group_b;
+            assign entry_depend[4*READ_BITS*e +: 4*READ_BITS] = depend;
+        end
+    endgenerate
+
+    // WINDOW CONTROL
+    wire control_clk;
+
+    kadina_clock_gate control_gate (
+        .clk         (clk),
+        .enable      (rst | (|record_valid) | release_valid | (|entry_valid)),
+        .test_enable (test_enable),
+        .gated_clk   (control_clk)
+    );
+
+    reg [ENTRY_BITS:0] tail_sum;
+
+    always @* begin
+        tail_sum = {1'b0, tail} + new_count;
+        if (tail_sum >= WINDOW)
+            tail_sum = tail_sum - WINDOW;
+    end
+
+    always @(posedge control_clk) begin : control
+        integer n;
+        integer j;
+        if (rst) begin
+            entry_valid <= {WINDOW{1'b0}};
+            pending <= {READS{1'b0}};
+            depend_valid <= {WORDS{1'b0}};
+            tail <= {ENTRY_BITS{1'b0}};
+            window_free <= WINDOW;
+            last_valid <= 16'd0;
+            for (n = 0; n < LINE_BUFFERS; n = n + 1)
+                owner[9*n +: 9] <= n;
+        end else begin
+            entry_valid <= written | (entry_valid & ~passed);
+            pending <= pending & ~read_grant;
+            depend_valid <= depend_valid & word_blocked;
+            tail <= tail_sum[ENTRY_BITS-1:0];
+            window_free <= window_free + pass_count - new_count;
+            last_valid <= chain_valid;
+            owner <= owner_next;
+            for (n = 0; n < WINDOW; n = n + 1) begin
+                if (written[n]) begin
+                    pending[2*n] <= 1'b1;
+                    pending[2*n+1] <= 1'b0;
+                    for (j = 0; j < 8; j = j + 1) begin
+                        if (lane_select[8*n+j]) begin
+                            pending[2*n+1] <= record_size[2*j+1];
+                            depend_valid[4*n +: 4] <= lane_depend_valid[4*j +: 4];
+                        end
+                    end
+                end
+            end
+        end
+        last_read <= chain_read;
+    end
+
+    // OWNED FLAGS
+    always @(posedge control_clk) begin : ownership
+        integer n;
+        integer j;
+        for (n = 0; n < WINDOW; n = n + 1) begin
+            owned_first[n] <= owns(owner_next, entry_buffer[3*n +: 3], entry_line[9*n +: 9]);
+            owned_second[n] <= owns(owner_next, entry_next_buffer[3*n +: 3], entry_line[9*n +: 9] + 9'd1);
+            for (j = 0; j < 8; j = j + 1) begin
+                if (lane_select[8*n+j]) begin
+                    owned_first[n] <= lane_owned_first[j];
+                    owned_second[n] <= lane_owned_second[j];
+                end
+            end
+        end
+    end
+
+    // AGE MATRIX
+    // A new entry is younger than every entry that stays and than the lanes before it.
+    wire age_clk;
+
+    kadina_clock_gate age_gate (
+        .clk         (clk),
+        .enable      (rst | (|record_valid)),
+        .test_enable (test_enable),
+        .gated_clk   (age_clk)
+    );
+
+    wire [WINDOW-1:0] staying = entry_valid & ~passed;
+
+    always @(posedge age_clk) begin : age
+        integer n;
+        integer j;
+        for (n = 0; n < WINDOW; n = n + 1) begin
+            if (written[n]) begin
+                for (j = 0; j < WINDOW; j = j + 1)
+                    older[WINDOW*n+j] <= staying[j] | (written[j] & lane_older(lane_select[8*j +: 8], lane_select[8*n +: 8]));
+            end else begin
+                older[WINDOW*n +: WINDOW] <= older[WINDOW*n +: WINDOW] & ~written;
+            end
+        end
+    end
+
+    function lane_older;
+        input [7:0] first;
+        input [7:0] second;
+        integer index;
+        begin
+            lane_older = 1'b0;
+            for (index = 1; index < 8; index = index + 1) begin
+                if (second[index] && (first & ((8'd1 << index) - 8'd1)) != 8'd0)
+                    lane_older = 1'b1;
+            end
+        end
+    endfunction
+
+    // OUTPUT REGISTERS
+    wire output_clk;
+
+    kadina_clock_gate output_gate (
+        .clk         (clk),
+        .enable      (rst | (|bank_request) | (|read_valid)),
+        .test_enable (test_enable),
+        .gated_clk   (output_clk)
+    );
+
+    always @(posedge output_clk) begin
+        if (rst) begin
+            read_valid <= 8'd0;
+            in_valid <= 16'd0;
+            out_valid <= 16'd0;
+        end else begin
+            read_valid <= bank_request;
+            in_valid <= in_valid_next;
+            out_valid <= out_valid_next;
+        end
+        read_row <= read_row_next;
+        in_dest <= in_dest_next;
+        out_buffer <= out_buffer_next;
+        out_group <= out_group_next;
+    end
+
+    assign picker_busy = |entry_valid;
+
+endmodule

@@ -1,0 +1,266 @@
+// Drain beat generation, staging reads and the east drain port.
+module kadina_drain (
+    input clk,
+    input rst,
+    input test_enable,
+
+    input summary_valid,
+    input [5:0] summary_warp,
+    input [8:0] summary_first_line,
+    input [7:0] summary_cum_before,           // not needed here, the running count is enough
+    input [7:0] summary_cum_after,
+    input summary_last,
+    output reg [3:0] summary_free,
+
+    input [8:0] lines_released,
+    input [3:0] stage_write_valid,
+    output [3:0] drain_read_valid,
+    output [7:0] drain_read_addr,
+    input [1023:0] stage_read_data,
+
+    output reg drain_valid,
+    output reg [5:0] drain_warp,
+    output reg [3:0] drain_offset,
+    output reg [7:0] drain_mask,
+    output reg drain_last,
+    output reg [511:0] drain_data,
+    input drain_ready,
+
+    output reg line_drained,
+    output reg warp_drained,
+    output drain_busy
+);
+
+localparam SUMMARY_DEPTH = 8;
+localparam OUTPUT_DEPTH = 4;
+localparam QUEUE_DEPTH = OUTPUT_DEPTH - 1;
+localparam SIDE_WIDTH = 21;                   // warp, offset, mask, last, line end, half
+
+// SUMMARY FIFO
+
+reg [2:0] summary_write;
+reg [2:0] summary_read;
+reg [3:0] summary_count;
+
+wire [24*SUMMARY_DEPTH-1:0] summary_entries;
+wire head_valid = (summary_count != 4'd0);
+wire [23:0] head = summary_entries[24*summary_read+:24];
+wire [5:0] head_warp = head[23:18];
+wire [8:0] head_first_line = head[17:9];
+wire [7:0] head_cum = head[8:1];
+wire head_last = head[0];
+
+genvar entry;
+generate
+    for (entry = 0; entry < SUMMARY_DEPTH; entry = entry + 1) begin : summary_entry
+        wire entry_clk;
+        reg [23:0] entry_q;
+
+        kadina_clock_gate gate (
+            .clk(clk),
+            .enable((summary_valid & (summary_write == entry)) | rst),
+            .test_enable(test_enable),
+            .gated_clk(entry_clk)
+        );
+
+        always @(posedge entry_clk) begin
+            entry_q <= {summary_warp, summary_first_line, summary_cum_after, summary_last};
+        end
+
+        assign summary_entries[24*entry+23:24*entry] = entry_q;
+    end
+endgenerate
+
+// WARP STATE
+
+reg warp_active;
+reg [5:0] warp_id;
+reg [8:0] warp_first_line;
+reg [7:0] warp_cum;
+reg warp_last;                                // the warp's fourth summary is in
+reg [3:0] beat;
+
+// BEAT ELIGIBILITY
+
+wire [7:0] beat_base = {1'b0, beat, 3'd0};
+wire [7:0] beat_end = beat_base + 8'd8;
+
+wire beat_full = (warp_cum >= beat_end);
+wire words_known = warp_last ? ((warp_cum > beat_base) | (beat == 4'd0)) : (warp_cum > beat_end);
+wire beat_empty = warp_last & (warp_cum == 8'd0);
+wire beat_is_last = warp_last & (warp_cum <= beat_end);
+wire [7:0] beat_mask = beat_full ? 8'hFF : ((8'd1 << warp_cum[2:0]) - 8'd1);
+
+wire [8:0] beat_line = warp_first_line + {6'd0, beat[3:1]};
+wire [8:0] release_distance = lines_released - beat_line;
+wire line_released = (release_distance != 9'd0) & (release_distance <= 9'd256);
+
+reg [2:0] occupancy;                          // reads in flight plus output entries
+wire credit = (occupancy < OUTPUT_DEPTH);
+
+// Writes own the staging port, so a read waits while either macro of its pair is written.
+wire port_clash = beat[0] ? (|stage_write_valid[3:2]) : (|stage_write_valid[1:0]);
+
+wire issue = warp_active & words_known & credit & (beat_empty | (line_released & ~port_clash));
+wire warp_done = issue & beat_is_last;
+
+assign drain_read_valid = {4{issue & ~beat_empty}} & (beat[0] ? 4'b1100 : 4'b0011);
+assign drain_read_addr = beat_line[7:0];
+
+wire [SIDE_WIDTH-1:0] issue_side = {warp_id, beat, beat_mask, beat_is_last, ~beat_empty & (beat[0] | beat_is_last), beat[0]};
+
+// OUTPUT REGISTER AND QUEUE
+// drain_ready only reaches clock gate enables and a few control flops.
+
+reg read_valid_1;
+reg read_valid_2;
+reg [SIDE_WIDTH-1:0] read_side_1;
+reg [SIDE_WIDTH-1:0] read_side_2;
+
+wire [511:0] read_data = read_side_2[0] ? stage_read_data[1023:512] : stage_read_data[511:0];
+wire [SIDE_WIDTH+511:0] incoming = {read_side_2, read_data};
+
+reg [1:0] queue_write;
+reg [1:0] queue_read;
+reg [1:0] queue_count;
+reg output_line_end;
+
+wire queue_empty = (queue_count == 2'd0);
+wire [(SIDE_WIDTH+512)*QUEUE_DEPTH-1:0] queue_entries;
+wire [SIDE_WIDTH+511:0] queue_head = queue_entries[(SIDE_WIDTH+512)*queue_read+:(SIDE_WIDTH+512)];
+
+wire accept = drain_valid & drain_ready;
+wire output_load = ~drain_valid | drain_ready;
+wire output_fill = output_load & (~queue_empty | read_valid_2);
+wire queue_push = read_valid_2 & ~(output_load & queue_empty);
+wire queue_pop = output_load & ~queue_empty;
+
+generate
+    for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin : queue_entry
+        wire entry_clk;
+        reg [SIDE_WIDTH+511:0] entry_q;
+
+        kadina_clock_gate gate (
+            .clk(clk),
+            .enable((queue_push & (queue_write == entry)) | rst),
+            .test_enable(test_enable),
+            .gated_clk(entry_clk)
+        );
+
+        always @(posedge entry_clk) begin
+            entry_q <= incoming;
+        end
+
+        assign queue_entries[(SIDE_WIDTH+512)*entry+SIDE_WIDTH+511:(SIDE_WIDTH+512)*entry] = entry_q;
+    end
+endgenerate
+
+wire [SIDE_WIDTH+511:0] output_next = queue_empty ? incoming : queue_head;
+wire output_clk;
+
+kadina_clock_gate output_gate (
+    .clk(clk),
+    .enable(output_fill | rst),
+    .test_enable(test_enable),
+    .gated_clk(output_clk)
+);
+
+always @(posedge output_clk) begin
+    drain_warp <= output_next[SIDE_WIDTH+511:SIDE_WIDTH+506];
+    drain_offset <= output_next[SIDE_WIDTH+505:SIDE_WIDTH+502];
+    drain_mask <= output_next[SIDE_WIDTH+501:SIDE_WIDTH+494];
+    drain_last <= output_next[SIDE_WIDTH+493];
+    output_line_end <= output_next[SIDE_WIDTH+492];
+    drain_data <= output_next[511:0];
+end
+
+// CONTROL
+
+assign drain_busy = warp_active | head_valid | (occupancy != 3'd0);
+
+wire control_clk;
+
+kadina_clock_gate control_gate (
+    .clk(clk),
+    .enable(summary_valid | drain_busy | line_drained | warp_drained | rst),
+    .test_enable(test_enable),
+    .gated_clk(control_clk)
+);
+
+wire warp_open = warp_active & ~warp_done;
+wire load_warp = ~warp_open & head_valid;
+wire merge_summary = warp_open & ~warp_last & head_valid;
+wire summary_pop = load_warp | merge_summary;
+
+always @(posedge control_clk) begin
+    read_side_1 <= issue_side;
+    read_side_2 <= read_side_1;
+
+    if (rst) begin
+        summary_write <= 3'd0;
+        summary_read <= 3'd0;
+        summary_count <= 4'd0;
+        summary_free <= SUMMARY_DEPTH;
+        warp_active <= 1'b0;
+        warp_last <= 1'b0;
+        beat <= 4'd0;
+        occupancy <= 3'd0;
+        read_valid_1 <= 1'b0;
+        read_valid_2 <= 1'b0;
+        queue_write <= 2'd0;
+        queue_read <= 2'd0;
+        queue_count <= 2'd0;
+        drain_valid <= 1'b0;
+        line_drained <= 1'b0;
+        warp_drained <= 1'b0;
+    end else begin
+        if (summary_valid) begin
+            summary_write <= summary_write + 3'd1;
+        end
+        if (summary_pop) begin
+            summary_read <= summary_read + 3'd1;
+        end
+        summary_count <= summary_count + summary_valid - summary_pop;
+        summary_free <= summary_free - summary_valid + summary_pop;
+
+        if (load_warp) begin
+            warp_active <= 1'b1;
+            warp_id <= head_warp;
+            warp_first_line <= head_first_line;
+            warp_cum <= head_cum;
+            warp_last <= head_last;
+            beat <= 4'd0;
+        end else if (warp_done) begin
+            warp_active <= 1'b0;
+        end else begin
+            if (merge_summary) begin
+                warp_cum <= head_cum;
+                warp_last <= head_last;
+            end
+            if (issue) begin
+                beat <= beat + 4'd1;
+            end
+        end
+
+        occupancy <= occupancy + issue - accept;
+        read_valid_1 <= issue;
+        read_valid_2 <= read_valid_1;
+
+        if (queue_push) begin
+            queue_write <= (queue_write == QUEUE_DEPTH - 1) ? 2'd0 : queue_write + 2'd1;
+        end
+        if (queue_pop) begin
+            queue_read <= (queue_read == QUEUE_DEPTH - 1) ? 2'd0 : queue_read + 2'd1;
+        end
+        queue_count <= queue_count + queue_push - queue_pop;
+
+        if (output_load) begin
+            drain_valid <= ~queue_empty | read_valid_2;
+        end
+
+        line_drained <= accept & output_line_end;
+        warp_drained <= accept & drain_last;
+    end
+end
+
+endmodule

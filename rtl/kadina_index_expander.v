@@ -1,0 +1,378 @@
+// Index expander: prefix sums, staging line allocation, line closes and beat summaries.
+module kadina_index_expander #(
+    parameter WINDOW = 16,
+    parameter LINE_BUFFERS = 6
+) (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         test_enable,
+    input  wire         accept_enable,
+
+    input  wire         idx_valid,
+    input  wire [5:0]   idx_warp,
+    input  wire [7:0]   idx_active,
+    input  wire [79:0]  idx_slot,
+    input  wire [15:0]  idx_size,
+    output reg          idx_ready,
+
+    input  wire [$clog2(WINDOW+1)-1:0] window_free,
+    input  wire         line_drained,
+    input  wire [3:0]   close_free,
+    input  wire [3:0]   summary_free,
+
+    output reg  [7:0]   record_valid,
+    output reg  [79:0]  record_slot,
+    output reg  [15:0]  record_size,
+    output reg  [71:0]  record_line,
+    output reg  [23:0]  record_buffer,
+    output reg  [23:0]  record_next_buffer,
+    output reg  [31:0]  record_position,
+    output reg  [31:0]  record_group_a,
+    output reg  [31:0]  record_group_b,
+
+    output wire         close_valid,
+    output wire [8:0]   close_line,
+    output wire [15:0]  close_mask,
+
+    output wire         summary_valid,
+    output wire [5:0]   summary_warp,
+    output wire [8:0]   summary_first_line,
+    output wire [7:0]   summary_cum_before,
+    output wire [7:0]   summary_cum_after,
+    output wire         summary_last,
+
+    output reg          warp_error,
+    output wire         expander_busy
+);
+
+    localparam FREE_BITS = $clog2(WINDOW + 1);
+    localparam SLACK_BITS = FREE_BITS + 3;
+
+    genvar lane;
+
+    // STAGE 0: PORT CAPTURE
+    wire take = idx_valid & idx_ready;
+
+    reg        stage0_valid;
+    reg [5:0]  stage0_warp;
+    reg [7:0]  stage0_active;
+    reg [79:0] stage0_slot;
+    reg [15:0] stage0_size;
+
+    wire stage0_clk;
+
+    kadina_clock_gate stage0_gate (
+        .clk         (clk),
+        .enable      (take | rst),
+        .test_enable (test_enable),
+        .gated_clk   (stage0_clk)
+    );
+
+    always @(posedge stage0_clk) begin
+        if (take) begin
+            stage0_warp <= idx_warp;
+            stage0_active <= idx_active;
+            stage0_slot <= idx_slot;
+            stage0_size <= idx_size;
+        end
+    end
+
+    // STAGE 1: LOCAL PREFIX SUMS
+    wire [2:0] words [0:7];
+
+    generate
+        for (lane = 0; lane < 8; lane = lane + 1) begin : lane_words
+            assign words[lane] = stage0_active[lane] ? {1'b0, stage0_size[2*lane+1:2*lane]} + 3'd1 : 3'd0;
+        end
+    endgenerate
+
+    wire [3:0] pair01 = words[0] + words[1];
+    wire [3:0] pair23 = words[2] + words[3];
+    wire [3:0] pair45 = words[4] + words[5];
+    wire [3:0] pair67 = words[6] + words[7];
+    wire [4:0] quad0123 = pair01 + pair23;
+    wire [4:0] quad4567 = pair45 + pair67;
+    wire [4:0] triple456 = pair45 + words[6];
+
+    wire [39:0] offset_flat;
+    assign offset_flat[4:0] = 5'd0;
+    assign offset_flat[9:5] = {2'b00, words[0]};
+    assign offset_flat[14:10] = {1'b0, pair01};
+    assign offset_flat[19:15] = pair01 + words[2];
+    assign offset_flat[24:20] = quad0123;
+    assign offset_flat[29:25] = quad0123 + words[4];
+    assign offset_flat[34:30] = quad0123 + pair45;
+    assign offset_flat[39:35] = quad0123 + triple456;
+
+    wire [5:0] beat_total = quad0123 + quad4567;
+
+    wire [3:0] stage0_count = stage0_active[0] + stage0_active[1] + stage0_active[2] + stage0_active[3]
+                            + stage0_active[4] + stage0_active[5] + stage0_active[6] + stage0_active[7];
+
+    reg        stage1_valid;
+    reg [3:0]  stage1_count;   // zero when stage 1 is empty
+    reg [5:0]  stage1_warp;
+    reg [7:0]  stage1_active;
+    reg [79:0] stage1_slot;
+    reg [15:0] stage1_size;
+    reg [39:0] stage1_offset;
+    reg [5:0]  stage1_total;
+
+    wire stage1_clk;
+
+    kadina_clock_gate stage1_gate (
+        .clk         (clk),
+        .enable      (stage0_valid | rst),
+        .test_enable (test_enable),
+        .gated_clk   (stage1_clk)
+    );
+
+    always @(posedge stage1_clk) begin
+        if (stage0_valid) begin
+            stage1_warp <= stage0_warp;
+            stage1_active <= stage0_active;
+            stage1_slot <= stage0_slot;
+            stage1_size <= stage0_size;
+            stage1_offset <= offset_flat;
+            stage1_total <= beat_total;
+        end
+    end
+
+    // WARP STATE
+    reg [7:0] cum;            // warp words before this beat
+    reg [8:0] line_base;      // line holding word cum
+    reg [2:0] buffer_base;    // line buffer of line_base
+    reg [8:0] first_line;
+    reg [5:0] first_warp;
+    reg [1:0] beat_in_warp;
+
+    wire first_beat = (beat_in_warp == 2'd0);
+    wire last_beat = (beat_in_warp == 2'd3);
+
+    // LINE AND BUFFER CANDIDATES
+    wire [8:0] line_step [0:3];
+    wire [2:0] buffer_step [0:3];
+
+    assign line_step[0] = line_base;
+    assign line_step[1] = line_base + 9'd1;
+    assign line_step[2] = line_base + 9'd2;
+    assign line_step[3] = line_base + 9'd3;
+
+    assign buffer_step[0] = buffer_base;
+    assign buffer_step[1] = (buffer_step[0] == LINE_BUFFERS - 1) ? 3'd0 : buffer_step[0] + 3'd1;
+    assign buffer_step[2] = (buffer_step[1] == LINE_BUFFERS - 1) ? 3'd0 : buffer_step[1] + 3'd1;
+    assign buffer_step[3] = (buffer_step[2] == LINE_BUFFERS - 1) ? 3'd0 : buffer_step[2] + 3'd1;
+
+    // BEAT EXTENT IN THE CURRENT LINE
+    // Positions below are counted from the start of line_base, so they run to 47.
+    wire [5:0] beat_end = {2'b00, cum[3:0]} + stage1_total;
+    wire [3:0] low_row = {2'b00, cum[3:2]};
+    wire [3:0] high_row = beat_end[5:2];
+    wire [3:0] low_mask = 4'b1111 << cum[1:0];
+    wire [3:0] high_mask = ~(4'b1111 << beat_end[1:0]);
+
+    wire [1:0] full_closes = beat_end[5:4];
+    wire       partial_close = last_beat & (beat_end[3:0] != 4'd0);
+    wire [1:0] closes_new = full_closes + partial_close;
+
+    wire [1:0] lines_new = ((cum[3:0] == 4'd0) & (stage1_total != 6'd0))
+                         + (beat_end > 6'd16)
+                         + (beat_end > 6'd32);
+
+    // STAGE 2: RECORDS FOR THE PICKER
+    wire expand_clk;
+
+    kadina_clock_gate expand_gate (
+        .clk         (clk),
+        .enable      (stage1_valid | rst),
+        .test_enable (test_enable),
+        .gated_clk   (expand_clk)
+    );
+
+    generate
+        for (lane = 0; lane < 8; lane = lane + 1) begin : lane_record
+            wire [1:0] size = stage1_size[2*lane+1:2*lane];
+            wire [5:0] start = {2'b00, cum[3:0]} + {1'b0, stage1_offset[5*lane+4:5*lane]};
+            wire [1:0] step = start[5:4];
+            wire [3:0] row = start[5:2];
+            wire [2:0] row_fill = {1'b0, start[1:0]} + {1'b0, size};
+            wire       crosses = row_fill[2];
+            wire [3:0] group_a = ((row == low_row) ? low_mask : 4'b1111) & ((row == high_row) ? high_mask : 4'b1111);
+            wire [3:0] group_b = ((row + 4'd1) == high_row) ? high_mask : 4'b1111;
+
+            always @(posedge expand_clk) begin
+                if (stage1_valid) begin
+                    record_slot[10*lane+9:10*lane] <= stage1_slot[10*lane+9:10*lane];
+                    record_size[2*lane+1:2*lane] <= size;
+                    record_line[9*lane+8:9*lane] <= line_step[step];
+                    record_buffer[3*lane+2:3*lane] <= buffer_step[step];
+                    record_next_buffer[3*lane+2:3*lane] <= buffer_step[step+2'd1];
+                    record_position[4*lane+3:4*lane] <= start[3:0];
+                    record_group_a[4*lane+3:4*lane] <= group_a;
+                    record_group_b[4*lane+3:4*lane] <= crosses ? group_b : 4'b0000;
+                end
+            end
+        end
+    endgenerate
+
+    // WARP STATE UPDATE
+    wire [7:0] cum_after = cum + {2'b00, stage1_total};
+
+    always @(posedge expand_clk) begin
+        if (rst) begin
+            cum <= 8'd0;
+            line_base <= 9'd0;
+            buffer_base <= 3'd0;
+            first_line <= 9'd0;
+            first_warp <= 6'd0;
+            beat_in_warp <= 2'd0;
+        end else if (stage1_valid) begin
+            cum <= last_beat ? 8'd0 : cum_after;
+            line_base <= line_step[closes_new];
+            buffer_base <= buffer_step[closes_new];
+            beat_in_warp <= beat_in_warp + 2'd1;
+            if (first_beat) begin
+                first_line <= line_base;
+                first_warp <= stage1_warp;
+            end
+        end
+    end
+
+    // BEAT SUMMARY TO THE DRAIN
+    // The summary is pushed at the edge that loads stage 2, one edge before the
+    // records reach the window.
+    assign summary_valid = stage1_valid;
+    assign summary_warp = first_beat ? stage1_warp : first_warp;
+    assign summary_first_line = first_beat ? line_base : first_line;
+    assign summary_cum_before = cum;
+    assign summary_cum_after = cum_after;
+    assign summary_last = last_beat;
+
+    // CLOSE BACKLOG
+    // Lines close in sequence, so an entry holds only the fill of its line (0 = all 16 words).
+    reg [3:0] close_fill [0:7];
+    reg [2:0] close_read;
+    reg [2:0] close_write;
+    reg [3:0] close_count;
+    reg [8:0] close_sequence;
+
+    wire [1:0] close_append = stage1_valid ? closes_new : 2'd0;
+    wire       close_push = (close_count != 4'd0) & (close_free != 4'd0);
+
+    wire backlog_clk;
+
+    kadina_clock_gate backlog_gate (
+        .clk         (clk),
+        .enable      ((close_append != 2'd0) | rst),
+        .test_enable (test_enable),
+        .gated_clk   (backlog_clk)
+    );
+
+    always @(posedge backlog_clk) begin
+        if (close_append > 2'd0)
+            close_fill[close_write] <= (full_closes > 2'd0) ? 4'd0 : beat_end[3:0];
+        if (close_append > 2'd1)
+            close_fill[close_write+3'd1] <= (full_closes > 2'd1) ? 4'd0 : beat_end[3:0];
+        if (close_append > 2'd2)
+            close_fill[close_write+3'd2] <= beat_end[3:0];
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            close_read <= 3'd0;
+            close_write <= 3'd0;
+            close_count <= 4'd0;
+            close_sequence <= 9'd0;
+        end else begin
+            close_write <= close_write + {1'b0, close_append};
+            close_count <= close_count + {2'b00, close_append} - close_push;
+            if (close_push) begin
+                close_read <= close_read + 3'd1;
+                close_sequence <= close_sequence + 9'd1;
+            end
+        end
+    end
+
+    wire [3:0] head_fill = close_fill[close_read];
+
+    assign close_valid = close_push;
+    assign close_line = close_sequence;
+    assign close_mask = (head_fill == 4'd0) ? 16'hFFFF : ~(16'hFFFF << head_fill);
+
+    // PIPELINE CONTROL
+    always @(posedge clk) begin
+        if (rst) begin
+            stage0_valid <= 1'b0;
+            stage1_valid <= 1'b0;
+            stage1_count <= 4'd0;
+            record_valid <= 8'd0;
+            warp_error <= 1'b0;
+        end else begin
+            stage0_valid <= take;
+            stage1_valid <= stage0_valid;
+            stage1_count <= stage0_valid ? stage0_count : 4'd0;
+            record_valid <= stage1_valid ? stage1_active : 8'd0;
+            warp_error <= stage1_valid & ~first_beat & (stage1_warp != first_warp);
+        end
+    end
+
+    reg       stage2_valid;
+    reg [3:0] stage2_count;   // zero when stage 2 is empty
+
+    always @(posedge clk) begin
+        if (rst) begin
+            stage2_valid <= 1'b0;
+            stage2_count <= 4'd0;
+        end else begin
+            stage2_valid <= stage1_valid;
+            stage2_count <= stage1_count;
+        end
+    end
+
+    // STAGING LINES IN USE
+    reg  [8:0] lines_in_use;
+    wire [9:0] lines_next = {1'b0, lines_in_use} + (stage1_valid ? lines_new : 2'd0) - line_drained;
+
+    always @(posedge clk) begin
+        if (rst)
+            lines_in_use <= 9'd0;
+        else
+            lines_in_use <= lines_next[8:0];
+    end
+
+    // READY
+    // Every condition is evaluated on the state after the coming edge. Beats not yet
+    // expanded count as three lines and three closes each, and beats not yet in the
+    // window count with their active lanes. The accepting beat enters only through
+    // the final select, to keep the port path short.
+    wire [3:0] accept_count = idx_active[0] + idx_active[1] + idx_active[2] + idx_active[3]
+                            + idx_active[4] + idx_active[5] + idx_active[6] + idx_active[7];
+
+    wire [4:0] window_reserved = {1'b0, stage2_count} + {1'b0, stage1_count} + (stage0_valid ? {1'b0, stage0_count} : 5'd0);
+    wire signed [SLACK_BITS-1:0] window_slack = $signed({3'b000, window_free}) - $signed({{(SLACK_BITS-5){1'b0}}, window_reserved}) - 8;
+    wire window_ok_idle = ~window_slack[SLACK_BITS-1];
+    wire window_ok_take = window_ok_idle & ($signed({{(SLACK_BITS-4){1'b0}}, accept_count}) <= window_slack);
+
+    wire [1:0] pending_idle = {1'b0, stage0_valid};
+    wire [1:0] pending_take = {1'b0, stage0_valid} + 2'd1;
+
+    wire [10:0] lines_idle = {1'b0, lines_next} + 3 * pending_idle + 11'd3;
+    wire [10:0] lines_take = {1'b0, lines_next} + 3 * pending_take + 11'd3;
+
+    wire [5:0] closes_held = {2'b00, close_count} + {4'b0000, close_append};
+    wire [5:0] closes_idle = closes_held + 3 * pending_idle + 6'd3;
+    wire [5:0] closes_take = closes_held + 3 * pending_take + 6'd3;
+
+    wire [3:0] summaries_idle = {3'b000, stage1_valid} + pending_idle + 4'd1;
+    wire [3:0] summaries_take = {3'b000, stage1_valid} + pending_take + 4'd1;
+
+    wire room_idle = window_ok_idle & (lines_idle <= 11'd256) & (closes_idle <= {2'b00, close_free}) & (summaries_idle <= summary_free);
+    wire room_take = window_ok_take & (lines_take <= 11'd256) & (closes_take <= {2'b00, close_free}) & (summaries_take <= summary_free);
+
+    always @(posedge clk) begin
+        idx_ready <= ~rst & accept_enable & (take ? room_take : room_idle);
+    end
+
+    assign expander_busy = stage0_valid | stage1_valid | stage2_valid | (close_count != 4'd0) | ~first_beat;
+
+endmodule
