@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/kadina.toml
 UNITS := kadina_routing_unit kadina_record_ingest kadina_index_expander kadina_bank_picker \
          kadina_staging_writer kadina_drain kadina_mbist kadina_reg_bridge
 
-.PHONY: all ci units model vectors bench design-check early signoff clean
+.PHONY: all ci units model vectors bench design-check signoff clean
 
 all: place
 
@@ -39,10 +39,6 @@ bench:
 
 design-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
-
-# SIGN-OFF, PLACED DATABASE
-early: $(PLACED_ODB)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 
 ci:
 	scripts/ci_tests.sh

@@ -31,7 +31,12 @@ proc snap_to_bump_grid {length} {
     if {$rest > 0.0 && $rest < $pad_size} {
         set length [expr {$steps * $bump_pitch + $pad_size}]
     }
-    return [expr {ceil($length * 10.0) / 10.0}]
+    set length [expr {ceil($length * 10.0) / 10.0}]
+    set edge [expr {($length - floor(($length - $pad_size) / $bump_pitch) * $bump_pitch) / 2}]
+    if {$edge < $pad_size / 2 || $edge > $bump_edge_max} {
+        error "a $length um edge puts the outer bumps $edge um inside"
+    }
+    return $length
 }
 
 # Core height is a multiple of 2.16 um so the top rows end on the M4 track grid that the macro pins need.

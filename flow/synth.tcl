@@ -13,7 +13,7 @@ hierarchy -check -top $top
 synth -top $top -flatten -run :fine
 
 # The Kogge-Stone carry map replaces the stock ripple adders, and the kit adder cells are left out.
-synth -top $top -run fine:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $top -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
 # FLOPS

@@ -83,6 +83,15 @@ module kadina #(
     wire bist_busy;
     wire accept_enable = port_enable & ~bist_busy & ~rst_bridge_core;
 
+    // The reset synchronizers assert asynchronously, so the ready flops are masked at the ports until
+    // their next edge. The same mask on the valid inputs keeps the units from taking a transfer that
+    // the sender saw refused.
+    wire ports_open = ~rst_bridge_core;
+    wire rec0_offered = rec0_valid & ports_open;
+    wire rec1_offered = rec1_valid & ports_open;
+    wire idx_offered = idx_valid & ports_open;
+    wire drain_taken = drain_ready & ~rst_core;
+
     // RECORD INGEST
     wire         ingest_rec0_ready;
     wire         ingest_rec1_ready;
@@ -99,12 +108,12 @@ module kadina #(
         .rst              (rst_core),
         .test_enable      (scan_en),
         .accept_enable    (accept_enable),
-        .rec0_valid       (rec0_valid),
+        .rec0_valid       (rec0_offered),
         .rec0_slot        (rec0_slot),
         .rec0_size        (rec0_size),
         .rec0_data        (rec0_data),
         .rec0_ready       (ingest_rec0_ready),
-        .rec1_valid       (rec1_valid),
+        .rec1_valid       (rec1_offered),
         .rec1_slot        (rec1_slot),
         .rec1_size        (rec1_size),
         .rec1_data        (rec1_data),
@@ -116,9 +125,8 @@ module kadina #(
         .ingest_busy      (ingest_busy)
     );
 
-    // The reset synchronizers assert asynchronously, so the ready flops are masked until their next edge.
-    assign rec0_ready = ingest_rec0_ready & ~rst_bridge_core;
-    assign rec1_ready = ingest_rec1_ready & ~rst_bridge_core;
+    assign rec0_ready = ingest_rec0_ready & ports_open;
+    assign rec1_ready = ingest_rec1_ready & ports_open;
 
     // INDEX EXPANDER
     wire         expander_idx_ready;
@@ -155,7 +163,7 @@ module kadina #(
         .rst                (rst_core),
         .test_enable        (scan_en),
         .accept_enable      (accept_enable),
-        .idx_valid          (idx_valid),
+        .idx_valid          (idx_offered),
         .idx_warp           (idx_warp),
         .idx_active         (idx_active),
         .idx_slot           (idx_slot),
@@ -187,7 +195,7 @@ module kadina #(
         .expander_busy      (expander_busy)
     );
 
-    assign idx_ready = expander_idx_ready & ~rst_bridge_core;
+    assign idx_ready = expander_idx_ready & ports_open;
 
     // BANK PICKER
     wire         release_valid;
@@ -317,6 +325,7 @@ module kadina #(
         .test_enable  (scan_en),
         .in_valid     (in_valid),
         .in_dest      (in_dest),
+        .out_used     (out_valid),
         .setting_col1 (setting_col1),
         .setting_col2 (setting_col2),
         .setting_col3 (setting_col3),
@@ -355,6 +364,7 @@ module kadina #(
     );
 
     // STAGING WRITER
+    wire [3:0]    drain_read_next;
     wire [3:0]    stage_write_valid;
     wire [31:0]   stage_write_addr;
     wire [1023:0] stage_write_data;
@@ -363,7 +373,7 @@ module kadina #(
 
     kadina_staging_writer #(
         .LINE_BUFFERS  (LINE_BUFFERS),
-        .NETWORK_DELAY (7)
+        .NETWORK_DELAY (8)
     ) u_staging_writer (
         .clk               (clk_core),
         .rst               (rst_core),
@@ -376,6 +386,7 @@ module kadina #(
         .close_line        (close_line),
         .close_mask        (close_mask),
         .close_free        (close_free),
+        .drain_read_next   (drain_read_next),
         .stage_write_valid (stage_write_valid),
         .stage_write_addr  (stage_write_addr),
         .stage_write_data  (stage_write_data),
@@ -405,8 +416,8 @@ module kadina #(
         .summary_last       (summary_last),
         .summary_free       (summary_free),
         .lines_released     (lines_released),
-        .stage_write_valid  (stage_write_valid),
         .drain_read_valid   (drain_read_valid),
+        .drain_read_next    (drain_read_next),
         .drain_read_addr    (drain_read_addr),
         .stage_read_data    (stage_read_data),
         .drain_valid        (drain_valid_q),
@@ -415,7 +426,7 @@ module kadina #(
         .drain_mask         (drain_mask),
         .drain_last         (drain_last),
         .drain_data         (drain_data),
-        .drain_ready        (drain_ready),
+        .drain_ready        (drain_taken),
         .line_drained       (line_drained),
         .warp_drained       (warp_drained),
         .drain_busy         (drain_busy)

@@ -26,26 +26,30 @@ wire [7*SWITCHES-1:0] setting_all = {setting_col7, setting_col6, setting_col5, s
                                      setting_col3, setting_col2, setting_col1};
 
 // STAGE VALID AND CLOCK GATES
-// Stage 0 is the network input register, stage LEVELS the output register.
+// Stages 0 and 1 are the two network input registers, stage LEVELS+1 the
+// output register. The second input register gives the routing unit one more
+// cycle for the level 1 and 2 settings.
 
-reg [LEVELS-1:0] stage_valid;
+localparam STAGES = LEVELS + 2;
+
+reg [STAGES-2:0] stage_valid;
 
 always @(posedge clk) begin
     if (rst) begin
-        stage_valid <= {LEVELS{1'b0}};
+        stage_valid <= {(STAGES-1){1'b0}};
     end else begin
-        stage_valid <= {stage_valid[LEVELS-2:0], read_valid_d};
+        stage_valid <= {stage_valid[STAGES-3:0], read_valid_d};
     end
 end
 
-wire [LEVELS:0] stage_load = {stage_valid, read_valid_d};
-wire [LEVELS:0] stage_clk;
-wire [(LEVELS+1)*WIDTH-1:0] stage_data;
+wire [STAGES-1:0] stage_load = {stage_valid, read_valid_d};
+wire [STAGES-1:0] stage_clk;
+wire [STAGES*WIDTH-1:0] stage_data;
 wire [COLUMNS*WIDTH-1:0] column_data;
 
 genvar stage;
 generate
-    for (stage = 0; stage <= LEVELS; stage = stage + 1) begin : data_stage
+    for (stage = 0; stage < STAGES; stage = stage + 1) begin : data_stage
         kadina_clock_gate gate (
             .clk(clk),
             .enable(stage_load[stage] | rst),
@@ -59,8 +63,12 @@ generate
             always @(posedge stage_clk[stage]) begin
                 data <= read_data;
             end
+        end else if (stage == 1) begin : second_input_register
+            always @(posedge stage_clk[stage]) begin
+                data <= stage_data[0 +: WIDTH];
+            end
         end else begin : column_register
-            localparam LAST_COLUMN = 2 * stage < COLUMNS ? 2 * stage : COLUMNS;
+            localparam LAST_COLUMN = 2 * (stage - 1) < COLUMNS ? 2 * (stage - 1) : COLUMNS;
             always @(posedge stage_clk[stage]) begin
                 data <= column_data[(LAST_COLUMN-1)*WIDTH +: WIDTH];
             end
@@ -70,7 +78,7 @@ generate
     end
 endgenerate
 
-assign net_data = stage_data[LEVELS*WIDTH +: WIDTH];
+assign net_data = stage_data[(STAGES-1)*WIDTH +: WIDTH];
 
 // SWITCH COLUMNS
 // Input side: switch i of a block sends its lanes 2i, 2i+1 to lanes i and
@@ -90,7 +98,7 @@ generate
         wire [SWITCHES-1:0] setting = setting_all[(column-1)*SWITCHES +: SWITCHES];
 
         if (column % 2 == 1) begin : from_register
-            assign lanes_in = stage_data[((column-1)/2)*WIDTH +: WIDTH];
+            assign lanes_in = stage_data[((column+1)/2)*WIDTH +: WIDTH];
         end else begin : from_column
             assign lanes_in = column_data[(column-2)*WIDTH +: WIDTH];
         end

@@ -13,8 +13,8 @@ module kadina_drain (
     output reg [3:0] summary_free,
 
     input [8:0] lines_released,
-    input [3:0] stage_write_valid,
-    output [3:0] drain_read_valid,
+    output reg [3:0] drain_read_valid,
+    output [3:0] drain_read_next,             // drain_read_valid of the next cycle
     output [7:0] drain_read_addr,
     input [1023:0] stage_read_data,
 
@@ -34,6 +34,7 @@ module kadina_drain (
 localparam SUMMARY_DEPTH = 8;
 localparam OUTPUT_DEPTH = 4;
 localparam QUEUE_DEPTH = OUTPUT_DEPTH - 1;
+localparam [1:0] QUEUE_LAST = QUEUE_DEPTH - 1;
 localparam SIDE_WIDTH = 21;                   // warp, offset, mask, last, line end, half
 
 // SUMMARY FIFO
@@ -75,42 +76,72 @@ endgenerate
 
 reg warp_active;
 reg [5:0] warp_id;
-reg [8:0] warp_first_line;
 reg [7:0] warp_cum;
 reg warp_last;                                // the warp's fourth summary is in
 reg [3:0] beat;
+reg issue;                                    // the current beat is issued this cycle
 
-// BEAT ELIGIBILITY
+// CURRENT BEAT
 
 wire [7:0] beat_base = {1'b0, beat, 3'd0};
 wire [7:0] beat_end = beat_base + 8'd8;
 
 wire beat_full = (warp_cum >= beat_end);
-wire words_known = warp_last ? ((warp_cum > beat_base) | (beat == 4'd0)) : (warp_cum > beat_end);
 wire beat_empty = warp_last & (warp_cum == 8'd0);
 wire beat_is_last = warp_last & (warp_cum <= beat_end);
 wire [7:0] beat_mask = beat_full ? 8'hFF : ((8'd1 << warp_cum[2:0]) - 8'd1);
 
-wire [8:0] beat_line = warp_first_line + {6'd0, beat[3:1]};
-wire [8:0] release_distance = lines_released - beat_line;
-wire line_released = (release_distance != 9'd0) & (release_distance <= 9'd256);
+// The released test is registered a cycle ahead for every line the next beat can read, so a release
+// is seen one cycle late. That can only hold a beat back.
+reg [8:0] beat_line;
+reg line_released;
+wire [8:0] following_line = beat_line + 9'd1;
+wire [8:0] head_distance = lines_released - head_first_line;
+wire [8:0] current_distance = lines_released - beat_line;
+wire [8:0] following_distance = lines_released - following_line;
+wire head_released = (head_distance != 9'd0) & (head_distance <= 9'd256);
+wire current_released = (current_distance != 9'd0) & (current_distance <= 9'd256);
+wire following_released = (following_distance != 9'd0) & (following_distance <= 9'd256);
 
 reg [2:0] occupancy;                          // reads in flight plus output entries
-wire credit = (occupancy < OUTPUT_DEPTH);
 
-// Writes own the staging port, so a read waits while either macro of its pair is written.
-wire port_clash = beat[0] ? (|stage_write_valid[3:2]) : (|stage_write_valid[1:0]);
-
-wire issue = warp_active & words_known & credit & (beat_empty | (line_released & ~port_clash));
 wire warp_done = issue & beat_is_last;
+wire warp_open = warp_active & ~warp_done;
+wire load_warp = ~warp_open & head_valid;
+wire merge_summary = warp_open & ~warp_last & head_valid;
+wire summary_pop = load_warp | merge_summary;
 
-assign drain_read_valid = {4{issue & ~beat_empty}} & (beat[0] ? 4'b1100 : 4'b0011);
 assign drain_read_addr = beat_line[7:0];
 
 wire [SIDE_WIDTH-1:0] issue_side = {warp_id, beat, beat_mask, beat_is_last, ~beat_empty & (beat[0] | beat_is_last), beat[0]};
 
+// NEXT BEAT
+// The issue decision is made a cycle ahead from the next warp state, so drain_read_valid comes from a flop
+// and the writer learns the next read pair in time to keep its rows off those macros.
+
+wire active_next = warp_open | head_valid;
+wire [7:0] cum_next = summary_pop ? head_cum : warp_cum;
+wire last_next = summary_pop ? head_last : warp_last;
+wire [3:0] beat_next = load_warp ? 4'd0 : beat + {3'd0, issue};
+wire advance_line = issue & beat[0];
+wire [8:0] line_next = load_warp ? head_first_line : (advance_line ? following_line : beat_line);
+wire released_next = load_warp ? head_released : (advance_line ? following_released : current_released);
+
+wire [7:0] base_next = {1'b0, beat_next, 3'd0};
+wire [7:0] end_next = base_next + 8'd8;
+wire known_next = last_next ? ((cum_next > base_next) | (beat_next == 4'd0)) : (cum_next > end_next);
+wire empty_next = last_next & (cum_next == 8'd0);
+
+// An accepted beat frees its entry at the same edge. occupancy + issue never exceeds OUTPUT_DEPTH, so an
+// accept always leaves room, and drain_ready passes only the last two gates.
+wire [2:0] occupancy_issue = occupancy + {2'd0, issue};
+wire credit_next = (occupancy_issue < OUTPUT_DEPTH) | (drain_valid & drain_ready);
+
+wire issue_next = active_next & known_next & credit_next & (empty_next | released_next);
+assign drain_read_next = {4{issue_next & ~empty_next}} & (beat_next[0] ? 4'b1100 : 4'b0011);
+
 // OUTPUT REGISTER AND QUEUE
-// drain_ready only reaches clock gate enables and a few control flops.
+// drain_ready only reaches clock gate enables, a few control flops and drain_read_next.
 
 reg read_valid_1;
 reg read_valid_2;
@@ -187,11 +218,6 @@ kadina_clock_gate control_gate (
     .gated_clk(control_clk)
 );
 
-wire warp_open = warp_active & ~warp_done;
-wire load_warp = ~warp_open & head_valid;
-wire merge_summary = warp_open & ~warp_last & head_valid;
-wire summary_pop = load_warp | merge_summary;
-
 always @(posedge control_clk) begin
     read_side_1 <= issue_side;
     read_side_2 <= read_side_1;
@@ -202,8 +228,14 @@ always @(posedge control_clk) begin
         summary_count <= 4'd0;
         summary_free <= SUMMARY_DEPTH;
         warp_active <= 1'b0;
+        warp_id <= 6'd0;
+        warp_cum <= 8'd0;
         warp_last <= 1'b0;
         beat <= 4'd0;
+        beat_line <= 9'd0;
+        line_released <= 1'b0;
+        issue <= 1'b0;
+        drain_read_valid <= 4'd0;
         occupancy <= 3'd0;
         read_valid_1 <= 1'b0;
         read_valid_2 <= 1'b0;
@@ -224,33 +256,26 @@ always @(posedge control_clk) begin
         summary_free <= summary_free - summary_valid + summary_pop;
 
         if (load_warp) begin
-            warp_active <= 1'b1;
             warp_id <= head_warp;
-            warp_first_line <= head_first_line;
-            warp_cum <= head_cum;
-            warp_last <= head_last;
-            beat <= 4'd0;
-        end else if (warp_done) begin
-            warp_active <= 1'b0;
-        end else begin
-            if (merge_summary) begin
-                warp_cum <= head_cum;
-                warp_last <= head_last;
-            end
-            if (issue) begin
-                beat <= beat + 4'd1;
-            end
         end
+        warp_active <= active_next;
+        warp_cum <= cum_next;
+        warp_last <= last_next;
+        beat <= beat_next;
+        beat_line <= line_next;
+        line_released <= released_next;
+        issue <= issue_next;
+        drain_read_valid <= drain_read_next;
 
         occupancy <= occupancy + issue - accept;
         read_valid_1 <= issue;
         read_valid_2 <= read_valid_1;
 
         if (queue_push) begin
-            queue_write <= (queue_write == QUEUE_DEPTH - 1) ? 2'd0 : queue_write + 2'd1;
+            queue_write <= (queue_write == QUEUE_LAST) ? 2'd0 : queue_write + 2'd1;
         end
         if (queue_pop) begin
-            queue_read <= (queue_read == QUEUE_DEPTH - 1) ? 2'd0 : queue_read + 2'd1;
+            queue_read <= (queue_read == QUEUE_LAST) ? 2'd0 : queue_read + 2'd1;
         end
         queue_count <= queue_count + queue_push - queue_pop;
 

@@ -35,11 +35,13 @@ module kadina_reg_file #(
     localparam [31:0] ID_VALUE = {16'h4B48, 8'h00, LANES[7:0]};
 
     // DECODE
+    // The two low address bits select a byte and are ignored, as for every 32-bit register.
+    wire [15:0] word_addr = {addr[15:2], 2'b00};
     wire write_access = access & write;
-    wire write_control = write_access & (addr == 16'h0004);
-    wire write_warp_count = write_access & (addr == 16'h000C);
-    wire write_error_count = write_access & (addr == 16'h0010);
-    wire write_bist_control = write_access & (addr == 16'h0014);
+    wire write_control = write_access & (word_addr == 16'h0004);
+    wire write_warp_count = write_access & (word_addr == 16'h000C);
+    wire write_error_count = write_access & (word_addr == 16'h0010);
+    wire write_bist_control = write_access & (word_addr == 16'h0014);
     wire start_request = write_bist_control & wdata[16];
 
     // REGISTERS
@@ -113,7 +115,7 @@ module kadina_reg_file #(
 
     // READ MUX
     always @(*) begin
-        case (addr)
+        case (word_addr)
             16'h0000: rdata = ID_VALUE;
             16'h0004: rdata = {31'd0, control_enable};
             16'h0008: rdata = {28'd0, bist_refused, bist_done_flag, bist_engaged, datapath_busy};

@@ -136,7 +136,6 @@ module kadina_tb;
   bit core_reset_at_edge = 1'b1;
   bit any_reset_at_edge = 1'b1;
   bit core_reset_flushed = 1'b0;
-  int core_release_cycle = 0;
 
   logic [63:0] slot_data [SLOTS][4];
   logic [1:0]  slot_size [SLOTS];
@@ -205,7 +204,7 @@ module kadina_tb;
   string mem_fault = "none";
   int    seed = 1;
 
-  function automatic void fail(input string message); /* verilator no_inline_task */
+  function automatic void fail(input string message);
     $display("BENCH FAIL test=%s edge %0d time %0t: %s", test_name, cycle, $time, message);
     $finish;
   endfunction
@@ -230,15 +229,15 @@ module kadina_tb;
 
   // RANDOM HELPERS
 
-  function automatic int chance(input int percent); /* verilator no_inline_task */
+  function automatic int chance(input int percent);
     return ($urandom_range(99, 0) < percent) ? 1 : 0;
   endfunction
 
-  function automatic logic [63:0] random_word(); /* verilator no_inline_task */
+  function automatic logic [63:0] random_word();
     return {$urandom(), $urandom()};
   endfunction
 
-  function automatic logic [7:0] mask_of(input int words); /* verilator no_inline_task */
+  function automatic logic [7:0] mask_of(input int words);
     if (words >= 8)
       return 8'hFF;
     if (words <= 0)
@@ -248,7 +247,7 @@ module kadina_tb;
 
   // SCOREBOARD
 
-  function automatic void update_ready_edges(input int w); /* verilator no_inline_task */
+  function automatic void update_ready_edges(input int w);
     int total;
     bit complete;
     total = warp_words[w];
@@ -261,7 +260,7 @@ module kadina_tb;
     end
   endfunction
 
-  function automatic void record_accepted(input int lane, input record_t item); /* verilator no_inline_task */
+  function automatic void record_accepted(input int lane, input record_t item);
     int s;
     s = item.slot;
     for (int k = 0; k < 4; k++)
@@ -274,7 +273,7 @@ module kadina_tb;
     records_accepted++;
   endfunction
 
-  function automatic void beat_accepted(input beat_t item); /* verilator no_inline_task */
+  function automatic void beat_accepted(input beat_t item);
     int w;
     int s;
     int sz;
@@ -316,7 +315,7 @@ module kadina_tb;
     update_ready_edges(w);
   endfunction
 
-  function automatic void drain_accepted(); /* verilator no_inline_task */
+  function automatic void drain_accepted();
     int w;
     int j;
     int total;
@@ -344,6 +343,8 @@ module kadina_tb;
       fail($sformatf("drain beat warp %0d offset %0d mask %02h last %0d, expected warp %0d offset %0d mask %02h last %0d",
                      snap_drain_warp, snap_drain_offset, snap_drain_mask, snap_drain_last,
                      warp_id[w], j, mask, last));
+    if (vector_mode)
+      vector_compare(warp_id[w], j, mask, last, w, j);
     for (int k = 0; k < 8; k++) begin
       if (mask[k] && snap_drain_data[64 * k +: 64] !== warp_data[w][8 * j + k])
         fail($sformatf("drain warp %0d offset %0d word %0d is %016h, expected %016h",
@@ -364,7 +365,7 @@ module kadina_tb;
     end
   endfunction
 
-  function automatic void flush_core(); /* verilator no_inline_task */
+  function automatic void flush_core();
     lane_queue[0].delete();
     lane_queue[1].delete();
     lane_busy[0] = 1'b0;
@@ -382,12 +383,12 @@ module kadina_tb;
     expected_error_count = '0;
   endfunction
 
-  function automatic bit work_pending(); /* verilator no_inline_task */
+  function automatic bit work_pending();
     return lane_queue[0].size() != 0 || lane_queue[1].size() != 0 || lane_busy[0] || lane_busy[1] ||
            beat_queue.size() != 0 || index_busy || warp_head != warp_tail || beat_in_warp != 0;
   endfunction
 
-  function automatic bit beat_ready(input beat_t item); /* verilator no_inline_task */
+  function automatic bit beat_ready(input beat_t item);
     for (int lane = 0; lane < 8; lane++)
       if (item.active[lane] && slot_pending[item.slot[10 * lane +: 10]] != 0)
         return 1'b0;
@@ -398,7 +399,7 @@ module kadina_tb;
   // Runs on the falling edge: transfers of the last rising edge are committed from the
   // snapshot, outputs are checked, and new inputs are driven for the next rising edge.
 
-  task automatic engine_step(); /* verilator no_inline_task */
+  task automatic engine_step();
     bit discard;
     bit moved;
     record_t head;
@@ -439,9 +440,8 @@ module kadina_tb;
       if (!core_reset_flushed)
         flush_core();
       core_reset_flushed = 1'b1;
-    end else if (core_reset_flushed) begin
+    end else begin
       core_reset_flushed = 1'b0;
-      core_release_cycle = cycle;
     end
     if (cycle >= 4)
       checks_armed = 1'b1;
@@ -452,8 +452,8 @@ module kadina_tb;
     if (ports_closed && (rec0_ready || rec1_ready || idx_ready))
       fail($sformatf("ready high while the ports are closed (rec0 %0d rec1 %0d idx %0d)", rec0_ready, rec1_ready, idx_ready));
 
-    // drain handshake rules
-    if (snap_drain_valid && !snap_drain_ready && !discard && !core_reset_at_edge) begin
+    // drain handshake rules, which a core reset overrides at once
+    if (snap_drain_valid && !snap_drain_ready && !discard && rst_core_n) begin
       if (!drain_valid || drain_warp != snap_drain_warp || drain_offset != snap_drain_offset ||
           drain_mask != snap_drain_mask || drain_last != snap_drain_last || drain_data != snap_drain_data)
         fail("drain beat changed or withdrawn while drain_ready was low");
@@ -530,6 +530,16 @@ module kadina_tb;
     snap_drain_data = drain_data;
   endtask
 
+  // The block may drop its readies and drain_valid as soon as a reset falls, between edges,
+  // so the snapshot is taken again just after each reset assertion.
+  always @(negedge rst_core_n or negedge rst_reg_n) begin
+    #0.002;
+    snap_rec_ready[0] = snap_rec_ready[0] && rec0_ready;
+    snap_rec_ready[1] = snap_rec_ready[1] && rec1_ready;
+    snap_index_ready = snap_index_ready && idx_ready;
+    snap_drain_valid = snap_drain_valid && drain_valid;
+  end
+
   initial begin
     for (int lane = 0; lane < 2; lane++) begin
       rec_valid[lane] = 1'b0;
@@ -593,7 +603,7 @@ module kadina_tb;
 
   // Four-phase access. With immediate set, the request is raised at once instead of at the
   // next falling clk_reg edge, so it can meet the first edge after a reset release.
-  task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] data, input bit immediate); /* verilator no_inline_task */
+  task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] data, input bit immediate);
     int count;
     reg_busy = 1'b1;
     reg_done = 1'b0;
@@ -630,23 +640,23 @@ module kadina_tb;
     reg_busy = 1'b0;
   endtask
 
-  task automatic reg_store(input logic [15:0] addr, input logic [31:0] data); /* verilator no_inline_task */
+  task automatic reg_store(input logic [15:0] addr, input logic [31:0] data);
     reg_access(1'b1, addr, data, 1'b0);
   endtask
 
-  task automatic reg_load(input logic [15:0] addr, output logic [31:0] data); /* verilator no_inline_task */
+  task automatic reg_load(input logic [15:0] addr, output logic [31:0] data);
     reg_access(1'b0, addr, '0, 1'b0);
     data = reg_result;
   endtask
 
-  task automatic reg_expect(input logic [15:0] addr, input logic [31:0] value, input logic [31:0] mask); /* verilator no_inline_task */
+  task automatic reg_expect(input logic [15:0] addr, input logic [31:0] value, input logic [31:0] mask);
     logic [31:0] data;
     reg_load(addr, data);
     if ((data & mask) !== (value & mask))
       fail($sformatf("register 0x%02h reads %08h, expected %08h (mask %08h)", addr, data, value, mask));
   endtask
 
-  task automatic check_reset_values(); /* verilator no_inline_task */
+  task automatic check_reset_values();
     reg_expect(ADDR_ID, ID_VALUE, '1);
     reg_expect(ADDR_CONTROL, 32'h1, '1);
     reg_expect(ADDR_STATUS, 32'h0, '1);
@@ -659,6 +669,8 @@ module kadina_tb;
   // STIMULUS PLANNING
   // A slot is locked by every queued write and every warp that names it, and is written
   // again only when no lock is left, which keeps the slot reuse rule of the index port.
+  // Loops from here on are kept rolled because Verilator inlines a task at every call site,
+  // and the unrolled copies made the build several times slower.
 
   localparam int KIND_RESERVED = 0;         // record already queued for this warp
   localparam int KIND_NEW      = 1;         // queue a fresh record now
@@ -680,32 +692,36 @@ module kadina_tb;
   int   warps_planned = 0;
   int   lines_planned = 0;
 
-  function automatic void clear_plan(); /* verilator no_inline_task */
+  function automatic void clear_plan();
+    /*verilator unroll_disable*/
     for (int lane = 0; lane < 32; lane++) begin
       plan_active[lane] = 1'b0;
       plan_slot[lane] = 0;
       plan_size[lane] = 0;
       plan_kind[lane] = KIND_NEW;
     end
+    /*verilator unroll_disable*/
     for (int b = 0; b < 4; b++)
       plan_gap[b] = 0;
     plan_not_before = 0;
     plan_error_beat = -1;
   endfunction
 
-  function automatic bit slot_free(input int s); /* verilator no_inline_task */
+  function automatic bit slot_free(input int s);
     return slot_lock[s] == 0 && slot_pending[s] == 0 && bank_filter[s % 8];
   endfunction
 
-  function automatic int free_slot(); /* verilator no_inline_task */
+  function automatic int free_slot();
     int s;
     int start;
+    /*verilator unroll_disable*/
     for (int tries = 0; tries < 32; tries++) begin
       s = $urandom_range(slot_limit - 1, 0);
       if (slot_free(s))
         return s;
     end
     start = $urandom_range(slot_limit - 1, 0);
+    /*verilator unroll_disable*/
     for (int k = 0; k < slot_limit; k++) begin
       s = (start + k) % slot_limit;
       if (slot_free(s))
@@ -714,16 +730,17 @@ module kadina_tb;
     return -1;
   endfunction
 
-  function automatic int free_slot_count(); /* verilator no_inline_task */
+  function automatic int free_slot_count();
     int count;
     count = 0;
+    /*verilator unroll_disable*/
     for (int s = 0; s < slot_limit; s++)
       if (slot_free(s))
         count++;
     return count;
   endfunction
 
-  function automatic int next_record_lane(); /* verilator no_inline_task */
+  function automatic int next_record_lane();
     case (record_lane_mode)
       1: return $urandom_range(1, 0);
       2: return 0;
@@ -735,11 +752,12 @@ module kadina_tb;
     endcase
   endfunction
 
-  function automatic void queue_record(input int s, input int size); /* verilator no_inline_task */
+  function automatic void queue_record(input int s, input int size);
     record_t item;
     int lane;
     item.slot = 10'(s);
     item.size = 2'(size);
+    /*verilator unroll_disable*/
     for (int k = 0; k < 4; k++)
       item.data[64 * k +: 64] = random_word();
     item.gap = (record_gap_pct != 0 && chance(record_gap_pct) != 0) ? 16'($urandom_range(record_gap_max, 1)) : 16'd0;
@@ -750,11 +768,12 @@ module kadina_tb;
   endfunction
 
   // Queues the planned warp: fresh records first, then its four index beats.
-  function automatic void queue_warp(input logic [5:0] warp); /* verilator no_inline_task */
+  function automatic void queue_warp(input logic [5:0] warp);
     beat_t beat;
     int lane;
     int words;
     words = 0;
+    /*verilator unroll_disable*/
     for (lane = 0; lane < 32; lane++) begin
       if (plan_active[lane]) begin
         if (plan_kind[lane] == KIND_NEW)
@@ -764,11 +783,13 @@ module kadina_tb;
         words += plan_size[lane] + 1;
       end
     end
+    /*verilator unroll_disable*/
     for (int b = 0; b < 4; b++) begin
       beat = '0;
       beat.warp = (b == plan_error_beat) ? warp ^ 6'h2A : warp;
       beat.gap = 16'(plan_gap[b]);
       beat.not_before = 32'(plan_not_before);
+      /*verilator unroll_disable*/
       for (int i = 0; i < 8; i++) begin
         lane = 8 * b + i;
         if (plan_active[lane]) begin
@@ -786,7 +807,8 @@ module kadina_tb;
     lines_planned += (words + 15) / 16;
   endfunction
 
-  function automatic bit planned_new(input int s, input int lanes); /* verilator no_inline_task */
+  function automatic bit planned_new(input int s, input int lanes);
+    /*verilator unroll_disable*/
     for (int lane = 0; lane < lanes; lane++)
       if (plan_active[lane] && plan_kind[lane] == KIND_NEW && plan_slot[lane] == s)
         return 1'b1;
@@ -794,11 +816,12 @@ module kadina_tb;
   endfunction
 
   // Random warp from free slots. Returns 0 when too few slots are free.
-  function automatic bit plan_random_warp(input int active_pct, input int reread_pct); /* verilator no_inline_task */
+  function automatic bit plan_random_warp(input int active_pct, input int reread_pct);
     int s;
     int need;
     clear_plan();
     need = 0;
+    /*verilator unroll_disable*/
     for (int lane = 0; lane < 32; lane++) begin
       plan_active[lane] = chance(active_pct) != 0;
       if (plan_active[lane])
@@ -806,6 +829,7 @@ module kadina_tb;
     end
     if (free_slot_count() < need + 1)
       return 1'b0;
+    /*verilator unroll_disable*/
     for (int lane = 0; lane < 32; lane++) begin
       if (plan_active[lane]) begin
         s = $urandom_range(slot_limit - 1, 0);
@@ -824,28 +848,29 @@ module kadina_tb;
     end
 
     // The temporary locks only keep one warp from writing a slot that it also reads.
+    /*verilator unroll_disable*/
     for (int lane = 0; lane < 32; lane++)
       if (plan_active[lane])
         slot_lock[plan_slot[lane]]--;
     return 1'b1;
   endfunction
 
-  task automatic tick(input int count); /* verilator no_inline_task */
+  task automatic tick(input int count);
     repeat (count) @(posedge clk_core);
   endtask
 
-  task automatic queue_random_warp(input int active_pct, input int error_beat); /* verilator no_inline_task */
+  task automatic queue_random_warp(input int active_pct, input int error_beat);
     while (!plan_random_warp(active_pct, 0))
       tick(1);
     plan_error_beat = error_beat;
     queue_warp(random_warp_id());
   endtask
 
-  function automatic bit engine_idle(); /* verilator no_inline_task */
+  function automatic bit engine_idle();
     return !work_pending();
   endfunction
 
-  task automatic wait_idle(input int limit); /* verilator no_inline_task */
+  task automatic wait_idle(input int limit);
     int count;
     count = 0;
     while (!engine_idle()) begin
@@ -859,7 +884,7 @@ module kadina_tb;
     end
   endtask
 
-  task automatic wait_records(input int limit); /* verilator no_inline_task */
+  task automatic wait_records(input int limit);
     int count;
     count = 0;
     while (lane_queue[0].size() != 0 || lane_queue[1].size() != 0 || lane_busy[0] || lane_busy[1]) begin
@@ -870,21 +895,12 @@ module kadina_tb;
     end
   endtask
 
-  task automatic queue_preload(input int count, input int size); /* verilator no_inline_task */
-    int s;
-    for (int k = 0; k < count; k++) begin
-      s = free_slot();
-      if (s < 0)
-        fail("no free slot for the preload");
-      queue_record(s, (size < 0) ? $urandom_range(3, 0) : size);
-    end
-  endtask
-
   // Slots that hold a record queued ahead and not yet named by a warp.
   int reserved_slots [$];
 
-  task automatic preload_reserved(input int count, input int size); /* verilator no_inline_task */
+  task automatic preload_reserved(input int count, input int size);
     int s;
+    /*verilator unroll_disable*/
     for (int k = 0; k < count; k++) begin
       s = free_slot();
       if (s < 0)
@@ -894,9 +910,10 @@ module kadina_tb;
     end
   endtask
 
-  function automatic void plan_from_reserved(input int lanes); /* verilator no_inline_task */
+  function automatic void plan_from_reserved(input int lanes);
     int s;
     clear_plan();
+    /*verilator unroll_disable*/
     for (int lane = 0; lane < lanes; lane++) begin
       s = reserved_slots.pop_front();
       plan_active[lane] = 1'b1;
@@ -907,10 +924,12 @@ module kadina_tb;
   endfunction
 
   // Sizes of reserved records that are still queued are taken from the lane queues.
-  function automatic int queued_size(input int s); /* verilator no_inline_task */
+  function automatic int queued_size(input int s);
+    /*verilator unroll_disable*/
     for (int lane = 0; lane < 2; lane++) begin
       if (lane_busy[lane] && lane_item[lane].slot == 10'(s))
         return lane_item[lane].size;
+      /*verilator unroll_disable*/
       foreach (lane_queue[lane][k])
         if (lane_queue[lane][k].slot == 10'(s))
           return lane_queue[lane][k].size;
@@ -918,19 +937,20 @@ module kadina_tb;
     return slot_size[s];
   endfunction
 
-  function automatic void fix_reserved_sizes(); /* verilator no_inline_task */
+  function automatic void fix_reserved_sizes();
+    /*verilator unroll_disable*/
     for (int lane = 0; lane < 32; lane++)
       if (plan_active[lane] && plan_size[lane] < 0)
         plan_size[lane] = queued_size(plan_slot[lane]);
   endfunction
 
-  function automatic logic [5:0] random_warp_id(); /* verilator no_inline_task */
+  function automatic logic [5:0] random_warp_id();
     return 6'($urandom_range(63, 0));
   endfunction
 
   // END OF RUN CHECKS
 
-  task automatic finish_run(); /* verilator no_inline_task */
+  task automatic finish_run();
     wait_idle(20000);
     drain_mode = 0;
     repeat (40) begin
@@ -947,7 +967,7 @@ module kadina_tb;
     $finish;
   endtask
 
-  function automatic real warp_interval(input int first, input int last_warp); /* verilator no_inline_task */
+  function automatic real warp_interval(input int first, input int last_warp);
     return real'(drained_cycle[last_warp] - drained_cycle[first]) / real'(last_warp - first);
   endfunction
 
@@ -955,7 +975,7 @@ module kadina_tb;
 
   int warp_slots [128][32];
 
-  task automatic run_throughput(); /* verilator no_inline_task */
+  task automatic run_throughput();
     int order [32];
     int base;
     int next_warp;
@@ -965,8 +985,10 @@ module kadina_tb;
     preload_reserved(1024, 1);
     wait_records(2000);
     base = warps_drained;
+    /*verilator unroll_disable*/
     for (int w = 0; w < 32; w++) begin
       plan_from_reserved(32);
+      /*verilator unroll_disable*/
       for (int lane = 0; lane < 32; lane++)
         warp_slots[w][lane] = plan_slot[lane];
       queue_warp(random_warp_id());
@@ -977,10 +999,12 @@ module kadina_tb;
     while (next_warp < 64) begin
       tick(1);
       if (warps_drained - base > next_warp - 32) begin
+        /*verilator unroll_disable*/
         for (int lane = 0; lane < 32; lane++)
           order[lane] = warp_slots[next_warp - 32][lane];
         order.shuffle();
         clear_plan();
+        /*verilator unroll_disable*/
         for (int lane = 0; lane < 32; lane++) begin
           plan_active[lane] = 1'b1;
           plan_kind[lane] = KIND_NEW;
@@ -998,15 +1022,18 @@ module kadina_tb;
 
   // STREAM
 
-  task automatic run_stream(); /* verilator no_inline_task */
+  task automatic run_stream();
     int order [1024];
     int base;
+    /*verilator unroll_disable*/
     for (int s = 0; s < 1024; s++)
       order[s] = s;
     order.shuffle();
     base = warps_drained;
+    /*verilator unroll_disable*/
     for (int w = 0; w < 32; w++) begin
       clear_plan();
+      /*verilator unroll_disable*/
       for (int lane = 0; lane < 32; lane++) begin
         plan_active[lane] = 1'b1;
         plan_kind[lane] = KIND_NEW;
@@ -1021,7 +1048,7 @@ module kadina_tb;
 
   // SUSTAINED
 
-  task automatic run_sustained(); /* verilator no_inline_task */
+  task automatic run_sustained();
     int start;
     int base;
     int next_warp;
@@ -1033,9 +1060,11 @@ module kadina_tb;
     wait_records(2000);
     start = cycle + 4;
     base = warps_drained;
+    /*verilator unroll_disable*/
     for (int w = 0; w < 32; w++) begin
       plan_from_reserved(32);
       plan_not_before = start + 10 * w;
+      /*verilator unroll_disable*/
       for (int lane = 0; lane < 32; lane++)
         warp_slots[w][lane] = plan_slot[lane];
       queue_warp(random_warp_id());
@@ -1044,10 +1073,12 @@ module kadina_tb;
     while (next_warp < 48) begin
       tick(1);
       if (warps_drained - base > next_warp - 32) begin
+        /*verilator unroll_disable*/
         for (int lane = 0; lane < 32; lane++)
           order[lane] = warp_slots[next_warp - 32][lane];
         order.shuffle();
         clear_plan();
+        /*verilator unroll_disable*/
         for (int lane = 0; lane < 32; lane++) begin
           plan_active[lane] = 1'b1;
           plan_kind[lane] = KIND_NEW;
@@ -1073,7 +1104,7 @@ module kadina_tb;
 
   // PEAK
 
-  task automatic run_peak(); /* verilator no_inline_task */
+  task automatic run_peak();
     int start_ns;
     int streamed;
     int planned;
@@ -1108,7 +1139,7 @@ module kadina_tb;
 
   // RANDOM
 
-  task automatic random_traffic(input int warps, input int min_lines, input bit errors); /* verilator no_inline_task */
+  task automatic random_traffic(input int warps, input int min_lines, input bit errors);
     int kind;
     int active_pct;
     int b;
@@ -1142,6 +1173,7 @@ module kadina_tb;
         plan_slot[b] = free_slot();
         plan_size[b] = $urandom_range(3, 0);
       end
+      /*verilator unroll_disable*/
       for (int k = 0; k < 4; k++)
         plan_gap[k] = chance(30) != 0 ? $urandom_range(6, 1) : 0;
       if (errors && chance(10) != 0)
@@ -1150,7 +1182,7 @@ module kadina_tb;
     end
   endtask
 
-  task automatic run_random(); /* verilator no_inline_task */
+  task automatic run_random();
     drain_mode = 1;
     drain_ready_pct = 60;
     record_gap_pct = 20;
@@ -1164,17 +1196,20 @@ module kadina_tb;
 
   // CORNERS
 
-  task automatic corner_mixed_warps(); /* verilator no_inline_task */
+  task automatic corner_mixed_warps();
     int s;
     // 31 two-word records and one one-word record, ending inside the last line
+    /*verilator unroll_disable*/
     for (int variant = 0; variant < 2; variant++) begin
       clear_plan();
+      /*verilator unroll_disable*/
       for (int lane = 0; lane < 32; lane++) begin
         plan_active[lane] = 1'b1;
         plan_slot[lane] = free_slot();
         slot_lock[plan_slot[lane]]++;
         plan_size[lane] = (lane == (variant == 0 ? 31 : 7)) ? 0 : 1;
       end
+      /*verilator unroll_disable*/
       for (int lane = 0; lane < 32; lane++)
         slot_lock[plan_slot[lane]]--;
       queue_warp(random_warp_id());
@@ -1198,12 +1233,14 @@ module kadina_tb;
 
   // Quiet-pipeline warps with gaps between the index beats: 16, 8, 8 and 8 words, each
   // beat's reads in distinct banks.
-  task automatic corner_gaps(); /* verilator no_inline_task */
+  task automatic corner_gaps();
     int lane;
     int s;
     latency_check = 1'b1;
+    /*verilator unroll_disable*/
     for (int gap = 0; gap <= 20; gap++) begin
       clear_plan();
+      /*verilator unroll_disable*/
       for (int i = 0; i < 8; i++) begin
         plan_active[i] = 1'b1;
         plan_size[i] = 1;
@@ -1211,6 +1248,7 @@ module kadina_tb;
         plan_slot[i] = free_slot();
         slot_lock[plan_slot[i]]++;
       end
+      /*verilator unroll_disable*/
       for (int i = 0; i < 4; i++) begin
         lane = 8 + 2 * i;
         plan_active[lane] = 1'b1;
@@ -1219,6 +1257,7 @@ module kadina_tb;
         plan_slot[lane] = free_slot();
         slot_lock[plan_slot[lane]]++;
       end
+      /*verilator unroll_disable*/
       for (int i = 0; i < 8; i++) begin
         lane = 16 + i;
         plan_active[lane] = 1'b1;
@@ -1227,6 +1266,7 @@ module kadina_tb;
         plan_slot[lane] = free_slot();
         slot_lock[plan_slot[lane]]++;
       end
+      /*verilator unroll_disable*/
       for (int i = 0; i < 2; i++) begin
         lane = 24 + 3 * i;
         plan_active[lane] = 1'b1;
@@ -1236,13 +1276,16 @@ module kadina_tb;
         slot_lock[plan_slot[lane]]++;
       end
       bank_filter = 8'hFF;
+      /*verilator unroll_disable*/
       for (lane = 0; lane < 32; lane++)
         if (plan_active[lane])
           slot_lock[plan_slot[lane]]--;
+      /*verilator unroll_disable*/
       for (int b = 1; b < 4; b++)
         plan_gap[b] = gap;
 
       // records first, so that only the index gaps set the timing
+      /*verilator unroll_disable*/
       for (lane = 0; lane < 32; lane++) begin
         if (plan_active[lane]) begin
           queue_record(plan_slot[lane], plan_size[lane]);
@@ -1259,7 +1302,7 @@ module kadina_tb;
 
   // Both lanes write four-word records to banks 0 and 1 while each index beat names the two
   // records of the cycle before.
-  task automatic corner_bank_hammer(); /* verilator no_inline_task */
+  task automatic corner_bank_hammer();
     int lane;
     int target;
     slot_limit = 512;
@@ -1271,7 +1314,9 @@ module kadina_tb;
       if (free_slot_count() < 8 || lane_queue[0].size() + lane_queue[1].size() > 4)
         continue;
       clear_plan();
+      /*verilator unroll_disable*/
       for (int b = 0; b < 4; b++) begin
+        /*verilator unroll_disable*/
         for (int i = 0; i < 2; i++) begin
           lane = 8 * b + 3 * i;
           plan_active[lane] = 1'b1;
@@ -1280,6 +1325,7 @@ module kadina_tb;
           slot_lock[plan_slot[lane]]++;
         end
       end
+      /*verilator unroll_disable*/
       for (lane = 0; lane < 32; lane++)
         if (plan_active[lane])
           slot_lock[plan_slot[lane]]--;
@@ -1290,11 +1336,12 @@ module kadina_tb;
     wait_idle(3000);
   endtask
 
-  task automatic corner_late_beats(); /* verilator no_inline_task */
+  task automatic corner_late_beats();
     latency_check = 1'b1;
 
     // eight one-word records, then three empty beats 100 edges later
     clear_plan();
+    /*verilator unroll_disable*/
     for (int i = 0; i < 8; i++) begin
       plan_active[i] = 1'b1;
       plan_size[i] = 0;
@@ -1309,6 +1356,7 @@ module kadina_tb;
 
     // one one-word record a beat, beats 8 edges apart
     clear_plan();
+    /*verilator unroll_disable*/
     for (int b = 0; b < 4; b++) begin
       plan_active[8 * b + b] = 1'b1;
       plan_size[8 * b + b] = 0;
@@ -1323,7 +1371,7 @@ module kadina_tb;
     latency_check = 1'b0;
   endtask
 
-  task automatic run_corners(); /* verilator no_inline_task */
+  task automatic run_corners();
     corner_mixed_warps();
     corner_gaps();
     corner_bank_hammer();
@@ -1332,20 +1380,23 @@ module kadina_tb;
 
   // REGISTERS
 
-  function automatic int drained_since(input int first, input int from_cycle); /* verilator no_inline_task */
+  function automatic int drained_since(input int first, input int from_cycle);
     int count;
     count = 0;
+    /*verilator unroll_disable*/
     for (int w = first; w < warps_drained; w++)
       if (drained_cycle[w % 8192] >= from_cycle)
         count++;
     return count;
   endfunction
 
-  task automatic run_registers(); /* verilator no_inline_task */
+  task automatic run_registers();
     logic [31:0] value;
     int first;
     int low;
     int high;
+    int request;
+    int acknowledge;
 
     check_reset_values();
 
@@ -1377,6 +1428,7 @@ module kadina_tb;
     reg_expect(ADDR_WARP_COUNT | 16'h1, 32'h0000_0077, '1);
 
     // unmapped addresses read 0 and writes to them land nowhere
+    /*verilator unroll_disable*/
     for (int bit_index = 5; bit_index < 16; bit_index++) begin
       reg_store(ADDR_CONTROL ^ 16'(1 << bit_index), 32'h0);
       reg_store(ADDR_WARP_COUNT ^ 16'(1 << bit_index), 32'hDEAD_0000 + bit_index);
@@ -1395,6 +1447,7 @@ module kadina_tb;
     expected_warp_count = 32'hFFFF_FFFE;
     reg_store(ADDR_ERROR_COUNT, 32'hFFFF_FFFF);
     expected_error_count = 32'hFFFF_FFFF;
+    /*verilator unroll_disable*/
     for (int w = 0; w < 4; w++)
       queue_random_warp(40, (w < 2) ? w + 1 : -1);
     wait_idle(2000);
@@ -1431,6 +1484,7 @@ module kadina_tb;
     // drained from some edge between the request and the acknowledge. The window opens a few
     // edges early for the pipeline between the drain port and the counter.
     drain_mode = 2;
+    /*verilator unroll_disable*/
     for (int w = 0; w < 24; w++) begin
       clear_plan();
       queue_warp(random_warp_id());
@@ -1439,21 +1493,23 @@ module kadina_tb;
     drain_mode = 0;
     first = warps_drained;
     reg_store(ADDR_WARP_COUNT, 32'd1000);
+    request = reg_request_cycle;
+    acknowledge = reg_ack_cycle;
     wait_idle(2000);
     reg_load(ADDR_WARP_COUNT, value);
-    low = drained_since(first, reg_ack_cycle);
-    high = drained_since(first, reg_request_cycle - 4);
+    low = drained_since(first, acknowledge);
+    high = drained_since(first, request - 4);
     $display("registers: WARP_COUNT %0d after a write of 1000 met by %0d to %0d later increments", value, low, high);
     if (value < 32'd1000 + low || value > 32'd1000 + high)
       fail($sformatf("WARP_COUNT %0d after a write of 1000 and %0d to %0d later increments", value, low, high));
-    if (high == drained_since(first, reg_ack_cycle + 1) && high == low)
+    if (high == low)
       fail("no increment fell inside the write window");
     expected_warp_count = value;
   endtask
 
   // BIST
 
-  task automatic run_bist(); /* verilator no_inline_task */
+  task automatic run_bist();
     logic [31:0] status;
     logic [31:0] expected_result;
     int start_cycle;
@@ -1468,6 +1524,7 @@ module kadina_tb;
 
     // a start with traffic in flight is refused
     drain_mode = 2;
+    /*verilator unroll_disable*/
     for (int w = 0; w < 3; w++)
       queue_random_warp(50, -1);
     while (beat_queue.size() != 0 || index_busy)
@@ -1482,6 +1539,7 @@ module kadina_tb;
     // an accepted start closes every port for the whole run
     reg_store(ADDR_BIST_CONTROL, 32'h0001_0FFF);
     start_cycle = reg_ack_cycle;
+    /*verilator unroll_disable*/
     for (int s = 0; s < SLOTS; s++)
       slot_valid[s] = 1'b0;
     ports_closed = 1'b1;
@@ -1513,6 +1571,7 @@ module kadina_tb;
 
     // traffic after BIST
     wait_idle(2000);
+    /*verilator unroll_disable*/
     for (int w = 0; w < 3; w++)
       queue_random_warp(60, -1);
   endtask
@@ -1521,10 +1580,11 @@ module kadina_tb;
 
   // Warp for the first edge after a release: beat 0 is empty, so it can be offered at once,
   // and beats 1 to 3 name records offered on both lanes at the same edge.
-  function automatic void queue_release_warp(); /* verilator no_inline_task */
+  function automatic void queue_release_warp();
     int lane;
     record_lane_mode = 0;
     clear_plan();
+    /*verilator unroll_disable*/
     for (int b = 1; b < 4; b++) begin
       lane = 8 * b + b;
       plan_active[lane] = 1'b1;
@@ -1532,21 +1592,22 @@ module kadina_tb;
       plan_slot[lane] = free_slot();
       slot_lock[plan_slot[lane]]++;
     end
+    /*verilator unroll_disable*/
     for (int b = 1; b < 4; b++)
       slot_lock[plan_slot[8 * b + b]]--;
     queue_warp(random_warp_id());
   endfunction
 
-  task automatic expect_offers_at_release(); /* verilator no_inline_task */
+  task automatic expect_offers_at_release();
     if (!(lane_busy[0] && lane_busy[1] && index_busy))
-      fail("bench has no record or index beat offered at the reset release");
+      fail($sformatf("bench has no record or index beat offered at the reset release (%0d %0d %0d)", lane_busy[0], lane_busy[1], index_busy));
     reopen_records = records_accepted;
     reopen_beats = beats_accepted;
     ready_reopen_limit = cycle + 8;
   endtask
 
   // Core reset alone in mid-traffic.
-  task automatic core_reset_mid_traffic(); /* verilator no_inline_task */
+  task automatic core_reset_mid_traffic();
     drain_mode = 1;
     queue_random_warp(70, -1);
     queue_random_warp(70, -1);
@@ -1572,13 +1633,17 @@ module kadina_tb;
   endtask
 
   // Register reset alone while a write is in flight: the datapath keeps going.
-  task automatic reg_reset_mid_access(); /* verilator no_inline_task */
+  task automatic reg_reset_mid_access();
     logic [31:0] value;
     drain_mode = 1;
     reg_store(ADDR_ERROR_COUNT, 32'h0);
-    for (int w = 0; w < 3; w++)
+
+    // records go first, so that index beats are still offered when the ports close
+    record_lane_mode = 1;
+    /*verilator unroll_disable*/
+    for (int w = 0; w < 6; w++)
       queue_random_warp(70, -1);
-    tick(20);
+    wait_records(1000);
     fork
       reg_access(1'b1, ADDR_ERROR_COUNT, 32'h0000_0007, 1'b0);
     join_none
@@ -1605,9 +1670,10 @@ module kadina_tb;
     reg_expect(ADDR_WARP_COUNT, expected_warp_count, '1);
   endtask
 
-  task automatic run_reset(); /* verilator no_inline_task */
+  task automatic run_reset();
     core_reset_mid_traffic();
     reg_reset_mid_access();
+    /*verilator unroll_disable*/
     for (int w = 0; w < 3; w++)
       queue_random_warp(70, -1);
   endtask
@@ -1617,7 +1683,7 @@ module kadina_tb;
   localparam real RESET_MIN_NS = 20.0;
 
   // kind 0 core reset alone, 1 register reset alone, 2 both
-  task automatic pulse_reset(input int kind); /* verilator no_inline_task */
+  task automatic pulse_reset(input int kind);
     if (kind != 0)
       reg_abort = 1'b1;
     if (kind != 1)
@@ -1637,7 +1703,7 @@ module kadina_tb;
     reg_abort = 1'b0;
   endtask
 
-  task automatic random_start_state(); /* verilator no_inline_task */
+  task automatic random_start_state();
     logic [31:0] value;
     drain_mode = 1;
     reg_store(ADDR_BIST_CONTROL, 32'($urandom_range(32'hFFF, 1)));
@@ -1648,19 +1714,21 @@ module kadina_tb;
     reg_store(ADDR_WARP_COUNT, value);
     expected_warp_count = value;
     reg_store(ADDR_CONTROL, 32'h1);
+    /*verilator unroll_disable*/
     for (int w = 0; w < 3; w++)
       queue_random_warp(60, (chance(50) != 0) ? 2 : -1);
     tick($urandom_range(120, 5));
     #(0.17 * period_ns + 0.01 * $urandom_range(60, 0));
   endtask
 
-  task automatic run_reset_min(); /* verilator no_inline_task */
+  task automatic run_reset_min();
     logic [31:0] value;
     logic [31:0] previous;
     logic [31:0] written;
     int length;
 
     // each kind from a random start state
+    /*verilator unroll_disable*/
     for (int kind = 0; kind < 3; kind++) begin
       random_start_state();
       pulse_reset(kind);
@@ -1691,7 +1759,9 @@ module kadina_tb;
 
     // a reset asserted in each cycle of a transfer
     previous = 32'h0;
+    /*verilator unroll_disable*/
     for (int kind = 0; kind < 3; kind++) begin
+      /*verilator unroll_disable*/
       for (int step = 0; step <= length; step++) begin
         written = 32'hC0DE_0000 + 32'(16 * kind + step);
         @(negedge clk_reg);
@@ -1716,26 +1786,132 @@ module kadina_tb;
 
     // traffic afterwards
     drain_mode = 1;
+    /*verilator unroll_disable*/
     for (int w = 0; w < 4; w++)
       queue_random_warp(70, -1);
   endtask
 
   // VECTORS
-  // Line formats are those of model/vectors.py. Records: one per line, {wait_drained[15:0],
-  // lane[3:0], slot[11:0], size[3:0], word3, word2, word1, word0}. Index beats: {wait_records[23:0],
-  // warp[7:0], active[7:0], sizes[15:0], slots[79:0]}. Expected drain beats: {warp[7:0], offset[7:0],
-  // mask[7:0], last[7:0], word7 .. word0} with words outside the mask zero.
+  // Formats as written by model/vectors.py. Records: wait_drained[7:0], lane[3:0], slot[11:0],
+  // size[3:0], data[255:0]. Index beats: wait_records[15:0], warp[7:0], active[7:0], slot[79:0],
+  // size[15:0]. Drain beats: warp[7:0], offset[3:0], last[3:0], mask[7:0], data[511:0].
 
   localparam int VECTOR_RECORDS = 4096;
   localparam int VECTOR_BEATS = 1024;
   localparam int VECTOR_DRAIN = 4096;
 
-  logic [307:0] vector_records [VECTOR_RECORDS];
-  logic [151:0] vector_index [VECTOR_BEATS];
-  logic [543:0] vector_expected [VECTOR_DRAIN];
+  logic [283:0] vector_records [VECTOR_RECORDS];
+  logic [127:0] vector_index [VECTOR_BEATS];
+  logic [535:0] vector_expected [VECTOR_DRAIN];
+  bit vector_mode = 1'b0;
+  int vector_drain_count = 0;
+  int vector_drain_base = 0;
 
-  task automatic run_vectors(); /* verilator no_inline_task */
-    fail("vectors: no vector files to read");
+  // Unread entries keep the all-ones fill, which no line of the files can hold.
+  function automatic int vector_length(input int kind);
+    int count;
+    count = 0;
+    case (kind)
+      0: while (count < VECTOR_RECORDS && vector_records[count] !== '1) count++;
+      1: while (count < VECTOR_BEATS && vector_index[count] !== '1) count++;
+      default: while (count < VECTOR_DRAIN && vector_expected[count] !== '1) count++;
+    endcase
+    return count;
+  endfunction
+
+  // Compares the scoreboard's expectation of a drain beat with the expected file.
+  function automatic void vector_compare(input int warp, input int offset, input logic [7:0] mask, input bit last,
+                                         input int w, input int j);
+    logic [535:0] line;
+    int index;
+    index = drain_beats - vector_drain_base;
+    if (index >= vector_drain_count)
+      fail($sformatf("drain beat %0d beyond the %0d of the expected file", index, vector_drain_count));
+    line = vector_expected[index];
+    if (line[535:528] != 8'(warp) || line[527:524] != 4'(offset) || line[523:520] != 4'(last) || line[519:512] != mask)
+      fail($sformatf("expected file beat %0d is warp %0d offset %0d last %0d mask %02h, scoreboard has warp %0d offset %0d last %0d mask %02h",
+                     index, line[535:528], line[527:524], line[523:520], line[519:512], warp, offset, last, mask));
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++)
+      if (mask[k] && line[64 * k +: 64] !== warp_data[w][8 * j + k])
+        fail($sformatf("expected file beat %0d word %0d is %016h, scoreboard has %016h",
+                       index, k, line[64 * k +: 64], warp_data[w][8 * j + k]));
+  endfunction
+
+  task automatic run_vectors();
+    int record_count;
+    int beat_count;
+    int next_record;
+    int next_beat;
+    int base_records;
+    int base_warps;
+    int errors;
+    logic [283:0] line;
+    record_t item;
+    beat_t beat;
+
+    /*verilator unroll_disable*/
+    for (int k = 0; k < VECTOR_RECORDS; k++)
+      vector_records[k] = '1;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < VECTOR_BEATS; k++)
+      vector_index[k] = '1;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < VECTOR_DRAIN; k++)
+      vector_expected[k] = '1;
+    $readmemh("tests/cases/random_records.hex", vector_records);
+    $readmemh("tests/cases/random_index.hex", vector_index);
+    $readmemh("tests/cases/random_expected.hex", vector_expected);
+    record_count = vector_length(0);
+    beat_count = vector_length(1);
+    vector_drain_count = vector_length(2);
+    if (record_count == 0 || beat_count == 0 || vector_drain_count == 0)
+      fail($sformatf("vectors: read %0d records, %0d index beats, %0d drain beats", record_count, beat_count, vector_drain_count));
+    $display("vectors: %0d records, %0d index beats, %0d drain beats", record_count, beat_count, vector_drain_count);
+
+    vector_mode = 1'b1;
+    vector_drain_base = drain_beats;
+    base_records = records_accepted;
+    base_warps = warps_drained;
+    errors = expected_error_count;
+    drain_mode = 1;
+    drain_ready_pct = 80;
+    next_record = 0;
+    next_beat = 0;
+    while (next_record < record_count || next_beat < beat_count) begin
+      tick(1);
+
+      // records in file order, each once its warps have drained
+      while (next_record < record_count && warps_drained - base_warps >= int'(vector_records[next_record][283:276])) begin
+        line = vector_records[next_record];
+        item.slot = line[269:260];
+        item.size = line[257:256];
+        item.data = line[255:0];
+        item.gap = 16'd0;
+        if (line[271:270] != 2'b00 || line[259:258] != 2'b00 || line[275:272] > 4'd1)
+          fail($sformatf("vectors: bad record line %0d", next_record));
+        lane_queue[line[272]].push_back(item);
+        slot_pending[item.slot]++;
+        next_record++;
+      end
+
+      // index beats once enough records are in
+      while (next_beat < beat_count && records_accepted - base_records >= int'(vector_index[next_beat][127:112])) begin
+        beat = '0;
+        beat.warp = vector_index[next_beat][109:104];
+        beat.active = vector_index[next_beat][103:96];
+        beat.slot = vector_index[next_beat][95:16];
+        beat.size = vector_index[next_beat][15:0];
+        beat_queue.push_back(beat);
+        next_beat++;
+      end
+    end
+    wait_idle(20000);
+    if (drain_beats - vector_drain_base != vector_drain_count)
+      fail($sformatf("vectors: %0d drain beats against %0d in the expected file", drain_beats - vector_drain_base, vector_drain_count));
+    $display("vectors: %0d drain beats agree with the expected file, %0d warp id errors", vector_drain_count,
+             expected_error_count - errors);
+    vector_mode = 1'b0;
   endtask
 
   // MAIN

@@ -598,9 +598,6 @@ task run_phase;
             cycle;
         if (idle_edges >= 2000)
             fail("no progress for 2000 cycles");
-        record_valid = 8'd0;
-        bank_write_valid = 8'd0;
-        release_valid = 1'b0;
         cycle;
         cycle;
         if (window_free != WINDOW || picker_busy)
@@ -630,12 +627,12 @@ task measure;
         phase_reads = 0;
         phase_words = 0;
         idle_edges = 0;
-        while (phase_sent < 1024)
+        while (phase_sent < 1024 && idle_edges < 2000)
             cycle;
         reads_before = phase_reads;
         words_before = phase_words;
         first_edge = edge_count;
-        while (phase_sent < phase_records)
+        while (phase_sent < phase_records && idle_edges < 2000)
             cycle;
         window_edges = edge_count - first_edge;
         $display("picks per cycle, two-word records, %0s, release after %0d cycles: %0d.%02d reads, %0d.%02d words",

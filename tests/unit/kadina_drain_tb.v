@@ -36,6 +36,7 @@ reg drain_ready = 1'b0;
 
 wire [3:0] summary_free;
 wire [3:0] drain_read_valid;
+wire [3:0] drain_read_next;
 wire [7:0] drain_read_addr;
 wire drain_valid;
 wire [5:0] drain_warp;
@@ -59,8 +60,8 @@ kadina_drain dut (
     .summary_last(summary_last),
     .summary_free(summary_free),
     .lines_released(lines_released),
-    .stage_write_valid(stage_write_valid),
     .drain_read_valid(drain_read_valid),
+    .drain_read_next(drain_read_next),
     .drain_read_addr(drain_read_addr),
     .stage_read_data(stage_read_data),
     .drain_valid(drain_valid),
@@ -172,6 +173,7 @@ reg [7:0] port_addr [0:3];
 reg [3:0] sampled_read = 4'd0;
 reg [3:0] sampled_write = 4'd0;
 reg [7:0] sampled_addr = 8'd0;
+reg [3:0] promised_read = 4'd0;             // drain_read_next of the last cycle
 
 // STATE
 
@@ -301,6 +303,18 @@ task automatic check_cycle;
             end
         end
 
+        // The bench writer masks its writes with the promised pair, so the promise must hold.
+        if (drain_read_valid !== promised_read) begin
+            $display("ERROR cycle %0d: read request %b, announced %b a cycle ahead", cycle, drain_read_valid,
+                     promised_read);
+            errors = errors + 1;
+        end
+        if (drain_read_next !== 4'b0000 && drain_read_next !== 4'b0011 && drain_read_next !== 4'b1100) begin
+            $display("ERROR cycle %0d: announced read %b is not a macro pair", cycle, drain_read_next);
+            errors = errors + 1;
+        end
+        promised_read = drain_read_next;
+
         // reads never share a macro with a write
         for (macro = 0; macro < 4; macro = macro + 1) begin
             if (drain_read_valid[macro] === 1'b1 && stage_write_valid[macro] === 1'b1) begin
@@ -388,9 +402,10 @@ task automatic drive_cycle;
             end
         end
 
+        // bench writer, registered a cycle ahead and kept off the announced read pair
         stage_write_valid = 4'd0;
         for (macro = 0; macro < 4; macro = macro + 1) begin
-            if ($urandom % 100 < write_percent) begin
+            if ($urandom % 100 < write_percent && !promised_read[macro]) begin
                 stage_write_valid[macro] = 1'b1;
             end
         end
@@ -437,7 +452,7 @@ initial begin
     $display("random: %0d warps, %0d beats, %0d lines (%0d drained) in %0d cycles", warp_count, accepted, line_count,
              drained_lines, cycle);
 
-    // sustained stream with drain_ready high
+    // sustained stream with drain_ready high, under full write pressure
     phase_first_beat = beat_count;
     for (warp = 0; warp < STREAM_WARPS; warp = warp + 1) begin
         add_warp((warp % 4 == 0) ? 4 : 3);
@@ -445,7 +460,7 @@ initial begin
     stream_beats = beat_count - phase_first_beat;
     stream_mode = 1;
     ready_percent = 100;
-    write_percent = 0;
+    write_percent = 100;
     release_percent = 100;
     first_accept = -1;
     run_phase(20000);

@@ -7,13 +7,23 @@ localparam INDEX_BITS = $clog2(LANES);
 localparam SWITCHES = LANES / 2;
 localparam WIDTH = 64 * LANES;
 localparam READ_DELAY = 2;   // pick at edge 4, read data sampled at edge 7
-localparam CHECK_DELAY = 3 + INDEX_BITS;   // output register at edge 11 for 16 lanes
+localparam CHECK_DELAY = 4 + INDEX_BITS;   // output register at edge 12 for 16 lanes
 localparam STRUCTURED = 2 * LANES + 8;
 
 reg clk = 1'b0;
 reg rst = 1'b1;
 reg [LANES-1:0] in_valid = {LANES{1'b0}};
 reg [4*LANES-1:0] in_dest = {4*LANES{1'b0}};
+reg [LANES-1:0] out_used;
+integer used_lane;
+
+// outputs filled by the pick, as the picker registers them
+always @* begin
+    out_used = {LANES{1'b0}};
+    for (used_lane = 0; used_lane < LANES; used_lane = used_lane + 1)
+        if (in_valid[used_lane])
+            out_used[in_dest[4*used_lane +: 4]] = 1'b1;
+end
 reg read_valid_d = 1'b0;
 reg [WIDTH-1:0] read_data = {WIDTH{1'b0}};
 
@@ -34,6 +44,7 @@ kadina_routing_unit #(
     .test_enable(1'b0),
     .in_valid(in_valid),
     .in_dest(in_dest),
+    .out_used(out_used),
     .setting_col1(setting_col1),
     .setting_col2(setting_col2),
     .setting_col3(setting_col3),
@@ -205,9 +216,14 @@ endtask
 integer cycle = 0;
 integer checked_picks = 0;
 integer checked_words = 0;
+integer checked_free = 0;
 integer valid_words;
+integer free_words;
 integer slot;
+integer free_input;
+integer free_output;
 reg [INDEX_BITS-1:0] target;
+reg [LANES-1:0] output_taken;
 
 // Inputs change and outputs are sampled at the falling edge to stay clear of
 // the ordering of testbench and design processes at the rising edge.
@@ -236,8 +252,39 @@ initial begin
                     end
                 end
             end
+
+            // k-th free input lands on the k-th free output
+            output_taken = {LANES{1'b0}};
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                if (history_valid[slot][lane]) begin
+                    output_taken[history_dest[slot][4*lane +: INDEX_BITS]] = 1'b1;
+                end
+            end
+            free_words = 0;
+            free_output = 0;
+            if (valid_words > 0) begin
+                for (free_input = 0; free_input < LANES; free_input = free_input + 1) begin
+                    if (!history_valid[slot][free_input]) begin
+                        while (output_taken[free_output]) begin
+                            free_output = free_output + 1;
+                        end
+                        if (net_data[64*free_output +: 64] !== history_data[slot][64*free_input +: 64]) begin
+                            $display("pick %0d: free input %0d to free output %0d expected %h got %h",
+                                     cycle - CHECK_DELAY, free_input, free_output,
+                                     history_data[slot][64*free_input +: 64], net_data[64*free_output +: 64]);
+                            $display("valid %b dest %h", history_valid[slot], history_dest[slot]);
+                            $display("UNIT FAIL");
+                            $finish;
+                        end
+                        free_output = free_output + 1;
+                        free_words = free_words + 1;
+                    end
+                end
+            end
+
             checked_picks = checked_picks + 1;
             checked_words = checked_words + valid_words;
+            checked_free = checked_free + free_words;
         end
 
         // read data two cycles after its pick
@@ -265,8 +312,9 @@ initial begin
         cycle = cycle + 1;
     end
 
-    $display("lanes %0d, permutations checked %0d, words checked %0d", LANES, checked_picks, checked_words);
-    if (checked_picks < PICKS || checked_words == 0) begin
+    $display("lanes %0d, permutations checked %0d, words checked %0d, free lanes checked %0d",
+             LANES, checked_picks, checked_words, checked_free);
+    if (checked_picks < PICKS || checked_words == 0 || checked_free == 0) begin
         $display("UNIT FAIL");
     end else begin
         $display("UNIT PASS");

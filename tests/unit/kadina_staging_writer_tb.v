@@ -3,7 +3,7 @@
 module kadina_staging_writer_tb;
 
 parameter LINE_BUFFERS = 6;
-parameter NETWORK_DELAY = 7;
+parameter NETWORK_DELAY = 8;
 parameter RANDOM_WARPS = 400;
 parameter SPACED_WARPS = 24;
 
@@ -21,6 +21,7 @@ reg [1023:0] net_data = 1024'd0;
 reg close_valid = 1'b0;
 reg [8:0] close_line = 9'd0;
 reg [15:0] close_mask = 16'd0;
+reg [3:0] drain_read_next = 4'd0;
 
 wire [3:0] close_free;
 wire [3:0] stage_write_valid;
@@ -46,6 +47,7 @@ kadina_staging_writer #(
     .close_line(close_line),
     .close_mask(close_mask),
     .close_free(close_free),
+    .drain_read_next(drain_read_next),
     .stage_write_valid(stage_write_valid),
     .stage_write_addr(stage_write_addr),
     .stage_write_data(stage_write_data),
@@ -74,6 +76,7 @@ integer word_position [0:MAX_WORDS-1];
 reg [3:0] word_group [0:MAX_WORDS-1];
 integer word_store_edge [0:MAX_WORDS-1];
 integer word_written_edge [0:MAX_WORDS-1];
+integer word_held_edge [0:MAX_WORDS-1];         // last cycle its ready row lost the port to a drain read
 
 reg [15:0] line_final [0:MAX_LINES-1];
 integer line_close_edge [0:MAX_LINES-1];
@@ -118,6 +121,16 @@ integer pick_percent = 70;
 integer gap = 0;
 integer spaced_mode = 0;
 reg expect_release = 1'b0;
+reg release_pending = 1'b0;
+
+// DRAIN READS
+// drain_read_next is driven a cycle ahead, read_now is the pair the drain reads in this cycle.
+reg [3:0] read_now = 4'd0;
+integer read_percent = 0;
+integer read_half = 0;
+integer held_rows = 0;
+integer held_words = 0;
+integer held_latency_worst = 0;
 
 // WARP GENERATION
 
@@ -158,6 +171,7 @@ task automatic add_warp(input integer pattern);
                     word_position[word_count] = cum % 16;
                     word_store_edge[word_count] = -1;
                     word_written_edge[word_count] = -1;
+                    word_held_edge[word_count] = -1;
                     word_count = word_count + 1;
                     cum = cum + 1;
                 end
@@ -199,6 +213,24 @@ task automatic add_warp(input integer pattern);
         line_count = first_line + closed;
     end
 endtask
+
+// A line may be released once it is closed and every final word is written, both by this cycle.
+function automatic integer line_releasable(input integer line);
+    integer position;
+    integer word;
+    begin
+        line_releasable = (line < line_count && line_close_edge[line] >= 0 && line_close_edge[line] <= cycle);
+        for (position = 0; position < 16; position = position + 1) begin
+            if (line_releasable && line_final[line][position]) begin
+                word = occupant[line % LINE_BUFFERS][position];
+                if (word < 0 || word_line[word] != line || word_written_edge[word] < 0 ||
+                    word_written_edge[word] > cycle) begin
+                    line_releasable = 0;
+                end
+            end
+        end
+    end
+endfunction
 
 // CHECKS AT EACH EDGE
 // Called in the middle of the cycle, so every DUT output shows what the next edge captures.
@@ -260,10 +292,21 @@ task automatic check_edge;
                 end
             end
 
-            if (stage_write_valid[macro] !== (oldest >= 0)) begin
-                $display("ERROR cycle %0d: macro %0d write valid %b, expected %0d", cycle, macro,
-                         stage_write_valid[macro], oldest >= 0);
+            if (stage_write_valid[macro] === 1'b1 && read_now[macro]) begin
+                $display("ERROR cycle %0d: macro %0d written while the drain reads it", cycle, macro);
                 errors = errors + 1;
+            end else if (stage_write_valid[macro] !== (oldest >= 0 && !read_now[macro])) begin
+                $display("ERROR cycle %0d: macro %0d write valid %b, expected %0d", cycle, macro,
+                         stage_write_valid[macro], oldest >= 0 && !read_now[macro]);
+                errors = errors + 1;
+            end else if (oldest >= 0 && read_now[macro]) begin
+                held_rows = held_rows + 1;
+                for (slot = 0; slot < 4; slot = slot + 1) begin
+                    word = occupant[oldest_buffer][4 * macro + slot];
+                    if (word >= 0 && word_line[word] == oldest && word_written_edge[word] < 0) begin
+                        word_held_edge[word] = cycle;
+                    end
+                end
             end else if (oldest >= 0) begin
                 row_writes = row_writes + 1;
                 if (stage_write_addr[8 * macro +: 8] !== oldest[7:0]) begin
@@ -284,6 +327,12 @@ task automatic check_edge;
                             rewrites = rewrites + 1;
                         end else begin
                             word_written_edge[word] = cycle + 1;
+                            if (word_held_edge[word] >= 0) begin
+                                held_words = held_words + 1;
+                                if (cycle - word_held_edge[word] > held_latency_worst) begin
+                                    held_latency_worst = cycle - word_held_edge[word];
+                                end
+                            end
                             if (cycle + 1 - word_store_edge[word] > latency_worst) begin
                                 latency_worst = cycle + 1 - word_store_edge[word];
                             end
@@ -341,21 +390,10 @@ task automatic check_edge;
             end
         end
 
-        // release expected at the coming edge
-        expect_release = 1'b0;
-        if (lines_done < line_count && line_close_edge[lines_done] >= 0 && line_close_edge[lines_done] <= cycle) begin
-            expect_release = 1'b1;
-            buffer = lines_done % LINE_BUFFERS;
-            for (position = 0; position < 16; position = position + 1) begin
-                if (line_final[lines_done][position]) begin
-                    word = occupant[buffer][position];
-                    if (word < 0 || word_line[word] != lines_done || word_written_edge[word] < 0 ||
-                        word_written_edge[word] > cycle) begin
-                        expect_release = 1'b0;
-                    end
-                end
-            end
-        end
+        // The release at the coming edge was decided at the last one, from the head line or, after a
+        // release, from the line behind it.
+        expect_release = release_pending;
+        release_pending = release_pending ? line_releasable(lines_done + 1) : line_releasable(lines_done);
     end
 endtask
 
@@ -390,7 +428,10 @@ task automatic drive_cycle;
             gap = spaced_mode ? 7 : (($urandom % 4 == 0) ? $urandom % 6 : 0);
         end
 
-        // pick at most one word per position, oldest line first
+        // pick at most one word per position, oldest line first, at a rate that changes now and then
+        if (!spaced_mode && cycle % 64 == 0) begin
+            pick_percent = 20 + $urandom % 81;
+        end
         out_valid = 16'd0;
         for (position = 0; position < 16; position = position + 1) begin
             pipe[0][position] = -1;
@@ -412,6 +453,17 @@ task automatic drive_cycle;
             end
             word = pipe[NETWORK_DELAY][position];
             net_data[64 * position +: 64] = (word >= 0) ? word_data[word] : {$urandom, $urandom};
+        end
+
+        // Drain reads come in runs of alternating pairs, as a drain issuing beats back to back does.
+        read_now = drain_read_next;
+        if (!spaced_mode && cycle % 64 == 32) begin
+            read_percent = ($urandom % 4 == 0) ? 0 : $urandom % 101;
+        end
+        drain_read_next = 4'd0;
+        if ($urandom % 100 < read_percent) begin
+            drain_read_next = read_half ? 4'b1100 : 4'b0011;
+            read_half = ($urandom % 8 == 0) ? read_half : 1 - read_half;
         end
 
         // line closes, admitted beats only
@@ -484,9 +536,12 @@ initial begin
         add_warp((index == 0) ? 1 : (index == 1) ? 2 : 0);
     end
     pick_percent = 70;
+    read_percent = 50;
     run_until_idle(200000);
     $display("random: %0d warps, %0d words, %0d lines, %0d row writes, %0d rewritten words, worst write latency %0d",
              RANDOM_WARPS, word_count, line_count, row_writes, rewrites, latency_worst);
+    $display("random: %0d rows held behind drain reads, %0d held words written later, worst wait %0d cycles",
+             held_rows, held_words, held_latency_worst);
 
     // spaced beats, one one-word record each
     spaced_first_word = word_count;
@@ -495,6 +550,7 @@ initial begin
     end
     spaced_mode = 1;
     pick_percent = 100;
+    read_percent = 0;
     latency_worst = 0;
     run_until_idle(20000);
     $display("spaced: %0d words, worst write latency %0d cycles after arrival", word_count - spaced_first_word,
@@ -512,13 +568,24 @@ initial begin
     end
 
     repeat (NETWORK_DELAY + 4) @(posedge clk);
-    if (writer_busy !== 1'b0 || close_free !== 4'd8) begin
+    if (writer_busy !== 1'b0 || close_free !== 4'd12) begin
         $display("ERROR end: writer busy %b, close free %0d", writer_busy, close_free);
         errors = errors + 1;
     end
     if (row_writes == 0 || lines_done != line_count) begin
         $display("ERROR end: %0d row writes, %0d of %0d lines released", row_writes, lines_done, line_count);
         errors = errors + 1;
+    end
+    if (held_rows == 0 || held_words == 0) begin
+        $display("ERROR end: no row was held behind a drain read (%0d rows, %0d words)", held_rows, held_words);
+        errors = errors + 1;
+    end
+    for (index = 0; index < word_count; index = index + 1) begin
+        if (word_held_edge[index] >= 0 && word_written_edge[index] <= word_held_edge[index]) begin
+            $display("ERROR end: word %0d of line %0d held at cycle %0d and never written", index, word_line[index],
+                     word_held_edge[index]);
+            errors = errors + 1;
+        end
     end
 
     if (errors == 0) begin

@@ -1,0 +1,29 @@
+# BACKEND CHECKPOINTS
+SCAN_ODB := $(FLOW_BUILD)/scan.odb
+CTS_ODB := $(FLOW_BUILD)/cts.odb
+FINAL_ODB := $(FLOW_BUILD)/final.odb
+FINAL_GDS := $(FLOW_BUILD)/final.gds
+KLAYOUT ?= klayout
+
+SCAN_SDC := constraints/func.sdc constraints/scan.sdc
+
+.PHONY: scan cts route gds
+
+scan: $(SCAN_ODB)
+cts: $(CTS_ODB)
+route: $(FINAL_ODB)
+gds: $(FINAL_GDS)
+
+# STAGES
+$(SCAN_ODB): $(PLACED_ODB) flow/scan.tcl $(FLOW_COMMON) $(SCAN_SDC)
+	$(call run_stage,$(OPENROAD) -no_init -exit flow/scan.tcl,scan)
+
+$(CTS_ODB): $(SCAN_ODB) flow/cts.tcl $(FLOW_COMMON) $(SCAN_SDC)
+	$(call run_stage,$(OPENROAD) -no_init -exit flow/cts.tcl,cts)
+
+# route.odb, final.def and final.v come with final.odb.
+$(FINAL_ODB): $(CTS_ODB) flow/route.tcl $(FLOW_COMMON) $(SCAN_SDC)
+	$(call run_stage,$(OPENROAD) -no_init -exit flow/route.tcl,route)
+
+$(FINAL_GDS): $(FINAL_ODB) scripts/write_gds.py
+	$(call run_stage,$(KLAYOUT) -zz -r scripts/write_gds.py,gds)

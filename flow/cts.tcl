@@ -1,0 +1,177 @@
+source flow/common.tcl
+set start [clock seconds]
+set_thread_count $threads
+
+# LIBRARIES
+# Repair sees the slow and the fast corner at once. The fakeram views are typical only, so they serve both.
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+source $platform_dir/liberty_suppressions.tcl
+define_corners slow fast
+foreach lib $cell_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $cell_libs {
+    set fast_lib [string map {_SS_ _FF_} $lib]
+    if {![file exists $fast_lib]} {
+        set fast_lib [lindex [glob [string map {_SS_ _FF_} [regsub {_\d+\.lib} $lib _*.lib]]] 0]
+    }
+    read_liberty -corner fast $fast_lib
+}
+foreach lib $macro_libs {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast $lib
+}
+
+read_db $build_dir/scan.odb
+read_constraints constraints/func.sdc
+set_parasitic_estimates
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# The builder would put the macros on a tree of their own that runs well ahead of the flops, so their
+# clock pins leave the net now and join the register tree once it is built.
+# The tree builder renames nets and removes the buffers that placement put on them, so each pin keeps
+# the port or clock gate that its clock comes from.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    set source ""
+    while {$source eq ""} {
+        foreach bterm [$net getBTerms] {
+            set source [list port [$bterm getName]]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$source ne "" || $driver eq "NULL"} break
+        set driver_inst [$driver getInst]
+        if {[string match BUF* [[$driver_inst getMaster] getName]]} {
+            set net [[$driver_inst findITerm A] getNet]
+        } else {
+            set source [list pin [$driver_inst getName] [[$driver getMTerm] getName]]
+        }
+    }
+    if {$source eq ""} {
+        error "[$inst getName]/clk has no driver"
+    }
+    lappend macro_clocks [list $pin $source]
+    $pin disconnect
+}
+
+# CLOCK TREE
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -repair_clock_nets
+
+# Each macro joins the branch of its own clock whose leaf driver stands closest to its pin.
+proc leaf_nets {net} {
+    set leaves {}
+    set frontier [list $net]
+    while {[llength $frontier]} {
+        set next {}
+        foreach current $frontier {
+            set is_leaf 0
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set master [[$iterm getInst] getMaster]
+                if {[string match BUF* [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                    # dummy loads from the tree builder have no output net
+                    set output [[[$iterm getInst] findITerm Y] getNet]
+                    if {$output ne "NULL"} {
+                        lappend next $output
+                    }
+                } else {
+                    set is_leaf 1
+                }
+            }
+            if {$is_leaf} {
+                lappend leaves $current
+            }
+        }
+        set frontier $next
+    }
+    return $leaves
+}
+
+foreach entry $macro_clocks {
+    lassign $entry pin source
+    lassign [$pin getAvgXY] found pin_x pin_y
+    if {[lindex $source 0] eq "port"} {
+        set best [[$block findBTerm [lindex $source 1]] getNet]
+    } else {
+        set best [[[$block findInst [lindex $source 1]] findITerm [lindex $source 2]] getNet]
+    }
+    set best_distance inf
+    foreach leaf [leaf_nets $best] {
+        set drivers [lmap iterm [$leaf getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        if {![llength $drivers]} continue
+        lassign [[lindex $drivers 0] getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $leaf
+        }
+    }
+
+    # Two levels above the leaf the macro is clocked about 50 ps ahead of its interface flops, which covers
+    # its 50 ps input hold with no delay cells. Its read paths gain the same time.
+    for {set level 0} {$level < 2} {incr level} {
+        set drivers [lmap iterm [$best getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        if {![llength $drivers]} break
+        set driver_inst [[lindex $drivers 0] getInst]
+        if {![string match BUF* [[$driver_inst getMaster] getName]]} break
+        set best [[$driver_inst findITerm A] getNet]
+    }
+    $pin connect $best
+    puts "[[$pin getInst] getName]/clk on [$best getName]"
+}
+
+# TIMING REPAIR
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+# The enable is constant in every sign-off mode and is left free here only so that shift paths get hold repair.
+# Its setup paths to clk_reg flops fall under the latency-free crossing bound, which no tree can meet.
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+# Shift paths from one QN straight into the next SI need most of the hold buffers, beyond the default cap.
+repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set timing_report $report_dir/cts_timing.txt
+set summary [open $report_dir/cts.txt w]
+foreach corner {slow fast} {
+    puts $summary [format "%s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" $corner \
+        [expr {[sta::worst_slack_scene $corner max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e12}] \
+        [expr {[sta::worst_slack_scene $corner min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $corner min] * 1e12}]]
+}
+close $summary
+tee -file $timing_report {report_clock_skew -setup}
+tee -append -file $timing_report {report_clock_skew -hold}
+tee -append -file $timing_report {report_clock_latency}
+foreach corner {slow fast} {
+    tee -append -file $timing_report "report_checks -corner $corner -path_delay max -group_path_count 5 -format end"
+    tee -append -file $timing_report "report_checks -corner $corner -path_delay min -group_path_count 5 -format end"
+}
+tee -append -file $timing_report {report_checks -corner slow -path_delay max -fields {slew cap fanout} -digits 1}
+report_design_area
+
+write_db $build_dir/cts.odb
+stage_time cts $start

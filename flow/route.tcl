@@ -1,0 +1,123 @@
+source flow/common.tcl
+set start [clock seconds]
+set_thread_count $threads
+
+# LIBRARIES
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+source $platform_dir/liberty_suppressions.tcl
+define_corners slow fast
+foreach lib $cell_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $cell_libs {
+    set fast_lib [string map {_SS_ _FF_} $lib]
+    if {![file exists $fast_lib]} {
+        set fast_lib [lindex [glob [string map {_SS_ _FF_} [regsub {_\d+\.lib} $lib _*.lib]]] 0]
+    }
+    read_liberty -corner fast $fast_lib
+}
+foreach lib $macro_libs {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast $lib
+}
+
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+# The enable is constant in every sign-off mode and is left free here only so that shift paths get hold repair.
+# Its setup paths to clk_reg flops fall under the latency-free crossing bound, which no tree can meet.
+set_false_path -setup -from [get_ports scan_en]
+set_parasitic_estimates
+set block [ord::get_db_block]
+
+proc corner_summary {stage file} {
+    set stream [open $file a]
+    foreach corner {slow fast} {
+        puts $stream [format "%s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" $stage $corner \
+            [expr {[sta::worst_slack_scene $corner max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e12}] \
+            [expr {[sta::worst_slack_scene $corner min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $corner min] * 1e12}]]
+    }
+    close $stream
+}
+set summary_file $report_dir/route.txt
+file delete $summary_file
+
+# GLOBAL ROUTE
+# A quarter of every layer is held back, as the platform does, and the tree keeps to M4 and above.
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+pin_access
+tee -variable grt_log {global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt -verbose}
+regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)} $grt_log -> overflow
+set stream [open $summary_file a]
+puts $stream "global_route_overflow [expr {[info exists overflow] ? $overflow : "unknown"}]"
+close $stream
+
+estimate_parasitics -global_routing
+corner_summary global_route $summary_file
+
+# ANTENNAS
+# The ASAP7 technology LEF has no antenna rules and the kit no diode, so this finds nothing to repair.
+check_antennas -report_file $report_dir/antenna_global_route.txt
+
+# DETAILED ROUTE
+set drc_report $report_dir/route_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers 1] -drc_report_iter_step 10 -verbose 1
+write_db $build_dir/route.odb
+
+# FILL
+# Only the plain fillers go in after routing, because the decap cells carry M1 that can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+# The router patches are lost once parasitics are extracted, so both views are written first.
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+# REPORTS
+set violations 0
+if {[file exists $drc_report]} {
+    set stream [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+}
+set wire_length 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && ![$net isSpecial]} {
+        set wire_length [expr {$wire_length + [$wire getLength]}]
+    }
+}
+set stream [open $summary_file a]
+puts $stream "drc_violations $violations"
+puts $stream [format "wire_length_um %.0f" [expr {$wire_length / double([$block getDbUnitsPerMicron])}]]
+close $stream
+check_antennas -report_file $report_dir/antenna_route.txt
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef -corner slow $build_dir/final.spef
+read_spef -corner fast $build_dir/final.spef
+corner_summary route $summary_file
+
+set timing_report $report_dir/route_timing.txt
+tee -file $timing_report {report_clock_skew -setup}
+tee -append -file $timing_report {report_clock_skew -hold}
+tee -append -file $timing_report {report_clock_latency}
+foreach corner {slow fast} {
+    tee -append -file $timing_report "report_checks -corner $corner -path_delay max -group_path_count 5 -format end"
+    tee -append -file $timing_report "report_checks -corner $corner -path_delay min -group_path_count 5 -format end"
+}
+tee -append -file $timing_report {report_checks -corner slow -path_delay max -fields {slew cap fanout} -digits 1}
+report_design_area
+
+stage_time route $start
