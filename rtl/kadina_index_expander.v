@@ -20,7 +20,7 @@ module kadina_index_expander #(
     input  wire [3:0]   close_free,
     input  wire [3:0]   summary_free,
 
-    output reg  [7:0]   record_valid,
+    output wire [7:0]   record_valid,
     output reg  [79:0]  record_slot,
     output reg  [15:0]  record_size,
     output reg  [71:0]  record_line,
@@ -46,12 +46,13 @@ module kadina_index_expander #(
 );
 
     localparam FREE_BITS = $clog2(WINDOW + 1);
-    localparam SLACK_BITS = FREE_BITS + 3;
 
     genvar lane;
 
     // STAGE 0: PORT CAPTURE
     wire take = idx_valid & idx_ready;
+    wire stage0_advance;
+    wire stage1_advance;
 
     reg        stage0_valid;
     reg [5:0]  stage0_warp;
@@ -110,7 +111,7 @@ module kadina_index_expander #(
                             + stage0_active[4] + stage0_active[5] + stage0_active[6] + stage0_active[7];
 
     reg        stage1_valid;
-    reg [3:0]  stage1_count;   // zero when stage 1 is empty
+    reg [3:0]  stage1_count;
     reg [5:0]  stage1_warp;
     reg [7:0]  stage1_active;
     reg [79:0] stage1_slot;
@@ -122,13 +123,14 @@ module kadina_index_expander #(
 
     kadina_clock_gate stage1_gate (
         .clk         (clk),
-        .enable      (stage0_valid | rst),
+        .enable      (stage0_advance | rst),
         .test_enable (test_enable),
         .gated_clk   (stage1_clk)
     );
 
     always @(posedge stage1_clk) begin
-        if (stage0_valid) begin
+        if (stage0_advance) begin
+            stage1_count <= stage0_count;
             stage1_warp <= stage0_warp;
             stage1_active <= stage0_active;
             stage1_slot <= stage0_slot;
@@ -180,11 +182,15 @@ module kadina_index_expander #(
                          + (beat_end > 6'd32);
 
     // STAGE 2: RECORDS FOR THE PICKER
+    reg       stage2_valid;
+    reg [3:0] stage2_count;
+    reg [7:0] stage2_active;
+
     wire expand_clk;
 
     kadina_clock_gate expand_gate (
         .clk         (clk),
-        .enable      (stage1_valid | rst),
+        .enable      (stage1_advance | rst),
         .test_enable (test_enable),
         .gated_clk   (expand_clk)
     );
@@ -201,7 +207,7 @@ module kadina_index_expander #(
             wire [3:0] group_b = ((row + 4'd1) == high_row) ? high_mask : 4'b1111;
 
             always @(posedge expand_clk) begin
-                if (stage1_valid) begin
+                if (stage1_advance) begin
                     record_slot[10*lane+9:10*lane] <= stage1_slot[10*lane+9:10*lane];
                     record_size[2*lane+1:2*lane] <= size;
                     record_line[9*lane+8:9*lane] <= line_step[step];
@@ -215,6 +221,19 @@ module kadina_index_expander #(
         end
     endgenerate
 
+    // Stage 2 holds its beat until the window has room for all of its records. record_valid is
+    // therefore not a flop output. It passes one compare against the picker's registered window_free.
+    wire stage2_move = stage2_valid & (window_free >= stage2_count);
+
+    assign record_valid = stage2_move ? stage2_active : 8'd0;
+
+    always @(posedge expand_clk) begin
+        if (stage1_advance) begin
+            stage2_count <= stage1_count;
+            stage2_active <= stage1_active;
+        end
+    end
+
     // WARP STATE UPDATE
     wire [7:0] cum_after = cum + {2'b00, stage1_total};
 
@@ -226,7 +245,7 @@ module kadina_index_expander #(
             first_line <= 9'd0;
             first_warp <= 6'd0;
             beat_in_warp <= 2'd0;
-        end else if (stage1_valid) begin
+        end else if (stage1_advance) begin
             cum <= last_beat ? 8'd0 : cum_after;
             line_base <= line_step[closes_new];
             buffer_base <= buffer_step[closes_new];
@@ -239,9 +258,9 @@ module kadina_index_expander #(
     end
 
     // BEAT SUMMARY TO THE DRAIN
-    // The summary is pushed at the edge that loads stage 2, one edge before the
-    // records reach the window.
-    assign summary_valid = stage1_valid;
+    // The summary is pushed at the edge that loads stage 2, so it reaches the drain
+    // before any of the beat's records reach the window.
+    assign summary_valid = stage1_advance;
     assign summary_warp = first_beat ? stage1_warp : first_warp;
     assign summary_first_line = first_beat ? line_base : first_line;
     assign summary_cum_before = cum;
@@ -256,7 +275,7 @@ module kadina_index_expander #(
     reg [3:0] close_count;
     reg [8:0] close_sequence;
 
-    wire [1:0] close_append = stage1_valid ? closes_new : 2'd0;
+    wire [1:0] close_append = stage1_advance ? closes_new : 2'd0;
     wire       close_push = (close_count != 4'd0) & (close_free != 4'd0);
 
     wire backlog_clk;
@@ -304,34 +323,19 @@ module kadina_index_expander #(
         if (rst) begin
             stage0_valid <= 1'b0;
             stage1_valid <= 1'b0;
-            stage1_count <= 4'd0;
-            record_valid <= 8'd0;
+            stage2_valid <= 1'b0;
             warp_error <= 1'b0;
         end else begin
-            stage0_valid <= take;
-            stage1_valid <= stage0_valid;
-            stage1_count <= stage0_valid ? stage0_count : 4'd0;
-            record_valid <= stage1_valid ? stage1_active : 8'd0;
-            warp_error <= stage1_valid & ~first_beat & (stage1_warp != first_warp);
-        end
-    end
-
-    reg       stage2_valid;
-    reg [3:0] stage2_count;   // zero when stage 2 is empty
-
-    always @(posedge clk) begin
-        if (rst) begin
-            stage2_valid <= 1'b0;
-            stage2_count <= 4'd0;
-        end else begin
-            stage2_valid <= stage1_valid;
-            stage2_count <= stage1_count;
+            stage0_valid <= take | (stage0_valid & ~stage0_advance);
+            stage1_valid <= stage0_advance | (stage1_valid & ~stage1_advance);
+            stage2_valid <= stage1_advance | (stage2_valid & ~stage2_move);
+            warp_error <= stage1_advance & ~first_beat & (stage1_warp != first_warp);
         end
     end
 
     // STAGING LINES IN USE
     reg  [8:0] lines_in_use;
-    wire [9:0] lines_next = {1'b0, lines_in_use} + (stage1_valid ? lines_new : 2'd0) - line_drained;
+    wire [9:0] lines_next = {1'b0, lines_in_use} + (stage1_advance ? lines_new : 2'd0) - line_drained;
 
     always @(posedge clk) begin
         if (rst)
@@ -340,37 +344,36 @@ module kadina_index_expander #(
             lines_in_use <= lines_next[8:0];
     end
 
+    // STAGE ADVANCE
+    // A beat is expanded only with room for three more lines, three more closes and one
+    // summary. The backlog limit keeps the eight close_fill entries from overflowing.
+    wire expand_room = (summary_free != 4'd0) & (lines_in_use <= 9'd253)
+                     & (close_count <= 4'd5) & (close_count + 4'd3 <= close_free);
+
+    assign stage1_advance = stage1_valid & (~stage2_valid | stage2_move) & expand_room;
+    assign stage0_advance = stage0_valid & (~stage1_valid | stage1_advance);
+
     // READY
-    // Every condition is evaluated on the state after the coming edge. Beats not yet
-    // expanded count as three lines and three closes each, and beats not yet in the
-    // window count with their active lanes. The accepting beat enters only through
-    // the final select, to keep the port path short.
-    wire [3:0] accept_count = idx_active[0] + idx_active[1] + idx_active[2] + idx_active[3]
-                            + idx_active[4] + idx_active[5] + idx_active[6] + idx_active[7];
-
-    wire [4:0] window_reserved = {1'b0, stage2_count} + {1'b0, stage1_count} + (stage0_valid ? {1'b0, stage0_count} : 5'd0);
-    wire signed [SLACK_BITS-1:0] window_slack = $signed({3'b000, window_free}) - $signed({{(SLACK_BITS-5){1'b0}}, window_reserved}) - 8;
-    wire window_ok_idle = ~window_slack[SLACK_BITS-1];
-    wire window_ok_take = window_ok_idle & ($signed({{(SLACK_BITS-4){1'b0}}, accept_count}) <= window_slack);
-
-    wire [1:0] pending_idle = {1'b0, stage0_valid};
-    wire [1:0] pending_take = {1'b0, stage0_valid} + 2'd1;
-
-    wire [10:0] lines_idle = {1'b0, lines_next} + 3 * pending_idle + 11'd3;
-    wire [10:0] lines_take = {1'b0, lines_next} + 3 * pending_take + 11'd3;
+    // Ready is worked out for the state after the coming edge. Entries freed in the window and
+    // entries popped from the two FIFOs meanwhile can only add room, so the window is taken as
+    // window_free less the records entering it, and the FIFOs as their free counts less this
+    // cycle's pushes. The accepting beat enters only through the final select, to keep the
+    // port path short.
+    wire stage1_next = stage0_advance | (stage1_valid & ~stage1_advance);
+    wire stage2_next = stage1_advance | (stage2_valid & ~stage2_move);
+    wire [3:0] count_next = stage1_advance ? stage1_count : stage2_count;
+    wire [FREE_BITS-1:0] free_next = window_free - (stage2_move ? stage2_count : 4'd0);
+    wire move_next = ~stage2_next | (free_next >= count_next);
 
     wire [5:0] closes_held = {2'b00, close_count} + {4'b0000, close_append};
-    wire [5:0] closes_idle = closes_held + 3 * pending_idle + 6'd3;
-    wire [5:0] closes_take = closes_held + 3 * pending_take + 6'd3;
+    wire room_next = (summary_free > {3'b000, stage1_advance}) & (lines_next <= 10'd253)
+                   & (closes_held <= 6'd5) & (closes_held + 6'd3 <= {2'b00, close_free});
 
-    wire [3:0] summaries_idle = {3'b000, stage1_valid} + pending_idle + 4'd1;
-    wire [3:0] summaries_take = {3'b000, stage1_valid} + pending_take + 4'd1;
-
-    wire room_idle = window_ok_idle & (lines_idle <= 11'd256) & (closes_idle <= {2'b00, close_free}) & (summaries_idle <= summary_free);
-    wire room_take = window_ok_take & (lines_take <= 11'd256) & (closes_take <= {2'b00, close_free}) & (summaries_take <= summary_free);
+    wire ready_take = ~stage1_next | (move_next & room_next);
+    wire ready_idle = ~stage0_valid | stage0_advance | ready_take;
 
     always @(posedge clk) begin
-        idx_ready <= ~rst & accept_enable & (take ? room_take : room_idle);
+        idx_ready <= ~rst & accept_enable & (take ? ready_take : ready_idle);
     end
 
     assign expander_busy = stage0_valid | stage1_valid | stage2_valid | (close_count != 4'd0) | ~first_beat;

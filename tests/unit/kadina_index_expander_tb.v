@@ -247,8 +247,11 @@ module kadina_index_expander_tb;
     integer lines_drained = 0;
     integer drain_percent = 50;
 
-    // Beat accepted at each of the last four edges, -1 for none.
-    integer accepted_at [0:3];
+    // Beat held in each expander stage, -1 for none.
+    integer stage0_beat = -1;
+    integer stage1_beat = -1;
+    integer stage2_beat = -1;
+    integer error_beat = -1;
     integer beats_accepted = 0;
     integer closes_generated = 0;
     integer closes_seen = 0;
@@ -278,19 +281,29 @@ module kadina_index_expander_tb;
     endtask
 
     // CHECKS AND BOOKKEEPING AT EVERY EDGE
+    // The reference holds a beat in stage 2 until window_free covers its records. Stage 1 moves up
+    // when stage 2 is empty or moving and there is room for three lines, three closes (five at
+    // most waiting in the backlog) and one summary. Ready is predicted from the state after the
+    // edge, with window_free less the records entering and the FIFO free counts less the pushes.
     integer id;
     integer lane;
     integer k;
-    integer pending;
-    integer reserved;
     integer lines_in_use;
     integer backlog;
-    reg     room;
+    integer entering;
+    integer count_next;
+    reg     stage2_move;
+    reg     stage1_advance;
+    reg     stage0_advance;
+    reg     move_next;
+    reg     room_next;
 
     always @(posedge clk) begin
         if (rst) begin
-            for (k = 0; k < 4; k = k + 1)
-                accepted_at[k] = -1;
+            stage0_beat = -1;
+            stage1_beat = -1;
+            stage2_beat = -1;
+            error_beat = -1;
         end else begin
             // Ready as computed at the previous edge.
             if (idx_ready !== ready_expected)
@@ -298,13 +311,20 @@ module kadina_index_expander_tb;
             if (idx_valid && !idx_ready)
                 stall_cycles = stall_cycles + 1;
 
-            // Records of the beat accepted three edges ago, registered at its edge 2.
-            id = accepted_at[2];
-            if (id < 0) begin
+            // Stage moves in this cycle.
+            lines_in_use = lines_allocated - lines_drained;
+            backlog = closes_generated - closes_seen;
+            stage2_move = (stage2_beat >= 0) && (window_free >= ones(beat_active[stage2_beat]));
+            stage1_advance = (stage1_beat >= 0) && (stage2_beat < 0 || stage2_move) && (summary_free >= 1)
+                           && (lines_in_use <= STAGING_LINES - 3) && (backlog <= 5) && (backlog + 3 <= close_free);
+            stage0_advance = (stage0_beat >= 0) && (stage1_beat < 0 || stage1_advance);
+            entering = stage2_move ? ones(beat_active[stage2_beat]) : 0;
+
+            // Records of the beat in stage 2, offered only when the window has room.
+            id = stage2_beat;
+            if (!stage2_move) begin
                 if (record_valid !== 8'd0)
-                    fail("records without a beat");
-                if (warp_error !== 1'b0)
-                    fail("warp_error without a beat");
+                    fail("records offered without room or without a beat");
             end else begin
                 if (record_valid !== beat_active[id])
                     fail("record_valid differs");
@@ -328,16 +348,22 @@ module kadina_index_expander_tb;
                             fail("record_group_b differs");
                     end
                 end
-                if (warp_error !== beat_error[id])
-                    fail("warp_error differs");
+            end
+
+            // Warp error of the beat that entered stage 2 at the previous edge.
+            if (error_beat < 0) begin
+                if (warp_error !== 1'b0)
+                    fail("warp_error without a beat");
+            end else if (warp_error !== beat_error[error_beat]) begin
+                fail("warp_error differs");
             end
             errors_seen = errors_seen + warp_error;
 
-            // Summary of the beat accepted two edges ago, pushed at its edge 2.
-            id = accepted_at[1];
-            if (summary_valid !== (id >= 0))
+            // Summary of the beat moving from stage 1 to stage 2.
+            id = stage1_beat;
+            if (summary_valid !== stage1_advance)
                 fail("summary_valid at the wrong edge");
-            if (id >= 0) begin
+            if (stage1_advance) begin
                 if (summary_warp !== beat_warp[id] || summary_first_line !== beat_first_line[id]
                     || summary_cum_before !== beat_cum_before[id] || summary_cum_after !== beat_cum_after[id]
                     || summary_last !== beat_last[id])
@@ -359,6 +385,8 @@ module kadina_index_expander_tb;
             end
             close_occupancy = close_occupancy - close_pop + close_valid;
             closes_popped = closes_popped + close_pop;
+            if (closes_generated - closes_seen > 8)
+                fail("close backlog overflow");
 
             if (summary_valid && summary_occupancy - summary_pop >= FIFO_DEPTH)
                 fail("summary FIFO overflow");
@@ -382,35 +410,42 @@ module kadina_index_expander_tb;
             if (summary_occupancy == FIFO_DEPTH)
                 full_summary_cycles = full_summary_cycles + 1;
 
+            // Stages after this edge.
+            error_beat = stage1_advance ? stage1_beat : -1;
+            if (stage1_advance)
+                stage2_beat = stage1_beat;
+            else if (stage2_move)
+                stage2_beat = -1;
+            if (stage0_advance)
+                stage1_beat = stage0_beat;
+            else if (stage1_advance)
+                stage1_beat = -1;
+            if (stage0_advance)
+                stage0_beat = -1;
+
             // Beat accepted at this edge.
-            for (k = 3; k > 0; k = k - 1)
-                accepted_at[k] = accepted_at[k-1];
-            accepted_at[0] = -1;
             beat_taken = idx_valid && idx_ready;
             if (idx_valid && idx_ready) begin
+                if (stage0_beat >= 0)
+                    fail("beat accepted into a full stage 0");
                 if (beats_accepted >= MAX_BEATS) begin
                     fail("bench beat table full");
                 end else begin
                     model_beat_in(beats_accepted, idx_warp, idx_active, idx_slot, idx_size);
-                    accepted_at[0] = beats_accepted;
+                    stage0_beat = beats_accepted;
                     if (idx_active == 8'd0)
                         empty_beats = empty_beats + 1;
                     beats_accepted = beats_accepted + 1;
                 end
             end
 
-            // Reference ready for the next cycle, from the state after this edge.
-            pending = (accepted_at[0] >= 0) + (accepted_at[1] >= 0);
-            reserved = 0;
-            for (k = 0; k < 3; k = k + 1)
-                if (accepted_at[k] >= 0)
-                    reserved = reserved + ones(beat_active[accepted_at[k]]);
-            backlog = closes_generated - closes_seen;
-            room = (WINDOW - window_occupancy - reserved >= 8)
-                && (STAGING_LINES - lines_in_use - 3 * pending >= 3)
-                && (FIFO_DEPTH - close_occupancy - backlog - 3 * pending >= 3)
-                && (FIFO_DEPTH - summary_occupancy - pending >= 1);
-            ready_expected = accept_enable && room;
+            // Reference ready for the next cycle.
+            count_next = (stage2_beat >= 0) ? ones(beat_active[stage2_beat]) : 0;
+            move_next = (stage2_beat < 0) || (window_free - entering >= count_next);
+            backlog = closes_generated - closes_seen + close_valid;
+            room_next = (summary_free >= 1 + stage1_advance) && (lines_in_use <= STAGING_LINES - 3)
+                      && (backlog <= 5) && (backlog + 3 <= close_free);
+            ready_expected = accept_enable && (stage0_beat < 0 || stage1_beat < 0 || (move_next && room_next));
         end
         cycle = cycle + 1;
     end
