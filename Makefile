@@ -45,3 +45,35 @@ ci:
 
 clean:
 	rm -rf build/flow build/unit build/bench build/model
+
+# OWN CHECKS
+OPENROAD ?= openroad
+CHECK_ODB ?= build/flow/final.odb
+CHECK_NETLIST ?= build/flow/final.v
+IR_DIR ?= build/signoff/kadina/ir
+
+.PHONY: latency xcheck check-slvt check-clock check-power check-ir
+
+latency:
+	tests/latency/run.sh
+
+xcheck:
+	tests/xcheck/run.sh
+
+check-slvt:
+	$(PYTHON) scripts/check_slvt.py $(CHECK_ODB) --work build/checks/slvt
+
+check-clock:
+	ODB=$(CHECK_ODB) SDC=constraints/func.sdc FLOW_BUILD=build/checks/clock $(OPENROAD) -no_init -exit scripts/check_clock.tcl
+
+check-power:
+	$(PYTHON) scripts/check_power.py --odb $(CHECK_ODB) --netlist $(CHECK_NETLIST) --work build/checks/power
+
+check-ir:
+	$(PYTHON) scripts/check_ir_map.py --ir-dir $(IR_DIR) --nets VDD VSS --out build/checks/ir
+
+# BUMP MAP AS USED
+# The outline follows the first synthesis; rerun after the floorplan changes and commit both files.
+power-sources: $(FLOORPLAN_ODB)
+	$(PYTHON) scripts/bump_map.py --die $$(awk '/^die_um/ {print $$2, $$3}' $(FLOW_BUILD)/reports/floorplan.txt) \
+	    --csv signoff/bump_map.csv --toml signoff/power_sources.toml

@@ -165,13 +165,16 @@ Routing unit and network
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The routing unit first completes the partial permutation: the k-th unused input, in index
-order, goes to the k-th unused output. It then runs the looping algorithm one level at a time.
+order, goes to the k-th unused output. The picker's registered vector of filled positions gives
+the used outputs, and the permutation is kept as a 16 by 16 one-hot matrix whose transpose is
+its inverse. It then runs the looping algorithm one level at a time.
 Each level's two-colouring is done by pointer doubling over the loops of the level, in log2 of
 the level's switch count rounds. Level ``k`` sets column ``k`` and its mirror ``8-k``, and is
-registered one stage before the data reach column ``k``. The mirrored column reuses the
+registered before the data reach column ``k``. The mirrored column reuses the
 setting, delayed.
 
-The network has seven columns of eight 2x2 switches, registered after columns 2, 4, 6 and 7.
+The network has two input registers and seven columns of eight 2x2 switches, registered after
+columns 2, 4, 6 and 7.
 Input switch ``i`` takes lanes ``2i`` and ``2i+1`` and sends its upper output to input ``i``
 of the upper sub-network. Output switch ``j`` takes output ``j`` of both sub-networks. A
 setting of 0 is straight.
@@ -231,19 +234,26 @@ Edges are counted from the clock edge at which the index beat is accepted, with 
    * - 6
      - Buffer read (data 218 ps after the edge)
    * - 7
-     - Network input register
-   * - 8 to 11
+     - First network input register
+   * - 8
+     - Second network input register
+   * - 9 to 12
      - Network columns 1-2, 3-4, 5-6 and 7
-   * - 12
-     - Line buffer
    * - 13
-     - Staging interface register
+     - Line buffer
    * - 14
+     - Staging interface register
+   * - 15
      - Staging write
 
-The first word of a beat is written to staging at edge 14 when its row group is complete and no
-drain read holds its macro. Drain reads can delay a row write by up to two cycles, so the cycle
-model gives at most 16 edges (throughput model note), within the 17 allowed. The staging write is not visible at a port. The latency probe
+The routing unit registers its completed permutation at edge 5, the first level of the looping
+algorithm over edges 6 and 7, the second level at edge 8 and the last two levels at edge 9. The
+second network input register gives it that extra cycle, because completion and the first level
+do not fit in the three cycles between the pick and the first column at 1.0 GHz.
+
+The first word of a beat is written to staging at edge 15 when its row group is complete and no
+drain read holds its macro. Drain reads can delay a row write by up to two cycles at the smallest
+gaps between index beats (throughput model note), which gives 17 edges, the limit. The staging write is not visible at a port. The latency probe
 (``make latency``) measures it in simulation with gaps of 0 to 20 cycles between index beats.
 The first drain beat of a warp can leave at the earliest three cycles after the release of its
 line, because the read goes through the staging interface register and the macro into the

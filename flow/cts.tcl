@@ -15,11 +15,7 @@ foreach lib $cell_libs {
     read_liberty -corner slow $lib
 }
 foreach lib $cell_libs {
-    set fast_lib [string map {_SS_ _FF_} $lib]
-    if {![file exists $fast_lib]} {
-        set fast_lib [lindex [glob [string map {_SS_ _FF_} [regsub {_\d+\.lib} $lib _*.lib]]] 0]
-    }
-    read_liberty -corner fast $fast_lib
+    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
 }
 foreach lib $macro_libs {
     read_liberty -corner slow $lib
@@ -34,9 +30,8 @@ set block [ord::get_db_block]
 
 # MACRO CLOCK PINS
 # The builder would put the macros on a tree of their own that runs well ahead of the flops, so their
-# clock pins leave the net now and join the register tree once it is built.
-# The tree builder renames nets and removes the buffers that placement put on them, so each pin keeps
-# the port or clock gate that its clock comes from.
+# clock pins leave the net now and join the register tree once it is built. It also renames nets and
+# removes the buffers that placement put on them, so each pin keeps the port or clock gate it hangs from.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -103,6 +98,7 @@ proc leaf_nets {net} {
     return $leaves
 }
 
+set macro_index 0
 foreach entry $macro_clocks {
     lassign $entry pin source
     lassign [$pin getAvgXY] found pin_x pin_y
@@ -123,8 +119,9 @@ foreach entry $macro_clocks {
         }
     }
 
-    # Two levels above the leaf the macro is clocked about 50 ps ahead of its interface flops, which covers
-    # its 50 ps input hold with no delay cells. Its read paths gain the same time.
+    # A buffer of its own at the pin, fed from two levels above the leaf, clocks the macro ahead of its
+    # interface flops. That covers most of its 50 ps input hold without delay cells, and the read paths gain
+    # the same time. Hung straight on a high branch, the macro pin slowed the whole branch.
     for {set level 0} {$level < 2} {incr level} {
         set drivers [lmap iterm [$best getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
         if {![llength $drivers]} break
@@ -132,8 +129,16 @@ foreach entry $macro_clocks {
         if {![string match BUF* [[$driver_inst getMaster] getName]]} break
         set best [[$driver_inst findITerm A] getNet]
     }
-    $pin connect $best
-    puts "[[$pin getInst] getName]/clk on [$best getName]"
+    set macro_name [[$pin getInst] getName]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] macro_clock_buffer_[incr macro_index]]
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $best
+    set macro_net [odb::dbNet_create $block macro_clock_$macro_index]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm Y] connect $macro_net
+    $pin connect $macro_net
+    puts "$macro_name/clk through [$buffer getName] from [$best getName]"
 }
 
 # TIMING REPAIR
@@ -145,7 +150,7 @@ set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
-# Shift paths from one QN straight into the next SI need most of the hold buffers, beyond the default cap.
+# Hold repair stops at the default buffer cap (RSZ-0060), mostly on QN to SI shift paths, so the cap is raised.
 repair_timing -hold -hold_margin 20 -max_buffer_percent 40
 
 # DETAILED PLACEMENT

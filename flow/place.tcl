@@ -12,7 +12,14 @@ set_dont_use $dont_use
 # GLOBAL PLACEMENT
 global_placement -skip_io -density $place_density
 place_io_pins
-global_placement -timing_driven -routability_driven -density $place_density
+
+# Timing-driven placement takes over an hour at this size, so CI and quick runs place for
+# wire length and routability alone (PLACE_TIMING=0).
+if {[info exists ::env(PLACE_TIMING)] && $::env(PLACE_TIMING) == 0} {
+    global_placement -routability_driven -density $place_density
+} else {
+    global_placement -timing_driven -routability_driven -density $place_density
+}
 
 # REPAIR
 estimate_parasitics -placement

@@ -14,11 +14,7 @@ foreach lib $cell_libs {
     read_liberty -corner slow $lib
 }
 foreach lib $cell_libs {
-    set fast_lib [string map {_SS_ _FF_} $lib]
-    if {![file exists $fast_lib]} {
-        set fast_lib [lindex [glob [string map {_SS_ _FF_} [regsub {_\d+\.lib} $lib _*.lib]]] 0]
-    }
-    read_liberty -corner fast $fast_lib
+    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
 }
 foreach lib $macro_libs {
     read_liberty -corner slow $lib
@@ -50,8 +46,15 @@ file delete $summary_file
 # A quarter of every layer is held back, as the platform does, and the tree keeps to M4 and above.
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 pin_access
-tee -variable grt_log {global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt -verbose}
-regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)} $grt_log -> overflow
+
+# ALLOW_CONGESTION lets a trial database route on with overflow, so that the stages after it can be tried.
+set congestion_args {}
+if {[info exists ::env(ALLOW_CONGESTION)]} {
+    set congestion_args -allow_congestion
+}
+tee -variable grt_log "global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt -verbose $congestion_args"
+# the last figure of the Total row is the total overflow
+regexp -line {^Total\s.*\s(\d+)\s*$} $grt_log -> overflow
 set stream [open $summary_file a]
 puts $stream "global_route_overflow [expr {[info exists overflow] ? $overflow : "unknown"}]"
 close $stream
@@ -65,8 +68,7 @@ check_antennas -report_file $report_dir/antenna_global_route.txt
 
 # DETAILED ROUTE
 set drc_report $report_dir/route_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers 1] -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
 write_db $build_dir/route.odb
 
 # FILL

@@ -142,7 +142,6 @@ foreach inst $scan_flops {
 # SYNCHRONIZER FIRST STAGES
 # Flop names do not survive synthesis, so a first stage is found as a flop with a flop of the other clock
 # in its input cone. Bridge data registers match as well, which only keeps them from ending a chain.
-set reg_names [lmap inst [dict get $members clk_reg] {$inst getName}]
 set capture [dict create]
 foreach inst [dict get $members clk_reg] {
     set name [$inst getName]
@@ -258,13 +257,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
 
-    # The RTL ties scan_out low through the port buffer, which now takes the last QN instead.
-    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    set out_buffer [[driver_of $out_net] getInst]
-    set tie_net [[$out_buffer findITerm A] getNet]
-    [$out_buffer findITerm A] disconnect
+    # The RTL ties scan_out low, through a port buffer or straight from a tie cell. The buffer now takes
+    # the last QN, and a port on a bare tie net moves to a new buffer.
+    set out_bterm [$block findBTerm "scan_out\[$chain\]"]
+    set out_driver [driver_of [$out_bterm getNet]]
+    if {$out_driver eq "NULL"} {
+        error "scan_out\[$chain\] has no driver to replace"
+    }
+    set out_buffer [$out_driver getInst]
+    if {[string match TIE* [[$out_buffer getMaster] getName]]} {
+        set tie_net [$out_driver getNet]
+        set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+        set pin_box [$out_bterm getBBox]
+        $out_buffer setLocation [$pin_box xMin] [expr {max([$pin_box yMin], [[$block getCoreArea] yMin])}]
+        $out_buffer setPlacementStatus PLACED
+        set out_net [odb::dbNet_create $block scan_out_buffered_$chain]
+        $out_bterm connect $out_net
+        [$out_buffer findITerm Y] connect $out_net
+    } else {
+        set tie_net [[$out_buffer findITerm A] getNet]
+        [$out_buffer findITerm A] disconnect
+    }
     [$out_buffer findITerm A] connect $previous
-    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && ![llength [$tie_net getBTerms]]} {
         odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
         odb::dbNet_destroy $tie_net
     }
@@ -349,6 +364,7 @@ $root setPlacementStatus PLACED
 set root_net [odb::dbNet_create $block scan_enable_root_net]
 [$root findITerm Y] connect $root_net
 foreach load $enable_loads {
+    [lindex $load 0] disconnect
     [lindex $load 0] connect $root_net
 }
 [$root findITerm A] connect $scan_en_net

@@ -10,7 +10,9 @@ foreach lib [concat $cell_libs $macro_libs] {
 # ELABORATION
 read_verilog {*}$rtl_files
 hierarchy -check -top $top
-synth -top $top -flatten -run :fine
+# The hierarchy is kept through mapping, so ABC maps each unit on its own. The flat design
+# (about 170,000 generic gates) did not finish in ABC within an hour.
+synth -top $top -run :fine
 
 # The Kogge-Stone carry map replaces the stock ripple adders, and the kit adder cells are left out.
 synth -top $top -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
@@ -36,7 +38,9 @@ set liberty_args {}
 foreach lib $cell_libs {
     lappend liberty_args -liberty $lib
 }
-abc -D $clock_period -constr $constraints {*}$liberty_args {*}$dont_use_args
+abc -script "+strash;dch,-f;map,-D,$clock_period;buffer,-c;topo;stime,-c" -D $clock_period -constr $constraints {*}$liberty_args {*}$dont_use_args
+
+flatten
 
 splitnets
 opt_clean -purge

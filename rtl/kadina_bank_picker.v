@@ -45,12 +45,12 @@ module kadina_bank_picker #(
     // CONTROL STATE
     reg  [WINDOW-1:0]          entry_valid;
     reg  [READS-1:0]           pending;        // bit 2e = read A, 2e+1 = read B
+    reg  [WORDS-1:0]           blocked;        // word 4e+k: an older read at its position is pending
     reg  [WINDOW-1:0]          owned_first;    // line of word 0 owns its buffer
     reg  [WINDOW-1:0]          owned_second;   // following line owns its buffer
-    reg  [WORDS-1:0]           depend_valid;   // word 4e+k waits on an older read
     reg  [ENTRY_BITS-1:0]      tail;
     reg  [9*LINE_BUFFERS-1:0]  owner;
-    reg  [15:0]                last_valid;     // youngest pending read per position
+    reg  [15:0]                last_valid;     // youngest read per position is pending
     reg  [16*READ_BITS-1:0]    last_read;
     reg  [WINDOW*WINDOW-1:0]   older;          // bit WINDOW*e+i: entry i is older than e
 
@@ -70,11 +70,9 @@ module kadina_bank_picker #(
     // ==================================================================
 
     // WORD DECODE
-    wire [WORDS-1:0] word_present;
-    wire [WORDS-1:0] word_crosses;
-    wire [WORDS-1:0] word_first_row;
-    wire [WORDS-1:0] word_blocked;
-    wire [WORDS-1:0] word_ready;
+    wire [WORDS-1:0]   word_present;
+    wire [WORDS-1:0]   word_ready;
+    wire [WORDS-1:0]   word_candidate;
     wire [4*WORDS-1:0] word_position;
     wire [3*WORDS-1:0] word_buffer;
     wire [4*WORDS-1:0] word_group;
@@ -88,17 +86,14 @@ module kadina_bank_picker #(
                 localparam integer INDEX = 4 * e + w;
                 wire [4:0] sum = {1'b0, position} + w;
                 wire [2:0] row_fill = {1'b0, position[1:0]} + w;
-                wire [READ_BITS-1:0] depend = entry_depend[READ_BITS*INDEX +: READ_BITS];
+                wire owned = sum[4] ? owned_second[e] : owned_first[e];
 
                 assign word_present[INDEX] = (size >= w);
                 assign word_position[4*INDEX +: 4] = sum[3:0];
-                assign word_crosses[INDEX] = sum[4];
-                assign word_first_row[INDEX] = ~row_fill[2];
-                assign word_blocked[INDEX] = depend_valid[INDEX] & pending[depend];
                 assign word_buffer[3*INDEX +: 3] = sum[4] ? entry_next_buffer[3*e +: 3] : entry_buffer[3*e +: 3];
                 assign word_group[4*INDEX +: 4] = row_fill[2] ? entry_group_b[4*e +: 4] : entry_group_a[4*e +: 4];
-                assign word_ready[INDEX] = ~word_present[INDEX]
-                                         | ((sum[4] ? owned_second[e] : owned_first[e]) & ~word_blocked[INDEX]);
+                assign word_ready[INDEX] = ~word_present[INDEX] | (owned & ~blocked[INDEX]);
+                assign word_candidate[INDEX] = word_present[INDEX] & pending[INDEX/2] & ~blocked[INDEX];
             end
         end
     endgenerate
@@ -180,8 +175,8 @@ module kadina_bank_picker #(
     end
 
     // POSITION SIDE RESULT
-    // Words are mapped to positions straight from the read grants, not through the
-    // bank result, to keep the position tags off the end of the grant path.
+    // Only the oldest pending word at a position is unblocked, so the position tags
+    // are selected by that candidate ahead of the grant, and only out_valid waits for it.
     reg [15:0] out_valid_next;
     reg [47:0] out_buffer_next;
     reg [63:0] out_group_next;
@@ -194,8 +189,8 @@ module kadina_bank_picker #(
         out_group_next = 64'd0;
         for (q = 0; q < 16; q = q + 1) begin
             for (k = 0; k < WORDS; k = k + 1) begin
-                if (read_grant[k/2] & word_present[k] & (word_position[4*k +: 4] == q)) begin
-                    out_valid_next[q] = 1'b1;
+                if (word_candidate[k] && word_position[4*k +: 4] == q) begin
+                    out_valid_next[q] = out_valid_next[q] | read_grant[k/2];
                     out_buffer_next[3*q +: 3] = out_buffer_next[3*q +: 3] | word_buffer[3*k +: 3];
                     out_group_next[4*q +: 4] = out_group_next[4*q +: 4] | word_group[4*k +: 4];
                 end
@@ -243,19 +238,62 @@ module kadina_bank_picker #(
         end
     endgenerate
 
+    // PENDING AFTER THIS EDGE
+    // A predecessor pointer never names an entry written at this edge, so the
+    // blocked updates use pending_kept and stay clear of the entry write path.
+    wire [READS-1:0] pending_kept = pending & ~read_grant;
+    reg  [READS-1:0] pending_next;
+
+    always @* begin : pending_update
+        integer n;
+        integer j;
+        pending_next = pending_kept;
+        for (n = 0; n < WINDOW; n = n + 1) begin
+            if (written[n]) begin
+                pending_next[2*n] = 1'b1;
+                pending_next[2*n+1] = 1'b0;
+                for (j = 0; j < 8; j = j + 1) begin
+                    if (lane_select[8*n+j])
+                        pending_next[2*n+1] = record_size[2*j+1];
+                end
+            end
+        end
+    end
+
+    // LANE COVERAGE
+    reg [16*8-1:0] lane_cover;         // positions written by each lane
+    reg [16*8-1:0] earlier_cover;      // positions written by lower lanes
+
+    always @* begin : coverage
+        integer j;
+        integer k;
+        reg [4:0] lane_sum;
+        for (j = 0; j < 8; j = j + 1) begin
+            lane_cover[16*j +: 16] = 16'd0;
+            for (k = 0; k < 4; k = k + 1) begin
+                lane_sum = {1'b0, record_position[4*j +: 4]} + k;
+                if (record_valid[j] && record_size[2*j +: 2] >= k)
+                    lane_cover[16*j + lane_sum[3:0]] = 1'b1;
+            end
+        end
+        earlier_cover[15:0] = 16'd0;
+        for (j = 1; j < 8; j = j + 1)
+            earlier_cover[16*j +: 16] = earlier_cover[16*(j-1) +: 16] | lane_cover[16*(j-1) +: 16];
+    end
+
     // POSITION CHAINS
-    // Each new word takes as its predecessor the youngest read that covers the same
-    // position, either an earlier lane of this batch or the last table.
-    wire [15:0] last_effective;
-    reg  [15:0] chain_valid;
+    // A new word waits on the youngest read that covers its position, from a
+    // lower lane of this batch or from the last table. The last table term is
+    // resolved against this cycle's grants, so a read picked now never blocks.
+    wire [15:0] last_blocks;
     reg  [16*READ_BITS-1:0] chain_read;
-    reg  [31:0] lane_depend_valid;
+    reg  [31:0] lane_blocked;
     reg  [32*READ_BITS-1:0] lane_depend;
-    reg  [4:0] lane_sum;
+    wire [15:0] batch_cover = earlier_cover[16*7 +: 16] | lane_cover[16*7 +: 16];
 
     generate
         for (p = 0; p < 16; p = p + 1) begin : last_check
-            assign last_effective[p] = last_valid[p] & pending[last_read[READ_BITS*p +: READ_BITS]];
+            assign last_blocks[p] = last_valid[p] & pending_kept[last_read[READ_BITS*p +: READ_BITS]];
         end
     endgenerate
 
@@ -263,56 +301,67 @@ module kadina_bank_picker #(
         integer j;
         integer k;
         integer q;
-        chain_valid = last_effective;
+        reg [4:0] lane_sum;
         chain_read = last_read;
-        lane_depend_valid = 32'd0;
+        lane_blocked = 32'd0;
         lane_depend = {32*READ_BITS{1'b0}};
         for (j = 0; j < 8; j = j + 1) begin
             for (k = 0; k < 4; k = k + 1) begin
                 lane_sum = {1'b0, record_position[4*j +: 4]} + k;
                 for (q = 0; q < 16; q = q + 1) begin
                     if (lane_sum[3:0] == q) begin
-                        lane_depend_valid[4*j+k] = chain_valid[q];
+                        lane_blocked[4*j+k] = earlier_cover[16*j+q] | last_blocks[q];
                         lane_depend[READ_BITS*(4*j+k) +: READ_BITS] = chain_read[READ_BITS*q +: READ_BITS];
                     end
                 end
             end
-            for (k = 0; k < 4; k = k + 1) begin
-                lane_sum = {1'b0, record_position[4*j +: 4]} + k;
-                if (record_valid[j] && record_size[2*j +: 2] >= k) begin
-                    for (q = 0; q < 16; q = q + 1) begin
-                        if (lane_sum[3:0] == q) begin
-                            chain_valid[q] = 1'b1;
-                            chain_read[READ_BITS*q +: READ_BITS] = {lane_entry[ENTRY_BITS*j +: ENTRY_BITS], k[1]};
-                        end
-                    end
-                end
+            for (q = 0; q < 16; q = q + 1) begin
+                if (lane_cover[16*j+q])
+                    chain_read[READ_BITS*q +: READ_BITS] = {lane_entry[ENTRY_BITS*j +: ENTRY_BITS], q[3:0] != record_position[4*j +: 4] && q[3:0] != record_position[4*j +: 4] + 4'd1};
+            end
+        end
+    end
+
+    // BLOCKED AFTER THIS EDGE
+    reg [WORDS-1:0] blocked_next;
+
+    always @* begin : blocked_update
+        integer n;
+        integer j;
+        for (n = 0; n < WORDS; n = n + 1)
+            blocked_next[n] = blocked[n] & pending_kept[entry_depend[READ_BITS*n +: READ_BITS]];
+        for (n = 0; n < WINDOW; n = n + 1) begin
+            for (j = 0; j < 8; j = j + 1) begin
+                if (lane_select[8*n+j])
+                    blocked_next[4*n +: 4] = lane_blocked[4*j +: 4];
             end
         end
     end
 
     // OWNER TABLE
-    reg [9*LINE_BUFFERS-1:0] owner_next;
+    // Both the current and the advanced owner are compared ahead of the release
+    // decode, to keep release_valid a late select.
+    wire [9*LINE_BUFFERS-1:0] owner_plus;
+    wire [7:0] release_hit = release_valid ? (8'd1 << release_buffer) : 8'd0;
 
-    always @* begin : owner_update
-        integer n;
-        for (n = 0; n < LINE_BUFFERS; n = n + 1) begin
-            owner_next[9*n +: 9] = owner[9*n +: 9];
-            if (release_valid && release_buffer == n)
-                owner_next[9*n +: 9] = owner[9*n +: 9] + LINE_BUFFERS;
+    generate
+        for (p = 0; p < LINE_BUFFERS; p = p + 1) begin : owner_step
+            assign owner_plus[9*p +: 9] = owner[9*p +: 9] + LINE_BUFFERS;
         end
-    end
+    endgenerate
 
     function owns;
         input [9*LINE_BUFFERS-1:0] owners;
+        input [9*LINE_BUFFERS-1:0] advanced;
+        input [7:0] hit;
         input [2:0] buffer;
         input [8:0] line;
         integer index;
         begin
             owns = 1'b0;
             for (index = 0; index < LINE_BUFFERS; index = index + 1) begin
-                if (buffer == index && owners[9*index +: 9] == line)
-                    owns = 1'b1;
+                if (buffer == index)
+                    owns = hit[index] ? (advanced[9*index +: 9] == line) : (owners[9*index +: 9] == line);
             end
         end
     endfunction
@@ -324,8 +373,8 @@ module kadina_bank_picker #(
     generate
         for (p = 0; p < 8; p = p + 1) begin : lane_owner
             wire [8:0] line = record_line[9*p +: 9];
-            assign lane_owned_first[p] = owns(owner_next, record_buffer[3*p +: 3], line);
-            assign lane_owned_second[p] = owns(owner_next, record_next_buffer[3*p +: 3], line + 9'd1);
+            assign lane_owned_first[p] = owns(owner, owner_plus, release_hit, record_buffer[3*p +: 3], line);
+            assign lane_owned_second[p] = owns(owner, owner_plus, release_hit, record_next_buffer[3*p +: 3], line + 9'd1);
         end
     endgenerate
 
@@ -352,6 +401,8 @@ module kadina_bank_picker #(
         for (j = 0; j < WINDOW; j = j + 1)
             pass_count = pass_count + passed[j];
     end
+
+    wire [COUNT_BITS-1:0] free_after_pass = window_free + pass_count;
 
     // ==================================================================
     // REGISTERS
@@ -432,11 +483,10 @@ module kadina_bank_picker #(
 
     always @(posedge control_clk) begin : control
         integer n;
-        integer j;
         if (rst) begin
             entry_valid <= {WINDOW{1'b0}};
             pending <= {READS{1'b0}};
-            depend_valid <= {WORDS{1'b0}};
+            blocked <= {WORDS{1'b0}};
             tail <= {ENTRY_BITS{1'b0}};
             window_free <= WINDOW;
             last_valid <= 16'd0;
@@ -444,23 +494,14 @@ module kadina_bank_picker #(
                 owner[9*n +: 9] <= n;
         end else begin
             entry_valid <= written | (entry_valid & ~passed);
-            pending <= pending & ~read_grant;
-            depend_valid <= depend_valid & word_blocked;
+            pending <= pending_next;
+            blocked <= blocked_next;
             tail <= tail_sum[ENTRY_BITS-1:0];
-            window_free <= window_free + pass_count - new_count;
-            last_valid <= chain_valid;
-            owner <= owner_next;
-            for (n = 0; n < WINDOW; n = n + 1) begin
-                if (written[n]) begin
-                    pending[2*n] <= 1'b1;
-                    pending[2*n+1] <= 1'b0;
-                    for (j = 0; j < 8; j = j + 1) begin
-                        if (lane_select[8*n+j]) begin
-                            pending[2*n+1] <= record_size[2*j+1];
-                            depend_valid[4*n +: 4] <= lane_depend_valid[4*j +: 4];
-                        end
-                    end
-                end
+            window_free <= free_after_pass - new_count;
+            last_valid <= batch_cover | last_blocks;
+            for (n = 0; n < LINE_BUFFERS; n = n + 1) begin
+                if (release_hit[n])
+                    owner[9*n +: 9] <= owner_plus[9*n +: 9];
             end
         end
         last_read <= chain_read;
@@ -471,8 +512,8 @@ module kadina_bank_picker #(
         integer n;
         integer j;
         for (n = 0; n < WINDOW; n = n + 1) begin
-            owned_first[n] <= owns(owner_next, entry_buffer[3*n +: 3], entry_line[9*n +: 9]);
-            owned_second[n] <= owns(owner_next, entry_next_buffer[3*n +: 3], entry_line[9*n +: 9] + 9'd1);
+            owned_first[n] <= owns(owner, owner_plus, release_hit, entry_buffer[3*n +: 3], entry_line[9*n +: 9]);
+            owned_second[n] <= owns(owner, owner_plus, release_hit, entry_next_buffer[3*n +: 3], entry_line[9*n +: 9] + 9'd1);
             for (j = 0; j < 8; j = j + 1) begin
                 if (lane_select[8*n+j]) begin
                     owned_first[n] <= lane_owned_first[j];
@@ -495,19 +536,6 @@ module kadina_bank_picker #(
 
     wire [WINDOW-1:0] staying = entry_valid & ~passed;
 
-    always @(posedge age_clk) begin : age
-        integer n;
-        integer j;
-        for (n = 0; n < WINDOW; n = n + 1) begin
-            if (written[n]) begin
-                for (j = 0; j < WINDOW; j = j + 1)
-                    older[WINDOW*n+j] <= staying[j] | (written[j] & lane_older(lane_select[8*j +: 8], lane_select[8*n +: 8]));
-            end else begin
-                older[WINDOW*n +: WINDOW] <= older[WINDOW*n +: WINDOW] & ~written;
-            end
-        end
-    end
-
     function lane_older;
         input [7:0] first;
         input [7:0] second;
@@ -520,6 +548,19 @@ module kadina_bank_picker #(
             end
         end
     endfunction
+
+    always @(posedge age_clk) begin : age
+        integer n;
+        integer j;
+        for (n = 0; n < WINDOW; n = n + 1) begin
+            if (written[n]) begin
+                for (j = 0; j < WINDOW; j = j + 1)
+                    older[WINDOW*n+j] <= staying[j] | (written[j] & lane_older(lane_select[8*j +: 8], lane_select[8*n +: 8]));
+            end else begin
+                older[WINDOW*n +: WINDOW] <= older[WINDOW*n +: WINDOW] & ~written;
+            end
+        end
+    end
 
     // OUTPUT REGISTERS
     wire output_clk;

@@ -117,7 +117,7 @@ module kadina_reg_bridge (
 
     kadina_clock_gate rdata_gate (
         .clk         (clk_core),
-        .enable      (access),
+        .enable      (access | rst_core),
         .test_enable (scan_en),
         .gated_clk   (rdata_clk)
     );

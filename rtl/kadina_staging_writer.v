@@ -316,6 +316,7 @@ kadina_clock_gate control_gate (
 
 integer initial_buffer;
 integer initial_other;
+integer address_buffer;
 
 always @(posedge control_clk) begin
     if (rst) begin
@@ -350,7 +351,13 @@ always @(posedge control_clk) begin
             release_buffer <= release_next;
             release_next <= release_second;
             lines_released <= head_line + 9'd1;
-            buffer_address[8*release_next+:8] <= buffer_address[8*release_next+:8] + LINE_BUFFERS;
+            // The address byte is picked by a compare in an unrolled loop. A variable-index part-select
+            // on the left becomes a negative $shiftx in the Yosys netlist, which Verilator reads wrongly.
+            for (address_buffer = 0; address_buffer < LINE_BUFFERS; address_buffer = address_buffer + 1) begin
+                if (address_buffer[2:0] == release_next) begin
+                    buffer_address[8*address_buffer+:8] <= buffer_address[8*address_buffer+:8] + LINE_BUFFERS;
+                end
+            end
             buffer_older <= older_next;
         end
     end

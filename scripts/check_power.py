@@ -8,6 +8,7 @@ import subprocess
 import sys
 
 CAP_PCT = 15.0
+MIN_ANNOTATED_PCT = 95.0
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 LIB_DIR = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
@@ -187,9 +188,36 @@ def write_cell_models(netlist, target):
     return len(used)
 
 
+# NET NAMES
+# Verilator leaves names that start with an underscore out of a trace, and --trace-underscore
+# stops Verilator 5.046 with an internal error on the bench. The netlist nets (_NNN_) are
+# therefore renamed in a copy and named back in the VCD header.
+
+RENAMED = "trace_net_"
+
+
+def rename_netlist(netlist, target):
+    text = netlist.read_text()
+    if RENAMED in text:
+        raise ValueError(f"{netlist} already uses the prefix {RENAMED}")
+    target.write_text(re.sub(r"(?<![\w\\$])_(\d+)_(?!\w)", rf"{RENAMED}\1_", text))
+
+
+def restore_vcd_names(vcd):
+    restored = vcd.with_suffix(".restored")
+    with vcd.open() as source, restored.open("w") as target:
+        for line in source:
+            target.write(re.sub(rf"\b{RENAMED}(\d+)_", r"_\1_", line))
+            if line.startswith("$enddefinitions"):
+                break
+        for block in iter(lambda: source.read(1 << 20), ""):
+            target.write(block)
+    restored.replace(vcd)
+
+
 # SIMULATION
 
-def simulate(name, top, sources, work, plusargs):
+def simulate(name, top, sources, work, plusargs, verdict=None):
     build = work / f"obj_{name}"
     log = work / f"{name}_build.log"
     command = ["verilator", "--binary", "--timing", "--trace", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -202,6 +230,8 @@ def simulate(name, top, sources, work, plusargs):
         result = subprocess.run([str(build / "sim")] + plusargs, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT)
     if result.returncode != 0:
         raise RuntimeError(f"{name} simulation failed, see {run_log}")
+    if verdict is not None and not re.search(rf"^{verdict}$", run_log.read_text(), re.MULTILINE):
+        raise RuntimeError(f"{name} bench did not end with {verdict}, see {run_log}")
 
 
 # POWER
@@ -219,11 +249,21 @@ def standard_cell_power(odb, sdc, vcd, scope, work, name):
         match = re.search(rf"^{group}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text, re.MULTILINE)
         if match:
             rows[group] = float(match.group(4))
-    annotated = re.search(r"^Annotated\s+(\d+).*\n.*?(\d+(?:\.\d+)?)%", text, re.MULTILINE)
     if result.returncode != 0 or "Total" not in rows:
         raise RuntimeError(f"no power report for {name}, see {log}")
     rows["standard"] = rows["Total"] - rows.get("Macro", 0.0) - rows.get("Pad", 0.0)
-    rows["annotated"] = annotated.group(0).splitlines()[0] if annotated else "annotation not reported"
+
+    # Pins without activity get the default rate, which says nothing about the workload.
+    from_vcd = re.search(r"^vcd\s+(\d+)", text, re.MULTILINE)
+    unannotated = re.search(r"^unannotated\s+(\d+)", text, re.MULTILINE)
+    if not from_vcd or not unannotated:
+        raise RuntimeError(f"no activity annotation in {log}")
+    annotated = int(from_vcd.group(1))
+    total = annotated + int(unannotated.group(1))
+    rows["annotated"] = 100.0 * annotated / max(total, 1)
+    if rows["annotated"] < MIN_ANNOTATED_PCT:
+        raise RuntimeError(f"{name}: only {rows['annotated']:.1f}% of {total} pins have activity from {vcd} "
+                           f"(at least {MIN_ANNOTATED_PCT:.0f}%)")
     return rows
 
 
@@ -235,7 +275,6 @@ def main():
     parser.add_argument("--work", type=pathlib.Path, default=ROOT / "build/checks/power")
     parser.add_argument("--settle-ns", type=int, default=100)
     parser.add_argument("--window-ns", type=int, default=500)
-    parser.add_argument("--skip-simulation", action="store_true", help="reuse the VCDs of an earlier run")
     arguments = parser.parse_args()
     work = arguments.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
@@ -248,22 +287,25 @@ def main():
     idle_vcd = work / "idle.vcd"
     sustained_vcd = work / "sustained.vcd"
     try:
-        if not arguments.skip_simulation:
-            models = work / "cells.v"
-            count = write_cell_models(arguments.netlist, models)
-            print(f"{count} cell types modelled from Liberty in {models}")
-            common = [arguments.netlist.resolve(), models, ROOT / "tb/models/asap7_cells.v",
-                      ROOT / "tb/models/fakeram_256x128.v", ROOT / "tb/models/fakeram7_256x256.v"]
+        models = work / "cells.v"
+        count = write_cell_models(arguments.netlist, models)
+        print(f"{count} cell types modelled from Liberty in {models}")
+        netlist = work / "netlist.v"
+        rename_netlist(arguments.netlist, netlist)
+        common = [netlist, models, ROOT / "tb/models/asap7_cells.v",
+                  ROOT / "tb/models/fakeram_256x128.v", ROOT / "tb/models/fakeram7_256x256.v"]
 
-            idle_bench = work / "power_idle_tb.sv"
-            idle_bench.write_text(IDLE_BENCH.replace("{settle_ns}", str(arguments.settle_ns))
-                                  .replace("{window_ns}", str(arguments.window_ns)).replace("{vcd}", str(idle_vcd)))
-            simulate("idle", "power_idle_tb", common + [idle_bench], work, [])
+        idle_bench = work / "power_idle_tb.sv"
+        idle_bench.write_text(IDLE_BENCH.replace("{settle_ns}", str(arguments.settle_ns))
+                              .replace("{window_ns}", str(arguments.window_ns)).replace("{vcd}", str(idle_vcd)))
+        simulate("idle", "power_idle_tb", common + [idle_bench], work, [])
+        restore_vcd_names(idle_vcd)
 
-            wrapper = work / "power_sustained_tb.sv"
-            wrapper.write_text(SUSTAINED_WRAPPER.replace("{vcd}", str(sustained_vcd)))
-            simulate("sustained", "power_sustained_tb", common + [ROOT / "tb/kadina_tb.sv", wrapper], work,
-                     ["+test=sustained", "+period_ns=1"])
+        wrapper = work / "power_sustained_tb.sv"
+        wrapper.write_text(SUSTAINED_WRAPPER.replace("{vcd}", str(sustained_vcd)))
+        simulate("sustained", "power_sustained_tb", common + [ROOT / "tb/kadina_tb.sv", wrapper], work,
+                 ["+test=sustained", "+period_ns=1"], verdict="BENCH PASS")
+        restore_vcd_names(sustained_vcd)
 
         idle = standard_cell_power(arguments.odb.resolve(), arguments.sdc.resolve(), idle_vcd,
                                    "power_idle_tb/dut", work, "idle")
@@ -273,10 +315,11 @@ def main():
         print(f"POWER FAIL {error}")
         return 1
 
-    print(f"{'workload':10} {'sequential':>11} {'combinational':>14} {'clock':>9} {'std cells':>10}  (mW)")
+    print(f"{'workload':10} {'sequential':>11} {'combinational':>14} {'clock':>9} {'std cells':>10} {'annotated':>10}")
     for name, rows in (("idle", idle), ("sustained", sustained)):
         print(f"{name:10} {1000 * rows.get('Sequential', 0):11.3f} {1000 * rows.get('Combinational', 0):14.3f} "
-              f"{1000 * rows.get('Clock', 0):9.3f} {1000 * rows['standard']:10.3f}   {rows['annotated']}")
+              f"{1000 * rows.get('Clock', 0):9.3f} {1000 * rows['standard']:10.3f} {rows['annotated']:9.1f}%")
+    print("power in mW")
 
     if sustained["standard"] <= 0:
         print("POWER FAIL sustained standard-cell power is zero")

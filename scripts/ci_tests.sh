@@ -35,7 +35,7 @@ step units make units
 step signoff-function signoff run signoff/kadina.toml --only lock,design,bench,mutants
 
 # FLOW THROUGH PLACEMENT
-step flow make place
+step flow env PLACE_TIMING=0 make place
 step early make early
 step floorplan make check-floorplan
 

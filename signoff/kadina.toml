@@ -1,11 +1,11 @@
-include = "signoff/kadina.limits.toml"
+include = ["signoff/kadina.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 # MODES
 [[mode]]
