@@ -11,6 +11,7 @@ UNITS := kadina_routing_unit kadina_record_ingest kadina_index_expander kadina_b
 all: place
 
 include flow/flow.mk
+include flow/backend.mk
 
 # UNIT TESTS
 units:
@@ -77,3 +78,11 @@ check-ir:
 power-sources: $(FLOORPLAN_ODB)
 	$(PYTHON) scripts/bump_map.py --die $$(awk '/^die_um/ {print $$2, $$3}' $(FLOW_BUILD)/reports/floorplan.txt) \
 	    --csv signoff/bump_map.csv --toml signoff/power_sources.toml
+
+# WHOLE SIGN-OFF
+# Rebuilds every stage to GDS, runs the sign-off command, then the project's own checks.
+signoff: $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) ; \
+	status=$$? ; \
+	$(MAKE) latency xcheck check-slvt check-clock check-power check-ir || status=1 ; \
+	exit $$status

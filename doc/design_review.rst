@@ -100,8 +100,9 @@ Second review
      - With two line buffers the pick-to-credit loop (about 10 cycles) passes at most two lines
        every 10 cycles, half the required rate.
      - high
-     - The cycle model sets the line buffer count to cover the loop (see the throughput model
-       note).
+     - Eight line buffers, the count the cycle model gives for the loop (about 11 cycles from the
+       last pick of a line to its release). Six gave 9.1 to 9.2 cycles a warp, eight 8.0 in the
+       model.
      - Cycle model table; ``+test=throughput``.
    * - S2
      - A drain beat that leaves a fixed time after its staging write can miss later words of its
@@ -117,4 +118,5 @@ Second review
      - high
      - A row is written once the words of the earliest beat with unwritten words in it are in.
        Later words are added by a rewrite.
-     - Latency probe (spaced beats); staging writer unit test; ``+test=corners``.
+     - Latency probe (spaced beats, each word written 15 edges after its beat); staging writer unit
+       test; ``+test=corners``.

@@ -267,13 +267,16 @@ module kadina_bank_picker #(
     always @* begin : coverage
         integer j;
         integer k;
+        integer q;
         reg [4:0] lane_sum;
+        lane_cover = {16*8{1'b0}};
         for (j = 0; j < 8; j = j + 1) begin
-            lane_cover[16*j +: 16] = 16'd0;
             for (k = 0; k < 4; k = k + 1) begin
                 lane_sum = {1'b0, record_position[4*j +: 4]} + k;
-                if (record_valid[j] && record_size[2*j +: 2] >= k)
-                    lane_cover[16*j + lane_sum[3:0]] = 1'b1;
+                for (q = 0; q < 16; q = q + 1) begin
+                    if (record_valid[j] && record_size[2*j +: 2] >= k && lane_sum[3:0] == q)
+                        lane_cover[16*j+q] = 1'b1;
+                end
             end
         end
         earlier_cover[15:0] = 16'd0;
@@ -315,9 +318,12 @@ module kadina_bank_picker #(
                     end
                 end
             end
-            for (q = 0; q < 16; q = q + 1) begin
-                if (lane_cover[16*j+q])
-                    chain_read[READ_BITS*q +: READ_BITS] = {lane_entry[ENTRY_BITS*j +: ENTRY_BITS], q[3:0] != record_position[4*j +: 4] && q[3:0] != record_position[4*j +: 4] + 4'd1};
+            for (k = 0; k < 4; k = k + 1) begin
+                lane_sum = {1'b0, record_position[4*j +: 4]} + k;
+                for (q = 0; q < 16; q = q + 1) begin
+                    if (record_valid[j] && record_size[2*j +: 2] >= k && lane_sum[3:0] == q)
+                        chain_read[READ_BITS*q +: READ_BITS] = {lane_entry[ENTRY_BITS*j +: ENTRY_BITS], k[1]};
+                end
             end
         end
     end

@@ -30,12 +30,14 @@ step tools bash -c 'for tool in verilator yosys openroad signoff python3 make; d
 # MODELS AND UNITS
 step model python3 model/test_model.py
 step units make units
+step latency make latency
+step xcheck make xcheck
 
 # FUNCTION
 step signoff-function signoff run signoff/kadina.toml --only lock,design,bench,mutants
 
 # FLOW THROUGH PLACEMENT
-step flow env PLACE_TIMING=0 make place
+step flow env PLACE_TIMING=0 make place THREADS=8
 step early make early
 step floorplan make check-floorplan
 

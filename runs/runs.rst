@@ -1,0 +1,83 @@
+Runs
+====
+
+Every run below was made on this machine with four or eight threads. WNS and TNS are setup at
+the slow corner (SS, 0.63 V, 100 C) with estimated wires, hold at the same corner. The RTL of
+each run is named by its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S1
+     - ``ad0e342``
+     - synthesis, flat: stopped in ABC after 55 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - First synthesis and the lane count
+   * - S2
+     - ``d5660c5``
+     - synthesis, hierarchical, window 24: 196,769 cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 47,286
+     - First synthesis and the lane count
+   * - S3
+     - ``d5660c5``
+     - synthesis, hierarchical with ``&nf``: 179,319 cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 46,283
+     - First synthesis and the lane count
+   * - S4
+     - ``d5660c5``, window 16
+     - synthesis, hierarchical: 165,371 cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 43,887
+     - First synthesis and the lane count
+   * - P1
+     - ``d5660c5``
+     - timing-driven global placement: stopped after 48 min, still repairing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Placement of the full design
+   * - P2
+     - ``da587fc``
+     - placement (wire length and routability), repair_design, detailed placement
+     - -2,272
+     - -2,953,030
+     - -13.6
+     - 
+     - 
+     - 48,559 (macros 22,408)
+     - Placement of the full design
+
+Overflow and DRC have no figure yet because no run has reached global routing on the full
+design.
