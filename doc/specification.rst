@@ -375,5 +375,13 @@ contents undefined.
 Size
 ----
 
-The lane count ``LANES`` (8 or 16) is set from the first synthesis. The figures are in
-``runs/``.
+The first synthesis at ``LANES`` = 16 gives about 195,000 cells (177,000 without buffers), 29,112
+flops and 25,000 um2 of cells, nearly four times the planned 50,000 cells. The flops are set by
+the line buffers (8,192), the network's two input registers and four stages (6,148), the ingest
+queues (3,314) and the drain FIFO (2,048), and the bank picker is the largest block of logic.
+``LANES`` = 8 would come nearer 50,000 but needs a new picker, line format and drain, because
+the datapath is built around 16 words a cycle, so we keep 16. The corrected planned size is
+about 180,000 cells, above the size bar of the locked limits, and the size stays open. The
+outline from the first synthesis at 48% starting utilization is 445.4 by 229.0 um (102,000 um2),
+with nine bump columns and five bump rows, the outermost 22.7 um and 14.5 um inside the edges.
+The run records are in ``runs/``.

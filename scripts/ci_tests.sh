@@ -34,7 +34,7 @@ step latency make latency
 step xcheck make xcheck
 
 # FUNCTION
-step signoff-function signoff run signoff/kadina.toml --only lock,design,bench,mutants
+step signoff-function signoff run signoff/kadina.toml --only lock,design,bench,coverage,mutants
 
 # FLOW THROUGH PLACEMENT
 step flow env PLACE_TIMING=0 make place THREADS=8
