@@ -49,8 +49,9 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[$core dx] * [$core dy] / 1e6}]
 set stream [open $report_dir/place.txt w]
-puts $stream [format "wns_ps %.1f" [sta::worst_slack_cmd max]]
-puts $stream [format "tns_ps %.1f" [sta::total_negative_slack_cmd max]]
+# The sta commands return seconds.
+puts $stream [format "wns_ps %.1f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+puts $stream [format "tns_ps %.1f" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 puts $stream [format "utilization %.3f" [expr {$cell_area / $core_area}]]
 puts $stream "instances [llength [$block getInsts]]"
 close $stream

@@ -46,8 +46,7 @@ module kadina_bank_picker #(
     reg  [WINDOW-1:0]          entry_valid;
     reg  [READS-1:0]           pending;        // bit 2e = read A, 2e+1 = read B
     reg  [WORDS-1:0]           blocked;        // word 4e+k: an older read at its position is pending
-    reg  [WINDOW-1:0]          owned_first;    // line of word 0 owns its buffer
-    reg  [WINDOW-1:0]          owned_second;   // following line owns its buffer
+    reg  [READS-1:0]           owned;          // every line the read writes owns its buffer
     reg  [ENTRY_BITS-1:0]      tail;
     reg  [9*LINE_BUFFERS-1:0]  owner;
     reg  [15:0]                last_valid;     // youngest read per position is pending
@@ -71,7 +70,6 @@ module kadina_bank_picker #(
 
     // WORD DECODE
     wire [WORDS-1:0]   word_present;
-    wire [WORDS-1:0]   word_ready;
     wire [WORDS-1:0]   word_candidate;
     wire [4*WORDS-1:0] word_position;
     wire [3*WORDS-1:0] word_buffer;
@@ -86,13 +84,11 @@ module kadina_bank_picker #(
                 localparam integer INDEX = 4 * e + w;
                 wire [4:0] sum = {1'b0, position} + w;
                 wire [2:0] row_fill = {1'b0, position[1:0]} + w;
-                wire owned = sum[4] ? owned_second[e] : owned_first[e];
 
                 assign word_present[INDEX] = (size >= w);
                 assign word_position[4*INDEX +: 4] = sum[3:0];
                 assign word_buffer[3*INDEX +: 3] = sum[4] ? entry_next_buffer[3*e +: 3] : entry_buffer[3*e +: 3];
                 assign word_group[4*INDEX +: 4] = row_fill[2] ? entry_group_b[4*e +: 4] : entry_group_a[4*e +: 4];
-                assign word_ready[INDEX] = ~word_present[INDEX] | (owned & ~blocked[INDEX]);
                 assign word_candidate[INDEX] = word_present[INDEX] & pending[INDEX/2] & ~blocked[INDEX];
             end
         end
@@ -108,8 +104,8 @@ module kadina_bank_picker #(
             wire [2:0] bank_a = entry_slot[10*e +: 3];
             wire [2:0] bank_b = bank_a + 3'd1;
 
-            assign read_ready[2*e] = pending[2*e] & word_ready[4*e] & word_ready[4*e+1];
-            assign read_ready[2*e+1] = pending[2*e+1] & word_ready[4*e+2] & word_ready[4*e+3];
+            assign read_ready[2*e] = pending[2*e] & owned[2*e] & ~blocked[4*e] & ~blocked[4*e+1];
+            assign read_ready[2*e+1] = pending[2*e+1] & owned[2*e+1] & ~blocked[4*e+2] & ~blocked[4*e+3];
             assign bank_of_a[8*e +: 8] = 8'd1 << bank_a;
             assign bank_of_b[8*e +: 8] = 8'd1 << bank_b;
         end
@@ -313,7 +309,7 @@ module kadina_bank_picker #(
                 lane_sum = {1'b0, record_position[4*j +: 4]} + k;
                 for (q = 0; q < 16; q = q + 1) begin
                     if (lane_sum[3:0] == q) begin
-                        lane_blocked[4*j+k] = earlier_cover[16*j+q] | last_blocks[q];
+                        lane_blocked[4*j+k] = (record_size[2*j +: 2] >= k) & (earlier_cover[16*j+q] | last_blocks[q]);
                         lane_depend[READ_BITS*(4*j+k) +: READ_BITS] = chain_read[READ_BITS*q +: READ_BITS];
                     end
                 end
@@ -372,15 +368,40 @@ module kadina_bank_picker #(
         end
     endfunction
 
+    // Read A needs the following line only for a word 1 at position 15, read B
+    // whenever word 2 or word 3 wraps past position 15.
+    function [1:0] read_owns;
+        input half;
+        input [3:0] position;
+        input [1:0] size;
+        input first;
+        input second;
+        reg need_first;
+        reg need_second;
+        begin
+            if (!half) begin
+                need_first = 1'b1;
+                need_second = (position == 4'd15) && (size != 2'd0);
+            end else begin
+                need_first = (position <= 4'd13);
+                need_second = (position >= 4'd14) || (position == 4'd13 && size == 2'd3);
+            end
+            read_owns = (~need_first | first) & (~need_second | second);
+        end
+    endfunction
+
     // LANE OWNERSHIP
-    wire [7:0] lane_owned_first;
-    wire [7:0] lane_owned_second;
+    wire [15:0] lane_owned;
 
     generate
         for (p = 0; p < 8; p = p + 1) begin : lane_owner
             wire [8:0] line = record_line[9*p +: 9];
-            assign lane_owned_first[p] = owns(owner, owner_plus, release_hit, record_buffer[3*p +: 3], line);
-            assign lane_owned_second[p] = owns(owner, owner_plus, release_hit, record_next_buffer[3*p +: 3], line + 9'd1);
+            wire [3:0] position = record_position[4*p +: 4];
+            wire [1:0] size = record_size[2*p +: 2];
+            wire first = owns(owner, owner_plus, release_hit, record_buffer[3*p +: 3], line);
+            wire second = owns(owner, owner_plus, release_hit, record_next_buffer[3*p +: 3], line + 9'd1);
+            assign lane_owned[2*p] = read_owns(1'b0, position, size, first, second);
+            assign lane_owned[2*p+1] = read_owns(1'b1, position, size, first, second);
         end
     endgenerate
 
@@ -517,14 +538,16 @@ module kadina_bank_picker #(
     always @(posedge control_clk) begin : ownership
         integer n;
         integer j;
+        reg first;
+        reg second;
         for (n = 0; n < WINDOW; n = n + 1) begin
-            owned_first[n] <= owns(owner, owner_plus, release_hit, entry_buffer[3*n +: 3], entry_line[9*n +: 9]);
-            owned_second[n] <= owns(owner, owner_plus, release_hit, entry_next_buffer[3*n +: 3], entry_line[9*n +: 9] + 9'd1);
+            first = owns(owner, owner_plus, release_hit, entry_buffer[3*n +: 3], entry_line[9*n +: 9]);
+            second = owns(owner, owner_plus, release_hit, entry_next_buffer[3*n +: 3], entry_line[9*n +: 9] + 9'd1);
+            owned[2*n] <= read_owns(1'b0, entry_position[4*n +: 4], entry_size[2*n +: 2], first, second);
+            owned[2*n+1] <= read_owns(1'b1, entry_position[4*n +: 4], entry_size[2*n +: 2], first, second);
             for (j = 0; j < 8; j = j + 1) begin
-                if (lane_select[8*n+j]) begin
-                    owned_first[n] <= lane_owned_first[j];
-                    owned_second[n] <= lane_owned_second[j];
-                end
+                if (lane_select[8*n+j])
+                    owned[2*n +: 2] <= lane_owned[2*j +: 2];
             end
         end
     end
