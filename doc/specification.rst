@@ -268,7 +268,10 @@ drain gives 8. The cycle model (throughput model note) sets the window (24 recor
 buffer count (8) and the queue depth (2). On random slots it gives 8.04 cycles a warp from a
 preloaded buffer and 9.65 in the throughput run. A line buffer comes back to the picker about
 11 cycles after the last pick of its line, so a warp every 9 cycles needs about five lines in
-flight plus the spread of the picks, and eight buffers cover it.
+flight plus the spread of the picks, and eight buffers cover it. The RTL gives 10.52 cycles a warp
+in the throughput run of the testbench, above the goal of 10. The extra network cycle, the
+writer's registered release and the expander's one-cycle-old view of the free window entries
+account for most of the difference (10.35 in the cycle model with all three).
 
 The record lanes bring one record a beat each. Two-word records therefore arrive at 4 words
 (2 records) a cycle at most, while the stated rate needs 3.2 records a cycle. This conflict is
