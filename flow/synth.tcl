@@ -38,7 +38,7 @@ set liberty_args {}
 foreach lib $cell_libs {
     lappend liberty_args -liberty $lib
 }
-abc -script "+strash;dch,-f;map,-D,$clock_period;buffer,-c;topo;stime,-c" -D $clock_period -constr $constraints {*}$liberty_args {*}$dont_use_args
+abc -script "+strash;dch,-f;map,-D,$clock_period;topo;stime,-c" -D $clock_period -constr $constraints {*}$liberty_args {*}$dont_use_args
 
 flatten
 
