@@ -149,7 +149,11 @@ read_constraints constraints/func.sdc
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100
+# A database that misses setup by far (a trial run) skips setup repair with REPAIR_SETUP=0, because
+# repair then runs for hours with little gain.
+if {![info exists ::env(REPAIR_SETUP)] || $::env(REPAIR_SETUP)} {
+    repair_timing -setup -repair_tns 100
+}
 # Hold repair stops at the default buffer cap (RSZ-0060), mostly on QN to SI shift paths, so the cap is raised.
 repair_timing -hold -hold_margin 20 -max_buffer_percent 40
 

@@ -59,8 +59,9 @@ class Stimulus:
 
 class Kadina:
     def __init__(self, stimulus, window=24, line_buffers=8, queue_depth=2, close_depth=12,
-                 summary_depth=8, writes_win=False, reserve_window=False):
+                 summary_depth=8, writes_win=False, reserve_window=False, row_window=True):
         self.window = window
+        self.row_window = row_window
         self.line_buffers = line_buffers
         self.queue_depth = queue_depth
         self.close_depth = close_depth
@@ -220,9 +221,15 @@ class Kadina:
                 and STAGING_LINES - self.lines_in_use >= 3
                 and self.close_depth - len(self.close_fifo) - len(self.close_pending) >= 3)
 
+    # A beat with any record takes a whole row of eight window entries.
+    def entries_needed(self, stage):
+        if self.row_window:
+            return 8 if stage["records"] else 0
+        return len(stage["records"])
+
     def expander_ready(self):
         if not self.reserve_window:
-            stage2_moves = self.stage2 is None or self.window - (self.tail - self.head) >= len(self.stage2["records"])
+            stage2_moves = self.stage2 is None or self.window - (self.tail - self.head) >= self.entries_needed(self.stage2)
             return self.stage0 is None or self.stage1 is None or (stage2_moves and self.expander_room())
 
         in_flight = [b for b in (self.stage0, self.stage1) if b is not None]
@@ -303,6 +310,10 @@ class Kadina:
                 bank, row = fm.row_b(record["slot"])
                 reads.append({"bank": bank, "row": row, "words": record["words"][2:], "done": False})
             self.entries[self.tail] = {"reads": reads}
+            self.tail += 1
+        # Idle lanes of a row leave at the next edge.
+        while self.row_window and stage["records"] and self.tail % 8 != 0:
+            self.entries[self.tail] = {"reads": [], "freed": True}
             self.tail += 1
         if self.tail - self.head > self.window:
             raise ModelError("window overflow")
@@ -506,7 +517,7 @@ class Kadina:
         else:
             # Stage 2 holds its beat until the window has room for all of its records,
             # and the earlier stages close up behind it.
-            if self.stage2 is not None and self.window - (self.tail - self.head) >= len(self.stage2["records"]):
+            if self.stage2 is not None and self.window - (self.tail - self.head) >= self.entries_needed(self.stage2):
                 self.allocate(self.stage2)
                 self.stage2 = None
             if self.stage1 is not None and self.stage2 is None and self.expander_room():

@@ -205,6 +205,7 @@ module kadina #(
     wire [15:0]  in_valid;
     wire [63:0]  in_dest;
     wire [15:0]  out_valid;
+    wire [15:0]  tag_valid;
     wire [47:0]  out_buffer;
     wire [63:0]  out_group;
     wire         picker_busy;
@@ -234,6 +235,7 @@ module kadina #(
         .in_valid           (in_valid),
         .in_dest            (in_dest),
         .out_valid          (out_valid),
+        .tag_valid          (tag_valid),
         .out_buffer         (out_buffer),
         .out_group          (out_group),
         .picker_busy        (picker_busy)
@@ -373,12 +375,12 @@ module kadina #(
 
     kadina_staging_writer #(
         .LINE_BUFFERS  (LINE_BUFFERS),
-        .NETWORK_DELAY (8)
+        .NETWORK_DELAY (7)
     ) u_staging_writer (
         .clk               (clk_core),
         .rst               (rst_core),
         .test_enable       (scan_en),
-        .out_valid         (out_valid),
+        .out_valid         (tag_valid),
         .out_buffer        (out_buffer),
         .out_group         (out_group),
         .net_data          (net_data),

@@ -27,6 +27,7 @@ module kadina_bank_picker #(
     output reg  [15:0]  in_valid,
     output reg  [63:0]  in_dest,
     output reg  [15:0]  out_valid,
+    output reg  [15:0]  tag_valid,
     output reg  [47:0]  out_buffer,
     output reg  [63:0]  out_group,
     output wire         picker_busy
@@ -37,6 +38,8 @@ module kadina_bank_picker #(
     localparam READS = 2 * WINDOW;
     localparam WORDS = 4 * WINDOW;
     localparam READ_BITS = ENTRY_BITS + 1;     // read id = {entry, half}
+    localparam ROWS = WINDOW / 8;
+    localparam ROW_BITS = $clog2(ROWS);
 
     genvar e;
     genvar b;
@@ -47,11 +50,12 @@ module kadina_bank_picker #(
     reg  [READS-1:0]           pending;        // bit 2e = read A, 2e+1 = read B
     reg  [WORDS-1:0]           blocked;        // word 4e+k: an older read at its position is pending
     reg  [READS-1:0]           owned;          // every line the read writes owns its buffer
-    reg  [ENTRY_BITS-1:0]      tail;
+    reg  [ROW_BITS-1:0]        tail;           // row written next
     reg  [9*LINE_BUFFERS-1:0]  owner;
     reg  [15:0]                last_valid;     // youngest read per position is pending
     reg  [16*READ_BITS-1:0]    last_read;
-    reg  [WINDOW*WINDOW-1:0]   older;          // bit WINDOW*e+i: entry i is older than e
+    reg  [ROWS*ROWS-1:0]       row_older;      // bit ROWS*r+s: row s was written before row r
+    wire [WINDOW*WINDOW-1:0]   older;          // bit WINDOW*e+i: entry i is older than e
 
     // ENTRY FIELDS
     wire [10*WINDOW-1:0]        entry_slot;
@@ -70,10 +74,7 @@ module kadina_bank_picker #(
 
     // WORD DECODE
     wire [WORDS-1:0]   word_present;
-    wire [WORDS-1:0]   word_candidate;
     wire [4*WORDS-1:0] word_position;
-    wire [3*WORDS-1:0] word_buffer;
-    wire [4*WORDS-1:0] word_group;
 
     generate
         for (e = 0; e < WINDOW; e = e + 1) begin : word_decode
@@ -82,14 +83,10 @@ module kadina_bank_picker #(
             genvar w;
             for (w = 0; w < 4; w = w + 1) begin : word
                 localparam integer INDEX = 4 * e + w;
-                wire [4:0] sum = {1'b0, position} + w;
-                wire [2:0] row_fill = {1'b0, position[1:0]} + w;
+                wire [3:0] sum = position + w;
 
                 assign word_present[INDEX] = (size >= w);
-                assign word_position[4*INDEX +: 4] = sum[3:0];
-                assign word_buffer[3*INDEX +: 3] = sum[4] ? entry_next_buffer[3*e +: 3] : entry_buffer[3*e +: 3];
-                assign word_group[4*INDEX +: 4] = row_fill[2] ? entry_group_b[4*e +: 4] : entry_group_a[4*e +: 4];
-                assign word_candidate[INDEX] = word_present[INDEX] & pending[INDEX/2] & ~blocked[INDEX];
+                assign word_position[4*INDEX +: 4] = sum;
             end
         end
     endgenerate
@@ -171,25 +168,18 @@ module kadina_bank_picker #(
     end
 
     // POSITION SIDE RESULT
-    // Only the oldest pending word at a position is unblocked, so the position tags
-    // are selected by that candidate ahead of the grant, and only out_valid waits for it.
+    // Only the filled positions are needed at the pick edge, by the routing unit. The
+    // buffer and group tags follow one edge later from the registered grants.
     reg [15:0] out_valid_next;
-    reg [47:0] out_buffer_next;
-    reg [63:0] out_group_next;
 
     always @* begin : position_result
         integer q;
         integer k;
         out_valid_next = 16'd0;
-        out_buffer_next = 48'd0;
-        out_group_next = 64'd0;
         for (q = 0; q < 16; q = q + 1) begin
             for (k = 0; k < WORDS; k = k + 1) begin
-                if (word_candidate[k] && word_position[4*k +: 4] == q) begin
+                if (word_present[k] && word_position[4*k +: 4] == q)
                     out_valid_next[q] = out_valid_next[q] | read_grant[k/2];
-                    out_buffer_next[3*q +: 3] = out_buffer_next[3*q +: 3] | word_buffer[3*k +: 3];
-                    out_group_next[4*q +: 4] = out_group_next[4*q +: 4] | word_group[4*k +: 4];
-                end
             end
         end
     end
@@ -198,39 +188,23 @@ module kadina_bank_picker #(
     // WINDOW ENTRY
     // ==================================================================
 
-    // LANE OFFSETS
-    reg [3:0] lane_offset [0:7];
-    reg [3:0] new_count;
-
-    always @* begin : offsets
-        integer j;
-        new_count = 4'd0;
-        for (j = 0; j < 8; j = j + 1) begin
-            lane_offset[j] = new_count;
-            new_count = new_count + record_valid[j];
-        end
-    end
-
-    // ENTRY RANK FROM TAIL
+    // ENTRY ROWS
+    // A batch with any valid lane takes a whole row of eight entries, lane j in entry
+    // 8r+j, and the idle lanes leave at once. The lanes then need no steering into the
+    // window, and entries keep their lane order within the row.
+    wire any_record = |record_valid;
+    wire [3:0] new_count = any_record ? 4'd8 : 4'd0;
     wire [WINDOW-1:0] written;
-    wire [8*WINDOW-1:0] lane_select;   // bit 8e+j: entry e takes lane j
     wire [ENTRY_BITS*8-1:0] lane_entry;
 
     generate
-        for (e = 0; e < WINDOW; e = e + 1) begin : entry_rank
-            wire [ENTRY_BITS:0] index = e;
-            wire [ENTRY_BITS:0] ahead = index - {1'b0, tail};
-            wire [ENTRY_BITS:0] rank = (e >= tail) ? ahead : ahead + WINDOW;
-            genvar l;
-            assign written[e] = (rank < new_count);
-            for (l = 0; l < 8; l = l + 1) begin : lane
-                assign lane_select[8*e+l] = record_valid[l] & (rank == lane_offset[l]);
-            end
+        for (e = 0; e < WINDOW; e = e + 1) begin : entry_row
+            assign written[e] = any_record & (tail == e / 8);
         end
 
         for (p = 0; p < 8; p = p + 1) begin : lane_target
-            wire [ENTRY_BITS:0] sum = {1'b0, tail} + lane_offset[p];
-            assign lane_entry[ENTRY_BITS*p +: ENTRY_BITS] = (sum >= WINDOW) ? sum - WINDOW : sum;
+            wire [ENTRY_BITS-1:0] base = {tail, 3'b000};
+            assign lane_entry[ENTRY_BITS*p +: ENTRY_BITS] = base | p;
         end
     endgenerate
 
@@ -242,16 +216,11 @@ module kadina_bank_picker #(
 
     always @* begin : pending_update
         integer n;
-        integer j;
         pending_next = pending_kept;
         for (n = 0; n < WINDOW; n = n + 1) begin
             if (written[n]) begin
-                pending_next[2*n] = 1'b1;
-                pending_next[2*n+1] = 1'b0;
-                for (j = 0; j < 8; j = j + 1) begin
-                    if (lane_select[8*n+j])
-                        pending_next[2*n+1] = record_size[2*j+1];
-                end
+                pending_next[2*n] = record_valid[n%8];
+                pending_next[2*n+1] = record_valid[n%8] & record_size[2*(n%8)+1];
             end
         end
     end
@@ -329,42 +298,37 @@ module kadina_bank_picker #(
 
     always @* begin : blocked_update
         integer n;
-        integer j;
         for (n = 0; n < WORDS; n = n + 1)
             blocked_next[n] = blocked[n] & pending_kept[entry_depend[READ_BITS*n +: READ_BITS]];
         for (n = 0; n < WINDOW; n = n + 1) begin
-            for (j = 0; j < 8; j = j + 1) begin
-                if (lane_select[8*n+j])
-                    blocked_next[4*n +: 4] = lane_blocked[4*j +: 4];
-            end
+            if (written[n])
+                blocked_next[4*n +: 4] = lane_blocked[4*(n%8) +: 4];
         end
     end
 
     // OWNER TABLE
-    // Both the current and the advanced owner are compared ahead of the release
-    // decode, to keep release_valid a late select.
-    wire [9*LINE_BUFFERS-1:0] owner_plus;
+    wire [9*LINE_BUFFERS-1:0] owner_next;
     wire [7:0] release_hit = release_valid ? (8'd1 << release_buffer) : 8'd0;
 
     generate
         for (p = 0; p < LINE_BUFFERS; p = p + 1) begin : owner_step
-            assign owner_plus[9*p +: 9] = owner[9*p +: 9] + LINE_BUFFERS;
+            assign owner_next[9*p +: 9] = release_hit[p] ? owner[9*p +: 9] + LINE_BUFFERS : owner[9*p +: 9];
         end
     endgenerate
 
     function owns;
         input [9*LINE_BUFFERS-1:0] owners;
-        input [9*LINE_BUFFERS-1:0] advanced;
-        input [7:0] hit;
         input [2:0] buffer;
         input [8:0] line;
         integer index;
+        reg [8:0] selected;
         begin
-            owns = 1'b0;
+            selected = 9'd0;
             for (index = 0; index < LINE_BUFFERS; index = index + 1) begin
                 if (buffer == index)
-                    owns = hit[index] ? (advanced[9*index +: 9] == line) : (owners[9*index +: 9] == line);
+                    selected = owners[9*index +: 9];
             end
+            owns = (selected == line);
         end
     endfunction
 
@@ -398,8 +362,8 @@ module kadina_bank_picker #(
             wire [8:0] line = record_line[9*p +: 9];
             wire [3:0] position = record_position[4*p +: 4];
             wire [1:0] size = record_size[2*p +: 2];
-            wire first = owns(owner, owner_plus, release_hit, record_buffer[3*p +: 3], line);
-            wire second = owns(owner, owner_plus, release_hit, record_next_buffer[3*p +: 3], line + 9'd1);
+            wire first = owns(owner_next, record_buffer[3*p +: 3], line);
+            wire second = owns(owner_next, record_next_buffer[3*p +: 3], line + 9'd1);
             assign lane_owned[2*p] = read_owns(1'b0, position, size, first, second);
             assign lane_owned[2*p+1] = read_owns(1'b1, position, size, first, second);
         end
@@ -448,8 +412,7 @@ module kadina_bank_picker #(
             reg [3:0] group_a;
             reg [3:0] group_b;
             reg [4*READ_BITS-1:0] depend;
-            reg [2:0] source;
-            integer lane;
+            localparam integer LANE = e % 8;
 
             kadina_clock_gate entry_gate (
                 .clk         (clk),
@@ -458,24 +421,16 @@ module kadina_bank_picker #(
                 .gated_clk   (entry_clk)
             );
 
-            always @* begin
-                source = 3'd0;
-                for (lane = 0; lane < 8; lane = lane + 1) begin
-                    if (lane_select[8*e+lane])
-                        source = lane;
-                end
-            end
-
             always @(posedge entry_clk) begin
-                slot <= record_slot[10*source +: 10];
-                size <= record_size[2*source +: 2];
-                position <= record_position[4*source +: 4];
-                line <= record_line[9*source +: 9];
-                buffer <= record_buffer[3*source +: 3];
-                next_buffer <= record_next_buffer[3*source +: 3];
-                group_a <= record_group_a[4*source +: 4];
-                group_b <= record_group_b[4*source +: 4];
-                depend <= lane_depend[4*READ_BITS*source +: 4*READ_BITS];
+                slot <= record_slot[10*LANE +: 10];
+                size <= record_size[2*LANE +: 2];
+                position <= record_position[4*LANE +: 4];
+                line <= record_line[9*LANE +: 9];
+                buffer <= record_buffer[3*LANE +: 3];
+                next_buffer <= record_next_buffer[3*LANE +: 3];
+                group_a <= record_group_a[4*LANE +: 4];
+                group_b <= record_group_b[4*LANE +: 4];
+                depend <= lane_depend[4*READ_BITS*LANE +: 4*READ_BITS];
             end
 
             assign entry_slot[10*e +: 10] = slot;
@@ -500,13 +455,7 @@ module kadina_bank_picker #(
         .gated_clk   (control_clk)
     );
 
-    reg [ENTRY_BITS:0] tail_sum;
-
-    always @* begin
-        tail_sum = {1'b0, tail} + new_count;
-        if (tail_sum >= WINDOW)
-            tail_sum = tail_sum - WINDOW;
-    end
+    wire [ROW_BITS-1:0] tail_next = (tail == ROWS - 1) ? {ROW_BITS{1'b0}} : tail + 1'b1;
 
     always @(posedge control_clk) begin : control
         integer n;
@@ -514,7 +463,7 @@ module kadina_bank_picker #(
             entry_valid <= {WINDOW{1'b0}};
             pending <= {READS{1'b0}};
             blocked <= {WORDS{1'b0}};
-            tail <= {ENTRY_BITS{1'b0}};
+            tail <= {ROW_BITS{1'b0}};
             window_free <= WINDOW;
             last_valid <= 16'd0;
             for (n = 0; n < LINE_BUFFERS; n = n + 1)
@@ -523,12 +472,12 @@ module kadina_bank_picker #(
             entry_valid <= written | (entry_valid & ~passed);
             pending <= pending_next;
             blocked <= blocked_next;
-            tail <= tail_sum[ENTRY_BITS-1:0];
+            if (any_record)
+                tail <= tail_next;
             window_free <= free_after_pass - new_count;
             last_valid <= batch_cover | last_blocks;
             for (n = 0; n < LINE_BUFFERS; n = n + 1) begin
-                if (release_hit[n])
-                    owner[9*n +: 9] <= owner_plus[9*n +: 9];
+                owner[9*n +: 9] <= owner_next[9*n +: 9];
             end
         end
         last_read <= chain_read;
@@ -537,69 +486,60 @@ module kadina_bank_picker #(
     // OWNED FLAGS
     always @(posedge control_clk) begin : ownership
         integer n;
-        integer j;
         reg first;
         reg second;
         for (n = 0; n < WINDOW; n = n + 1) begin
-            first = owns(owner, owner_plus, release_hit, entry_buffer[3*n +: 3], entry_line[9*n +: 9]);
-            second = owns(owner, owner_plus, release_hit, entry_next_buffer[3*n +: 3], entry_line[9*n +: 9] + 9'd1);
+            first = owns(owner_next, entry_buffer[3*n +: 3], entry_line[9*n +: 9]);
+            second = owns(owner_next, entry_next_buffer[3*n +: 3], entry_line[9*n +: 9] + 9'd1);
             owned[2*n] <= read_owns(1'b0, entry_position[4*n +: 4], entry_size[2*n +: 2], first, second);
             owned[2*n+1] <= read_owns(1'b1, entry_position[4*n +: 4], entry_size[2*n +: 2], first, second);
-            for (j = 0; j < 8; j = j + 1) begin
-                if (lane_select[8*n+j])
-                    owned[2*n +: 2] <= lane_owned[2*j +: 2];
+            if (written[n])
+                owned[2*n +: 2] <= lane_owned[2*(n%8) +: 2];
+        end
+    end
+
+    // ROW AGE
+    // A new row is younger than every other row. Within a row the lower lane is older.
+    always @(posedge control_clk) begin : row_age
+        integer r;
+        integer other;
+        if (rst) begin
+            row_older <= {ROWS*ROWS{1'b0}};
+        end else if (any_record) begin
+            for (r = 0; r < ROWS; r = r + 1) begin
+                for (other = 0; other < ROWS; other = other + 1) begin
+                    if (r == tail && other != r)
+                        row_older[ROWS*r+other] <= 1'b1;
+                    else if (other == tail)
+                        row_older[ROWS*r+other] <= 1'b0;
+                end
             end
         end
     end
 
-    // AGE MATRIX
-    // A new entry is younger than every entry that stays and than the lanes before it.
-    wire age_clk;
-
-    kadina_clock_gate age_gate (
-        .clk         (clk),
-        .enable      (rst | (|record_valid)),
-        .test_enable (test_enable),
-        .gated_clk   (age_clk)
-    );
-
-    wire [WINDOW-1:0] staying = entry_valid & ~passed;
-
-    function lane_older;
-        input [7:0] first;
-        input [7:0] second;
-        integer index;
-        begin
-            lane_older = 1'b0;
-            for (index = 1; index < 8; index = index + 1) begin
-                if (second[index] && (first & ((8'd1 << index) - 8'd1)) != 8'd0)
-                    lane_older = 1'b1;
+    generate
+        for (e = 0; e < WINDOW; e = e + 1) begin : age_row
+            genvar i;
+            for (i = 0; i < WINDOW; i = i + 1) begin : age_bit
+                if (e / 8 == i / 8)
+                    assign older[WINDOW*e+i] = (i < e);
+                else
+                    assign older[WINDOW*e+i] = row_older[ROWS*(e/8)+i/8];
             end
         end
-    endfunction
-
-    always @(posedge age_clk) begin : age
-        integer n;
-        integer j;
-        for (n = 0; n < WINDOW; n = n + 1) begin
-            if (written[n]) begin
-                for (j = 0; j < WINDOW; j = j + 1)
-                    older[WINDOW*n+j] <= staying[j] | (written[j] & lane_older(lane_select[8*j +: 8], lane_select[8*n +: 8]));
-            end else begin
-                older[WINDOW*n +: WINDOW] <= older[WINDOW*n +: WINDOW] & ~written;
-            end
-        end
-    end
+    endgenerate
 
     // OUTPUT REGISTERS
     wire output_clk;
 
     kadina_clock_gate output_gate (
         .clk         (clk),
-        .enable      (rst | (|bank_request) | (|read_valid)),
+        .enable      (rst | (|bank_request) | (|read_valid) | (|tag_valid)),
         .test_enable (test_enable),
         .gated_clk   (output_clk)
     );
+
+    reg [8*WINDOW-1:0] picked;         // grant of the last pick edge, bit WINDOW*b+e
 
     always @(posedge output_clk) begin
         if (rst) begin
@@ -613,6 +553,67 @@ module kadina_bank_picker #(
         end
         read_row <= read_row_next;
         in_dest <= in_dest_next;
+        picked <= grant;
+    end
+
+    // TAGS
+    // An entry is written again two edges after its last pick at the earliest, so its
+    // fields are still in place in the cycle after the pick.
+    reg [15:0] tag_valid_next;
+    reg [47:0] out_buffer_next;
+    reg [63:0] out_group_next;
+
+    always @* begin : tag_lookup
+        integer n;
+        integer j;
+        integer h;
+        integer q;
+        reg [3:0] position;
+        reg [2:0] buffer;
+        reg [2:0] next_buffer;
+        reg [3:0] group_a;
+        reg [3:0] group_b;
+        reg [4:0] sum;
+        reg [2:0] row_fill;
+        reg [3:0] destination;
+        tag_valid_next = 16'd0;
+        out_buffer_next = 48'd0;
+        out_group_next = 64'd0;
+        for (n = 0; n < 8; n = n + 1) begin
+            position = 4'd0;
+            buffer = 3'd0;
+            next_buffer = 3'd0;
+            group_a = 4'd0;
+            group_b = 4'd0;
+            for (j = 0; j < WINDOW; j = j + 1) begin
+                if (picked[WINDOW*n+j]) begin
+                    position = position | entry_position[4*j +: 4];
+                    buffer = buffer | entry_buffer[3*j +: 3];
+                    next_buffer = next_buffer | entry_next_buffer[3*j +: 3];
+                    group_a = group_a | entry_group_a[4*j +: 4];
+                    group_b = group_b | entry_group_b[4*j +: 4];
+                end
+            end
+            for (h = 0; h < 2; h = h + 1) begin
+                sum = {1'b0, position} + {2'b00, read_row[8*n+7], h[0]};
+                row_fill = {1'b0, position[1:0]} + {read_row[8*n+7], h[0]};
+                destination = in_dest[8*n+4*h +: 4];
+                for (q = 0; q < 16; q = q + 1) begin
+                    if (in_valid[2*n+h] && destination == q) begin
+                        tag_valid_next[q] = 1'b1;
+                        out_buffer_next[3*q +: 3] = out_buffer_next[3*q +: 3] | (sum[4] ? next_buffer : buffer);
+                        out_group_next[4*q +: 4] = out_group_next[4*q +: 4] | (row_fill[2] ? group_b : group_a);
+                    end
+                end
+            end
+        end
+    end
+
+    always @(posedge output_clk) begin
+        if (rst)
+            tag_valid <= 16'd0;
+        else
+            tag_valid <= tag_valid_next;
         out_buffer <= out_buffer_next;
         out_group <= out_group_next;
     end

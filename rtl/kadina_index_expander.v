@@ -107,8 +107,8 @@ module kadina_index_expander #(
 
     wire [5:0] beat_total = quad0123 + quad4567;
 
-    wire [3:0] stage0_count = stage0_active[0] + stage0_active[1] + stage0_active[2] + stage0_active[3]
-                            + stage0_active[4] + stage0_active[5] + stage0_active[6] + stage0_active[7];
+    // A beat with any active lane takes a whole row of eight window entries.
+    wire [3:0] stage0_count = (|stage0_active) ? 4'd8 : 4'd0;
 
     reg        stage1_valid;
     reg [3:0]  stage1_count;

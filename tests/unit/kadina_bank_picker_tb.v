@@ -31,6 +31,7 @@ wire [63:0] read_row;
 wire [15:0] in_valid;
 wire [63:0] in_dest;
 wire [15:0] out_valid;
+wire [15:0] tag_valid;
 wire [47:0] out_buffer;
 wire [63:0] out_group;
 wire        picker_busy;
@@ -60,12 +61,23 @@ kadina_bank_picker #(
     .in_valid(in_valid),
     .in_dest(in_dest),
     .out_valid(out_valid),
+    .tag_valid(tag_valid),
     .out_buffer(out_buffer),
     .out_group(out_group),
     .picker_busy(picker_busy)
 );
 
-always #5 clk = ~clk;
+reg clock_running = 1'b1;
+
+// The clock stops at the end instead of a $finish, so that the verdict stays the
+// last line of the log.
+initial begin
+`ifdef VERILATOR
+    $c("Verilated::threadContextp()->quiet(true);");
+`endif
+    while (clock_running)
+        #5 clk = ~clk;
+end
 
 // RANDOM SOURCE
 
@@ -106,6 +118,7 @@ integer rec_group_b [0:RING-1];
 integer rec_write_edge [0:RING-1];
 integer rec_done [0:RING-1];       // bit 0 read A, bit 1 read B
 integer rec_freed_edge [0:RING-1];
+integer rec_idle [0:RING-1];        // entry of an idle lane, which holds no read
 integer written = 0;
 integer passed = 0;
 integer slot_record [0:SLOTS-1];
@@ -164,7 +177,7 @@ endfunction
 function integer read_exists;
     input integer record;
     input integer half;
-    read_exists = (half == 0) || (rec_size[record % RING] >= 2);
+    read_exists = !rec_idle[record % RING] && ((half == 0) || (rec_size[record % RING] >= 2));
 endfunction
 
 function integer read_pending;
@@ -266,6 +279,27 @@ task reference_pick;
 endtask
 
 // OUTPUT CHECK
+// The buffer and group tags of a pick follow one edge after it.
+
+integer expected_tags = 0;
+integer expected_buffer [0:15];
+integer expected_group [0:15];
+
+task check_tags;
+    integer q;
+    begin
+        if (tag_valid != expected_tags[15:0])
+            fail("tag valid does not match the previous pick");
+        for (q = 0; q < 16; q = q + 1) begin
+            if (expected_tags[q]) begin
+                if (out_buffer[3*q +: 3] != expected_buffer[q])
+                    fail("output buffer tag wrong");
+                if (out_group[4*q +: 4] != expected_group[q])
+                    fail("output group tag wrong");
+            end
+        end
+    end
+endtask
 
 integer picked_record [0:7];
 integer picked_half [0:7];
@@ -282,6 +316,7 @@ task check_outputs;
     integer expected_valid;
     reg [7:0] row;
     begin
+        check_tags;
         reference_pick;
         used = 0;
         expected_valid = 0;
@@ -320,10 +355,8 @@ task check_outputs;
                             for (other = passed; other < written && in_window(other); other = other + 1)
                                 if (line_order_broken(other, record, k))
                                     fail("position taken before the previous line");
-                            if (out_buffer[3*word_position(record, k) +: 3] != word_line(record, k) % LINE_BUFFERS)
-                                fail("output buffer tag wrong");
-                            if (out_group[4*word_position(record, k) +: 4] != word_group(record, k))
-                                fail("output group tag wrong");
+                            expected_buffer[word_position(record, k)] = word_line(record, k) % LINE_BUFFERS;
+                            expected_group[word_position(record, k)] = word_group(record, k);
                         end
                     end
                 end
@@ -336,6 +369,7 @@ task check_outputs;
         end
         if (out_valid != used[15:0])
             fail("output valid does not match the picked words");
+        expected_tags = used;
     end
 endtask
 
@@ -480,15 +514,16 @@ task drive_records;
     integer line;
     reg [7:0] mask;
     begin
+        // A batch takes a whole row of eight entries.
         record_valid = 8'd0;
-        room = window_free;
+        room = (window_free >= 8) ? 8 : 0;
         if (phase_records - phase_sent < room)
             room = phase_records - phase_sent;
         mask = 8'd0;
         if (phase_full_beats) begin
             if (room >= 8)
                 mask = 8'hFF;
-        end else if (random_below(4) != 0) begin
+        end else if (room > 0 && random_below(4) != 0) begin
             count = 0;
             for (lane = 0; lane < 8; lane = lane + 1) begin
                 if (random_below(3) != 0 && count < room) begin
@@ -500,7 +535,19 @@ task drive_records;
 
         batch_words = 0;
         for (lane = 0; lane < 8; lane = lane + 1) begin
+            if (mask != 8'd0 && !mask[lane]) begin
+                record = written;
+                written = written + 1;
+                rec_idle[record % RING] = 1;
+                rec_slot[record % RING] = -1;
+                rec_size[record % RING] = 0;
+                rec_destination[record % RING] = 0;
+                rec_write_edge[record % RING] = edge_count + 1;
+                rec_done[record % RING] = 3;
+                rec_freed_edge[record % RING] = edge_count + 1;
+            end
             if (mask[lane]) begin
+                rec_idle[written % RING] = 0;
                 size = (phase_sizes < 0) ? random_below(4) : phase_sizes;
                 slot = random_below(SLOTS);
                 while (slot_record[slot] != -1)
@@ -689,7 +736,7 @@ initial begin
     end else begin
         $display("UNIT FAIL kadina_bank_picker: %0d errors", errors);
     end
-    $finish;
+    clock_running = 1'b0;
 end
 
 endmodule

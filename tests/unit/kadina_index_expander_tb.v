@@ -118,6 +118,12 @@ module kadina_index_expander_tb;
         end
     endfunction
 
+    // A beat with any active lane takes a row of eight window entries.
+    function integer row_entries;
+        input [7:0] bits;
+        row_entries = (bits != 8'd0) ? 8 : 0;
+    endfunction
+
     function [3:0] row_group;
         input integer row_base;
         input integer low;
@@ -314,11 +320,11 @@ module kadina_index_expander_tb;
             // Stage moves in this cycle.
             lines_in_use = lines_allocated - lines_drained;
             backlog = closes_generated - closes_seen;
-            stage2_move = (stage2_beat >= 0) && (window_free >= ones(beat_active[stage2_beat]));
+            stage2_move = (stage2_beat >= 0) && (window_free >= row_entries(beat_active[stage2_beat]));
             stage1_advance = (stage1_beat >= 0) && (stage2_beat < 0 || stage2_move) && (summary_free >= 1)
                            && (lines_in_use <= STAGING_LINES - 3) && (backlog <= 5) && (backlog + 3 <= close_free);
             stage0_advance = (stage0_beat >= 0) && (stage1_beat < 0 || stage1_advance);
-            entering = stage2_move ? ones(beat_active[stage2_beat]) : 0;
+            entering = stage2_move ? row_entries(beat_active[stage2_beat]) : 0;
 
             // Records of the beat in stage 2, offered only when the window has room.
             id = stage2_beat;
@@ -393,7 +399,7 @@ module kadina_index_expander_tb;
             summary_occupancy = summary_occupancy - summary_pop + summary_valid;
 
             // Window entries: freed ones leave, new records enter.
-            window_occupancy = window_occupancy - window_freeing + ones(record_valid);
+            window_occupancy = window_occupancy - window_freeing + row_entries(record_valid);
             if (window_occupancy > WINDOW)
                 fail("window overflow");
             if (window_occupancy == WINDOW)
@@ -440,7 +446,7 @@ module kadina_index_expander_tb;
             end
 
             // Reference ready for the next cycle.
-            count_next = (stage2_beat >= 0) ? ones(beat_active[stage2_beat]) : 0;
+            count_next = (stage2_beat >= 0) ? row_entries(beat_active[stage2_beat]) : 0;
             move_next = (stage2_beat < 0) || (window_free - entering >= count_next);
             backlog = closes_generated - closes_seen + close_valid;
             room_next = (summary_free >= 1 + stage1_advance) && (lines_in_use <= STAGING_LINES - 3)
