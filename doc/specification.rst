@@ -127,7 +127,8 @@ Index expander
 ~~~~~~~~~~~~~~
 
 The expander is a three-stage pipeline. A beat moves from its last stage into the picker window
-only when the window has room for all of its records, and the earlier stages close up behind it.
+only when a whole row of the window is free (bank picker below), and the earlier stages close up
+behind it.
 ``idx_ready`` is high for the next cycle when one of the first two stages will be empty, or when
 the last stage will move and the beat summary FIFO, the line close FIFO (12 entries) and the
 staging ring have room for one more beat. Reserving window entries at acceptance instead would
@@ -148,7 +149,11 @@ last beat) to the drain.
 Bank picker
 ~~~~~~~~~~~
 
-The window holds ``WINDOW`` (24) records in arrival order. An entry is freed when its last read
+The window holds ``WINDOW`` (24) entries in three rows of eight. An expander beat with any
+active lane takes a whole row, lane ``j`` in entry ``8r+j``, and the entries of idle lanes are
+freed at once. The lanes therefore go into the window without steering, and the entry age
+follows from the order in which the rows were written and the lane order within a row. A beat
+enters only when a whole row is free. An entry is freed when its last read
 is picked, and the head moves over freed entries. A record has read A (words 0 and 1) and, with three
 or four words, read B (words 2 and 3). A pending read is eligible in a cycle when:
 
@@ -160,6 +165,12 @@ or four words, read B (words 2 and 3). A pending read is eligible in a cycle whe
 Per bank, the oldest eligible read is picked. So a word for line ``L+1`` takes position ``p``
 only once position ``p`` of line ``L`` has been picked, and all picked words of a cycle have
 distinct positions, which is a partial permutation of the network.
+
+The pick edge registers the bank reads, the network input valids and destinations, and the
+filled output positions. The buffer and group tags of each filled position follow one edge
+later. They are read from the window with the registered grants, because an entry is written
+again two edges after its last pick at the earliest. The staging writer delays them by seven
+cycles to meet the words at the network output.
 
 Routing unit and network
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -93,13 +93,18 @@ the chosen sizes (preloaded and throughput runs).
   warp. In exchange a row write can wait behind drain reads, which the latency
   table below shows at small gaps.
 * **The expander holds a beat at stage 2.** A beat moves from stage 2 into the
-  window only when the window has room for all of its records, and stages 0 and
+  window only when a row of eight window entries is free, and stages 0 and
   1 close up behind it. ``idx_ready`` for the next cycle is set when stage 0 or
   stage 1 will be empty, or when stage 2 will move and the summary FIFO, the
   close FIFO and the staging lines have room for one more beat. Reserving eight
   entries for every beat between acceptance and the window instead takes up to
   24 entries out of the window, which costs three cycles a warp at
   ``WINDOW`` = 24.
+* **A beat takes a row of the window.** Any beat with an active lane takes eight
+  entries, and the entries of its idle lanes leave at the next edge. The
+  workloads above have full beats, so their figures are the same as with one
+  entry a record (the model's ``row_window`` option). Sparse beats hold fewer
+  records in the window.
 * **The line-close FIFO is 12 deep.** The expander needs three free entries
   before it accepts a beat, and a closed line stays in the FIFO from stage 2
   until its release, which follows its last staging write (edge 14 or later). With eight entries the index

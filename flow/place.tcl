@@ -25,6 +25,12 @@ if {[info exists ::env(PLACE_TIMING)] && $::env(PLACE_TIMING) == 0} {
 estimate_parasitics -placement
 repair_design
 
+# Setup repair here gives the placed timing that the clock tree stage starts from. CI places
+# without it (PLACE_REPAIR=0) to save time.
+if {![info exists ::env(PLACE_REPAIR)] || $::env(PLACE_REPAIR)} {
+    repair_timing -setup -repair_tns 100 -max_utilization 70
+}
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring

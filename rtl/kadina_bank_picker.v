@@ -265,28 +265,34 @@ module kadina_bank_picker #(
         end
     endgenerate
 
+    // The positions are selected one-hot and merged by OR, so the late last_blocks
+    // pass a flat AND-OR rather than a chain of 16 priority selects.
     always @* begin : chains
         integer j;
         integer k;
         integer q;
-        reg [4:0] lane_sum;
+        reg [3:0] lane_sum;
+        reg [15:0] select;
+        reg [READ_BITS-1:0] depend;
         chain_read = last_read;
         lane_blocked = 32'd0;
         lane_depend = {32*READ_BITS{1'b0}};
         for (j = 0; j < 8; j = j + 1) begin
             for (k = 0; k < 4; k = k + 1) begin
-                lane_sum = {1'b0, record_position[4*j +: 4]} + k;
+                lane_sum = record_position[4*j +: 4] + k;
+                select = 16'd1 << lane_sum;
+                depend = {READ_BITS{1'b0}};
                 for (q = 0; q < 16; q = q + 1) begin
-                    if (lane_sum[3:0] == q) begin
-                        lane_blocked[4*j+k] = (record_size[2*j +: 2] >= k) & (earlier_cover[16*j+q] | last_blocks[q]);
-                        lane_depend[READ_BITS*(4*j+k) +: READ_BITS] = chain_read[READ_BITS*q +: READ_BITS];
-                    end
+                    if (select[q])
+                        depend = depend | chain_read[READ_BITS*q +: READ_BITS];
                 end
+                lane_blocked[4*j+k] = (record_size[2*j +: 2] >= k) & |(select & (earlier_cover[16*j +: 16] | last_blocks));
+                lane_depend[READ_BITS*(4*j+k) +: READ_BITS] = depend;
             end
             for (k = 0; k < 4; k = k + 1) begin
-                lane_sum = {1'b0, record_position[4*j +: 4]} + k;
+                lane_sum = record_position[4*j +: 4] + k;
                 for (q = 0; q < 16; q = q + 1) begin
-                    if (record_valid[j] && record_size[2*j +: 2] >= k && lane_sum[3:0] == q)
+                    if (record_valid[j] && record_size[2*j +: 2] >= k && lane_sum == q)
                         chain_read[READ_BITS*q +: READ_BITS] = {lane_entry[ENTRY_BITS*j +: ENTRY_BITS], k[1]};
                 end
             end
@@ -326,7 +332,7 @@ module kadina_bank_picker #(
             selected = 9'd0;
             for (index = 0; index < LINE_BUFFERS; index = index + 1) begin
                 if (buffer == index)
-                    selected = owners[9*index +: 9];
+                    selected = selected | owners[9*index +: 9];
             end
             owns = (selected == line);
         end

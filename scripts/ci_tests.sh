@@ -37,7 +37,7 @@ step xcheck make xcheck
 step signoff-function signoff run signoff/kadina.toml --only lock,design,bench,coverage,mutants
 
 # FLOW THROUGH PLACEMENT
-step flow env PLACE_TIMING=0 make place THREADS=8
+step flow env PLACE_TIMING=0 PLACE_REPAIR=0 make place THREADS=8
 step early make early
 step floorplan make check-floorplan
 
