@@ -23,17 +23,19 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# A die edge must leave 8 to 25 um to the nearest bump row or column, so the pad stays inside and no bump is missing.
+# The outer bump rows and columns stand 10.2 to 25 um inside the die edge. The pad then lies over the core,
+# where the M9 straps run, and no bump is missing.
 proc snap_to_bump_grid {length} {
-    global bump_pitch bump_edge_max pad_size
+    global bump_pitch bump_edge_max pad_size core_margin
+    set edge_min [expr {$pad_size / 2 + $core_margin}]
     set steps [expr {floor($length / $bump_pitch)}]
     set rest [expr {$length - $steps * $bump_pitch}]
-    if {$rest > 0.0 && $rest < $pad_size} {
-        set length [expr {$steps * $bump_pitch + $pad_size}]
+    if {$rest > 0.0 && $rest < 2 * $edge_min} {
+        set length [expr {$steps * $bump_pitch + 2 * $edge_min}]
     }
     set length [expr {ceil($length * 10.0) / 10.0}]
     set edge [expr {($length - floor(($length - $pad_size) / $bump_pitch) * $bump_pitch) / 2}]
-    if {$edge < $pad_size / 2 || $edge > $bump_edge_max} {
+    if {$edge < $edge_min || $edge > $bump_edge_max} {
         error "a $length um edge puts the outer bumps $edge um inside"
     }
     return $length

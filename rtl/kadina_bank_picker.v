@@ -38,6 +38,7 @@ module kadina_bank_picker #(
     localparam READS = 2 * WINDOW;
     localparam WORDS = 4 * WINDOW;
     localparam READ_BITS = ENTRY_BITS + 1;     // read id = {entry, half}
+    localparam WORD_BITS = ENTRY_BITS + 2;     // word id = {entry, word}
     localparam ROWS = WINDOW / 8;
     localparam ROW_BITS = $clog2(ROWS);
 
@@ -53,7 +54,7 @@ module kadina_bank_picker #(
     reg  [ROW_BITS-1:0]        tail;           // row written next
     reg  [9*LINE_BUFFERS-1:0]  owner;
     reg  [15:0]                last_valid;     // youngest read per position is pending
-    reg  [16*READ_BITS-1:0]    last_read;
+    reg  [16*WORD_BITS-1:0]    last_word;      // youngest word at each position
     reg  [ROWS*ROWS-1:0]       row_older;      // bit ROWS*r+s: row s was written before row r
     wire [WINDOW*WINDOW-1:0]   older;          // bit WINDOW*e+i: entry i is older than e
 
@@ -253,15 +254,19 @@ module kadina_bank_picker #(
     // A new word waits on the youngest read that covers its position, from a
     // lower lane of this batch or from the last table. The last table term is
     // resolved against this cycle's grants, so a read picked now never blocks.
+    // The youngest word is picked now only if it heads its position, so the
+    // late term is the filled-position vector and not a select by the pointer.
     wire [15:0] last_blocks;
-    reg  [16*READ_BITS-1:0] chain_read;
+    reg  [16*WORD_BITS-1:0] chain_word;
     reg  [31:0] lane_blocked;
     reg  [32*READ_BITS-1:0] lane_depend;
     wire [15:0] batch_cover = earlier_cover[16*7 +: 16] | lane_cover[16*7 +: 16];
 
     generate
         for (p = 0; p < 16; p = p + 1) begin : last_check
-            assign last_blocks[p] = last_valid[p] & pending_kept[last_read[READ_BITS*p +: READ_BITS]];
+            wire [WORD_BITS-1:0] word = last_word[WORD_BITS*p +: WORD_BITS];
+            wire heads = ~blocked[word];
+            assign last_blocks[p] = last_valid[p] & pending[word[WORD_BITS-1:1]] & ~(out_valid_next[p] & heads);
         end
     endgenerate
 
@@ -273,27 +278,27 @@ module kadina_bank_picker #(
         integer q;
         reg [3:0] lane_sum;
         reg [15:0] select;
-        reg [READ_BITS-1:0] depend;
-        chain_read = last_read;
+        reg [WORD_BITS-1:0] depend;
+        chain_word = last_word;
         lane_blocked = 32'd0;
         lane_depend = {32*READ_BITS{1'b0}};
         for (j = 0; j < 8; j = j + 1) begin
             for (k = 0; k < 4; k = k + 1) begin
                 lane_sum = record_position[4*j +: 4] + k;
                 select = 16'd1 << lane_sum;
-                depend = {READ_BITS{1'b0}};
+                depend = {WORD_BITS{1'b0}};
                 for (q = 0; q < 16; q = q + 1) begin
                     if (select[q])
-                        depend = depend | chain_read[READ_BITS*q +: READ_BITS];
+                        depend = depend | chain_word[WORD_BITS*q +: WORD_BITS];
                 end
                 lane_blocked[4*j+k] = (record_size[2*j +: 2] >= k) & |(select & (earlier_cover[16*j +: 16] | last_blocks));
-                lane_depend[READ_BITS*(4*j+k) +: READ_BITS] = depend;
+                lane_depend[READ_BITS*(4*j+k) +: READ_BITS] = depend[WORD_BITS-1:1];
             end
             for (k = 0; k < 4; k = k + 1) begin
                 lane_sum = record_position[4*j +: 4] + k;
                 for (q = 0; q < 16; q = q + 1) begin
                     if (record_valid[j] && record_size[2*j +: 2] >= k && lane_sum == q)
-                        chain_read[READ_BITS*q +: READ_BITS] = {lane_entry[ENTRY_BITS*j +: ENTRY_BITS], k[1]};
+                        chain_word[WORD_BITS*q +: WORD_BITS] = {lane_entry[ENTRY_BITS*j +: ENTRY_BITS], k[1:0]};
                 end
             end
         end
@@ -486,7 +491,7 @@ module kadina_bank_picker #(
                 owner[9*n +: 9] <= owner_next[9*n +: 9];
             end
         end
-        last_read <= chain_read;
+        last_word <= chain_word;
     end
 
     // OWNED FLAGS
