@@ -32,7 +32,12 @@ Bench runs
      - Stimulus and expected beats from the reference model.
    * - ``+test=corners``
      - Findings R3, R4 and R5, a drain beat held for late empty index beats, and beats spaced
-       8 cycles apart.
+       8 cycles apart. Two line buffers with rows ready for one staging macro in the same cycle,
+       in every buffer. A beat whose words cover the same staging position on two lines while
+       both are held, in every window row. Reads of two banks held behind a write stream and
+       then picked together. One warp timed from an idle block after two histories that differ
+       only in which window entry last held a word at its position, which must drain on the
+       same edge.
    * - ``+test=registers``
      - Every register, unmapped addresses, the port enable, and counter writes that meet an
        increment.
@@ -41,7 +46,9 @@ Bench runs
    * - ``+test=bist +mem_fault=staging``
      - A fault in every staging macro's model, reported by BIST as ``0xF00``.
    * - ``+test=reset``
-     - Each reset alone in mid-traffic and an access in the first cycle after each reset ends.
+     - Each reset alone in mid-traffic and an access in the first cycle after each reset ends. A
+       request raised at a reset release, or held through a core reset, must be acknowledged
+       within two ``clk_reg`` edges of a clean transfer's length.
    * - ``+test=reset_min``
      - Both resets at 20 ns, alone and together, from a random start and in each cycle of a
        register transfer.
@@ -62,10 +69,14 @@ Other checks
 Mutants
 -------
 
-Sign-off's mutant draw (``signoff run --only lock,design,bench,coverage,mutants`` on the RTL of
-the commit that carries this note) caught 26 of 30 mutants over all modules and 18 of 20 in
-control logic. The same run measured 99.7% of lines and 99.4% of branches covered. These survived and have no better test
-yet. The reasons are our reading of each mutant and were not confirmed by a run.
+Sign-off's mutant draw (``signoff run --only lock,design,bench,coverage,mutants`` on the RTL and
+bench of the commit that carries this note) caught 27 of 30 mutants over all modules (90%) and
+18 of 20 in control logic (90%). The same run measured 99.7% of lines and 99.4% of branches
+covered. An earlier draw on the same RTL with the previous bench caught 23 of 30. The new
+``corners`` cases and the register timing check of the ``reset`` runs catch four of those
+survivors, each seen to fail on a copy of the RTL with that mutation made by hand.
+
+These survived:
 
 .. list-table::
    :header-rows: 1
@@ -73,15 +84,17 @@ yet. The reasons are our reading of each mutant and were not confirmed by a run.
    * - Mutant
      - Why no run catches it
    * - Clock of the core reset synchronizer's second stage inverted
-     - The release moves by half a cycle, which no port shows within the reset time the bench waits.
-   * - Reset value of the register bridge's acknowledge synchronizer inverted
-     - The reset lasts long enough for the synchronizer to reload from its input.
+     - The core reset releases half a cycle early, but the ports stay closed until the bridge
+       reset synchronizer releases, and every core flop needs only one reset edge.
    * - A buffer macro's chip enable stuck at 1
-     - Extra reads whose data nothing uses, seen only as power.
-   * - Bit 0 of a size constant in the picker's lane cover compare inverted
-     - The compare decides which words of a record a lane covers, and the changed case may only
-       arise for sizes that the position rules never let meet.
-   * - The drain's reset of its beat line counter removed
+     - The extra reads are never used, because read data is taken only in the cycle after a
+       read. Only power differs.
+   * - Bit 1 of the next line's buffer stuck at 1 in the picker's tag lookup
+     - The mutated gate serves only a bank 7 high-half word at position 4 after a wrap past
+       position 15, and a wrapped word lands at position 0, 1 or 2. The case cannot arise.
+   * - The drain's reset of its beat line counter removed (control draw)
      - Every run starts the drain from reset values that the random start happens not to disturb.
-   * - The write register term of the ingest busy flag removed
-     - ``STATUS[0]`` is read while the queue terms are also set.
+       This reading was not confirmed by a run.
+   * - The write register term of the ingest busy flag removed (control draw)
+     - ``STATUS[0]`` is read while the queue terms are also set. This reading was not confirmed
+       by a run.

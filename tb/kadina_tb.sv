@@ -570,10 +570,12 @@ module kadina_tb;
   logic [31:0] reg_rdata_seen = '0;
   bit reg_reset_at_edge = 1'b1;
   bit reg_reset_before = 1'b1;
+  int reg_edges = 0;                        // rising clk_reg edges so far
 
   initial begin
     forever begin
       @(posedge clk_reg);
+      reg_edges++;
       reg_reset_before = reg_reset_at_edge;
       reg_reset_at_edge = !rst_core_n || !rst_reg_n;
       #1;
@@ -600,6 +602,9 @@ module kadina_tb;
   logic [31:0] reg_result = '0;
   int          reg_request_cycle = 0;
   int          reg_ack_cycle = 0;
+  int          reg_request_edge = 0;
+  int          reg_ack_edge = 0;            // clk_reg edge after which reg_ack was high
+  int          reg_latency = 0;             // clk_reg edges of a clean transfer, request to reg_ack
 
   // Four-phase access. With immediate set, the request is raised at once instead of at the
   // next falling clk_reg edge, so it can meet the first edge after a reset release.
@@ -614,6 +619,7 @@ module kadina_tb;
     reg_wdata = data;
     reg_req = 1'b1;
     reg_request_cycle = cycle;
+    reg_request_edge = reg_edges;
     count = 0;
     do begin
       @(negedge clk_reg);
@@ -628,6 +634,7 @@ module kadina_tb;
     end while (!reg_ack);
     reg_result = reg_rdata;
     reg_ack_cycle = cycle;
+    reg_ack_edge = reg_edges;
     reg_req = 1'b0;
     count = 0;
     do begin
@@ -664,6 +671,29 @@ module kadina_tb;
     reg_expect(ADDR_ERROR_COUNT, 32'h0, '1);
     reg_expect(ADDR_BIST_CONTROL, 32'h0, '1);
     reg_expect(ADDR_BIST_RESULT, 32'h0, '1);
+  endtask
+
+  task automatic measure_reg_latency();
+    reg_expect(ADDR_ID, ID_VALUE, '1);
+    reg_latency = reg_ack_edge - reg_request_edge;
+    $display("%s: a clean register transfer takes %0d clk_reg edges from reg_req to reg_ack", test_name, reg_latency);
+  endtask
+
+  // A request that is up when the register half leaves reset is taken at the third clk_reg edge
+  // after the later release, so it must be acknowledged at most two edges later than a clean one.
+  task automatic check_release_latency(input int release_edge);
+    if (reg_latency == 0)
+      fail("bench has no clean register transfer to compare with");
+    if (reg_ack_edge - release_edge > reg_latency + 2)
+      fail($sformatf("reg_ack %0d clk_reg edges after the reset release, a clean transfer takes %0d plus two synchronizer edges",
+                     reg_ack_edge - release_edge, reg_latency));
+  endtask
+
+  task automatic reg_access_at_release(input bit write, input logic [15:0] addr, input logic [31:0] data);
+    int release_edge;
+    release_edge = reg_edges;
+    reg_access(write, addr, data, 1'b1);
+    check_release_latency(release_edge);
   endtask
 
   // STIMULUS PLANNING
@@ -1371,11 +1401,184 @@ module kadina_tb;
     latency_check = 1'b0;
   endtask
 
+  // HELD BANK PAIR
+  // One lane streaming four-word records into bank HOLD_BANK keeps a write queued in that bank and
+  // the next in every cycle. Reads of the pair wait for the end of the stream and are then picked
+  // together, while the rest of the warp goes ahead.
+
+  localparam int HOLD_BANK = 2;
+  localparam int HOLD_RECORDS = 40;
+
+  function automatic logic [7:0] banks_off_hold(input int size);
+    logic [7:0] banks;
+    banks = ~(8'(1 << HOLD_BANK) | 8'(1 << ((HOLD_BANK + 1) % 8)));
+    if (size >= 2)
+      banks &= ~8'(1 << ((HOLD_BANK + 7) % 8));
+    return banks;
+  endfunction
+
+  // Plans a record written ahead for lane 8b+i, with read A in the given bank, or with both reads
+  // off the held pair for a bank below 0.
+  function automatic void plan_written(input int lane, input int size, input int bank);
+    plan_active[lane] = 1'b1;
+    plan_size[lane] = size;
+    bank_filter = (bank < 0) ? banks_off_hold(size) : 8'(1 << bank);
+    plan_slot[lane] = free_slot();
+    bank_filter = 8'hFF;
+    if (plan_slot[lane] < 0)
+      fail("no free slot for a planned record");
+    queue_record(plan_slot[lane], size);
+    plan_kind[lane] = KIND_RESERVED;
+  endfunction
+
+  function automatic void queue_hold(input int count);
+    int s;
+    record_lane_mode = 3;
+    bank_filter = 8'(1 << HOLD_BANK);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < count; k++) begin
+      s = free_slot();
+      if (s < 0)
+        fail("no free slot for the bank hold");
+      queue_record(s, 3);
+      slot_lock[s]--;
+    end
+    bank_filter = 8'hFF;
+    record_lane_mode = 2;
+  endfunction
+
+  // Line L holds back words 0 and 1 in one bank of the pair, line L+3 words 50 and 51 (a beat of
+  // their own) in the other. Both lines then have a row of macro 0 ready in the same cycle, and the
+  // older line must be written first. Rounds of five lines put line L in every line buffer.
+  task automatic corner_release_order();
+    record_lane_mode = 2;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 8; round++) begin
+      clear_plan();
+      plan_written(0, 1, HOLD_BANK);
+      /*verilator unroll_disable*/
+      for (int i = 1; i < 8; i++)
+        plan_written(i, 3, -1);
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 5; i++)
+        plan_written(8 + i, 3, -1);
+      plan_written(16, 1, (HOLD_BANK + 1) % 8);
+      wait_records(500);
+      tick(4);
+      queue_hold(HOLD_RECORDS);
+      queue_warp(random_warp_id());
+      wait_idle(1000);
+
+      // one more line
+      clear_plan();
+      plan_written(0, 0, -1);
+      queue_warp(random_warp_id());
+      wait_idle(500);
+    end
+    record_lane_mode = 0;
+  endtask
+
+  // Beat 1 places lane 1 (two words) at positions 12-13 of line L and lane 5 (four words) at
+  // positions 9-12 of line L+1, both held. Word 12 of lane 5 must wait for lane 1 although word 11
+  // waits on another read, or both reach position 12 in one cycle. Each round takes two window rows,
+  // so three rounds put beat 1 in every row.
+  task automatic corner_position_chain();
+    record_lane_mode = 2;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 3; round++) begin
+      clear_plan();
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 4; i++)
+        plan_written(i, 1, -1);
+      plan_written(8, 3, -1);
+      plan_written(9, 1, HOLD_BANK);
+      plan_written(10, 3, -1);
+      plan_written(11, 3, -1);
+      plan_written(12, 2, -1);
+      plan_written(13, 3, HOLD_BANK);
+      wait_records(500);
+      tick(4);
+      queue_hold(HOLD_RECORDS);
+      queue_warp(random_warp_id());
+      wait_idle(1000);
+    end
+    record_lane_mode = 0;
+  endtask
+
+  // Four window rows and six lines, which brings a history and test warp pair (five rows, two
+  // lines) back to the same row and line buffer.
+  task automatic queue_realign();
+    clear_plan();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      plan_written(i, 3, -1);
+      plan_written(8 + i, 3, -1);
+    end
+    queue_warp(random_warp_id());
+    /*verilator unroll_disable*/
+    for (int w = 0; w < 2; w++) begin
+      clear_plan();
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 8; i++)
+        plan_written(i, 3, -1);
+      queue_warp(random_warp_id());
+    end
+    wait_idle(1000);
+  endtask
+
+  // The test warp ends beat 1 with a record of the given lane just short of position 4, held, and
+  // puts its next word at position 4. The history warp leaves the last word at position 4 in the
+  // same window row, in that lane or in another one. From an idle block at the same alignment the
+  // test warp must drain at the same edge after either history.
+  task automatic corner_stale_cover();
+    int drained [2];
+    int start;
+    int other;
+    /*verilator unroll_disable*/
+    for (int lane = 1; lane < 8; lane++) begin
+      other = (lane == 7) ? 6 : lane + 1;
+      /*verilator unroll_disable*/
+      for (int words = 1; words <= 3; words++) begin
+        /*verilator unroll_disable*/
+        for (int history = 0; history < 2; history++) begin
+          record_lane_mode = 2;
+          clear_plan();
+          plan_written(0, 3, 4);
+          plan_written((history == 0) ? other : lane, 0, 5);
+          plan_written(8, 0, 6);
+          queue_warp(random_warp_id());
+          wait_idle(500);
+
+          clear_plan();
+          plan_written(0, 3 - words, 4);
+          plan_written(8 + lane, words - 1, HOLD_BANK);
+          plan_written(16, 1, 5);
+          wait_records(200);
+          tick(8);
+          start = cycle;
+          plan_not_before = start + 4;
+          queue_hold(HOLD_RECORDS / 2);
+          queue_warp(random_warp_id());
+          wait_idle(500);
+          drained[history] = drained_cycle[(warps_drained - 1) % 8192] - start;
+          queue_realign();
+        end
+        if (drained[0] != drained[1])
+          fail($sformatf("test warp drained %0d edges after its start after one history and %0d after the other (lane %0d, %0d words)",
+                         drained[0], drained[1], lane, words));
+      end
+    end
+    record_lane_mode = 0;
+  endtask
+
   task automatic run_corners();
     corner_mixed_warps();
     corner_gaps();
     corner_bank_hammer();
     corner_late_beats();
+    corner_release_order();
+    corner_position_chain();
+    corner_stale_cover();
   endtask
 
   // REGISTERS
@@ -1625,7 +1828,7 @@ module kadina_tb;
     #0.2;
     rst_core_n = 1'b1;
     expect_offers_at_release();
-    reg_access(1'b0, ADDR_CONTROL, '0, 1'b1);
+    reg_access_at_release(1'b0, ADDR_CONTROL, '0);
     if (reg_result !== 32'h1)
       fail($sformatf("CONTROL read %08h after the core reset", reg_result));
     wait_idle(2000);
@@ -1659,7 +1862,7 @@ module kadina_tb;
     #0.2;
     rst_reg_n = 1'b1;
     expect_offers_at_release();
-    reg_access(1'b0, ADDR_CONTROL, '0, 1'b1);
+    reg_access_at_release(1'b0, ADDR_CONTROL, '0);
     if (reg_result !== 32'h1)
       fail($sformatf("CONTROL read %08h after the register reset", reg_result));
     wait_idle(3000);
@@ -1671,6 +1874,7 @@ module kadina_tb;
   endtask
 
   task automatic run_reset();
+    measure_reg_latency();
     core_reset_mid_traffic();
     reg_reset_mid_access();
     /*verilator unroll_disable*/
@@ -1684,6 +1888,7 @@ module kadina_tb;
 
   // kind 0 core reset alone, 1 register reset alone, 2 both
   task automatic pulse_reset(input int kind);
+    int release_edge;
     if (kind != 0)
       reg_abort = 1'b1;
     if (kind != 1)
@@ -1699,7 +1904,20 @@ module kadina_tb;
       rst_core_n = 1'b1;
       rst_reg_n = 1'b1;
     end
-    wait (!reg_busy);
+
+    // a request held through a core reset, or else a fresh one raised at the release
+    release_edge = reg_edges;
+    if (reg_busy && !reg_abort) begin
+      wait (!reg_busy);
+      check_release_latency(release_edge);
+    end else begin
+      if (reg_busy)
+        fail("bench still has a register access running at the reset release");
+      reg_abort = 1'b0;
+      reg_access_at_release(1'b0, ADDR_ID, '0);
+      if (reg_result !== ID_VALUE)
+        fail($sformatf("ID read %08h at the reset release", reg_result));
+    end
     reg_abort = 1'b0;
   endtask
 
@@ -1718,7 +1936,8 @@ module kadina_tb;
     for (int w = 0; w < 3; w++)
       queue_random_warp(60, (chance(50) != 0) ? 2 : -1);
     tick($urandom_range(120, 5));
-    #(0.17 * period_ns + 0.01 * $urandom_range(60, 0));
+    // The odd 3 ps keeps the reset release off every clk_reg edge, so the edges after it count alike.
+    #(0.173 * period_ns + 0.01 * $urandom_range(60, 0));
   endtask
 
   task automatic run_reset_min();
@@ -1726,6 +1945,8 @@ module kadina_tb;
     logic [31:0] previous;
     logic [31:0] written;
     int length;
+
+    measure_reg_latency();
 
     // each kind from a random start state
     /*verilator unroll_disable*/
