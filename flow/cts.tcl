@@ -68,34 +68,46 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets
 
-# Each macro joins the branch of its own clock whose leaf driver stands closest to its pin.
-proc leaf_nets {net} {
-    set leaves {}
+# Each macro hangs on a buffer of its own, fed from the ungated branch of its clock that comes nearest
+# to the flops' mean latency less 100 ps and lies near the pin. The early clock covers most of the
+# macro's 50 ps input hold and the read paths gain the same time. The nearest leaf is no guide,
+# because the leaves of the ungated tree feed the clock gates, 450 ps ahead of the flops.
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+estimate_parasitics -placement
+
+set latency_sum 0.0
+set latency_count 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set latency_sum [expr {$latency_sum + $arrival}]
+    incr latency_count
+}
+set macro_target [expr {$latency_sum / $latency_count - 100.0}]
+puts [format "flop clock latency %.1f ps mean, macro target %.1f ps" [expr {$latency_sum / $latency_count}] $macro_target]
+
+proc tree_nets {net} {
+    set nets [list $net]
     set frontier [list $net]
     while {[llength $frontier]} {
         set next {}
         foreach current $frontier {
-            set is_leaf 0
             foreach iterm [$current getITerms] {
                 if {![$iterm isInputSignal]} continue
-                set master [[$iterm getInst] getMaster]
-                if {[string match BUF* [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
-                    # dummy loads from the tree builder have no output net
-                    set output [[[$iterm getInst] findITerm Y] getNet]
-                    if {$output ne "NULL"} {
-                        lappend next $output
-                    }
-                } else {
-                    set is_leaf 1
+                set inst [$iterm getInst]
+                if {![string match BUF* [[$inst getMaster] getName]]} continue
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                    lappend next $output
                 }
-            }
-            if {$is_leaf} {
-                lappend leaves $current
             }
         }
         set frontier $next
     }
-    return $leaves
+    return $nets
 }
 
 set macro_index 0
@@ -103,32 +115,27 @@ foreach entry $macro_clocks {
     lassign $entry pin source
     lassign [$pin getAvgXY] found pin_x pin_y
     if {[lindex $source 0] eq "port"} {
-        set best [[$block findBTerm [lindex $source 1]] getNet]
+        set root [[$block findBTerm [lindex $source 1]] getNet]
     } else {
-        set best [[[$block findInst [lindex $source 1]] findITerm [lindex $source 2]] getNet]
+        set root [[[$block findInst [lindex $source 1]] findITerm [lindex $source 2]] getNet]
     }
-    set best_distance inf
-    foreach leaf [leaf_nets $best] {
-        set drivers [lmap iterm [$leaf getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    set best $root
+    set best_cost inf
+    foreach net [tree_nets $root] {
+        set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
         if {![llength $drivers]} continue
-        lassign [[lindex $drivers 0] getAvgXY] found x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best $leaf
+        set driver [lindex $drivers 0]
+        lassign [$driver getAvgXY] found x y
+        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} continue
+        # one picosecond of latency error weighs as much as two micrometres of wire
+        set cost [expr {abs($arrival - $macro_target) + 0.5 * (abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $net
         }
     }
 
-    # A buffer of its own at the pin, fed from two levels above the leaf, clocks the macro ahead of its
-    # interface flops. That covers most of its 50 ps input hold without delay cells, and the read paths gain
-    # the same time. Hung straight on a high branch, the macro pin slowed the whole branch.
-    for {set level 0} {$level < 2} {incr level} {
-        set drivers [lmap iterm [$best getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-        if {![llength $drivers]} break
-        set driver_inst [[lindex $drivers 0] getInst]
-        if {![string match BUF* [[$driver_inst getMaster] getName]]} break
-        set best [[$driver_inst findITerm A] getNet]
-    }
     set macro_name [[$pin getInst] getName]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] macro_clock_buffer_[incr macro_index]]
     $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
@@ -155,7 +162,9 @@ if {![info exists ::env(REPAIR_SETUP)] || $::env(REPAIR_SETUP)} {
     repair_timing -setup -repair_tns 100
 }
 # Hold repair stops at the default buffer cap (RSZ-0060), mostly on QN to SI shift paths, so the cap is raised.
-repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+if {![info exists ::env(REPAIR_HOLD)] || $::env(REPAIR_HOLD)} {
+    repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+}
 
 # DETAILED PLACEMENT
 detailed_placement

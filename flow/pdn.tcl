@@ -61,8 +61,15 @@ set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / 1e3}]
 set m9_offset [expr {fmod($first_column + [dict get $m9_strap center] - $core_left, $m9_pitch)}]
 if {$m9_offset < 0} { set m9_offset [expr {$m9_offset + $m9_pitch}] }
+# Where a VSS strap fits between the core edge and the first VDD strap, the pattern starts with it,
+# because the pad of an edge bump covers it.
+set m9_first POWER
+if {$m9_offset >= $m9_pitch / 2} {
+    set m9_offset [expr {$m9_offset - $m9_pitch / 2}]
+    set m9_first GROUND
+}
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
-    -pitch $m9_pitch -offset $m9_offset -starts_with POWER -extend_to_boundary
+    -pitch $m9_pitch -offset $m9_offset -starts_with $m9_first -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
