@@ -110,6 +110,8 @@ module kadina_bank_picker #(
     endgenerate
 
     // BANK REQUESTS AND OLDEST GRANT
+    // A queued write blocks every read of its bank alike, so it applies after the oldest-first
+    // select, where it arrives last.
     wire [8*WINDOW-1:0] request;       // bit WINDOW*b+e
     wire [8*WINDOW-1:0] grant;
     wire [7:0]          bank_request;
@@ -117,12 +119,11 @@ module kadina_bank_picker #(
     generate
         for (b = 0; b < 8; b = b + 1) begin : bank_select
             for (e = 0; e < WINDOW; e = e + 1) begin : entry
-                assign request[WINDOW*b+e] = ~bank_write_valid[b]
-                                           & ((read_ready[2*e] & bank_of_a[8*e+b]) | (read_ready[2*e+1] & bank_of_b[8*e+b]));
-                assign grant[WINDOW*b+e] = request[WINDOW*b+e]
+                assign request[WINDOW*b+e] = (read_ready[2*e] & bank_of_a[8*e+b]) | (read_ready[2*e+1] & bank_of_b[8*e+b]);
+                assign grant[WINDOW*b+e] = ~bank_write_valid[b] & request[WINDOW*b+e]
                                          & ~|(request[WINDOW*b +: WINDOW] & older[WINDOW*e +: WINDOW]);
             end
-            assign bank_request[b] = |request[WINDOW*b +: WINDOW];
+            assign bank_request[b] = ~bank_write_valid[b] & |request[WINDOW*b +: WINDOW];
         end
     endgenerate
 

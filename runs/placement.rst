@@ -51,3 +51,60 @@ in this session. The routing unit's completion stage, which was 3.2 ns in its fi
 at 661 ps after the picker began to supply the filled positions.
 
 What was not checked: hold repair, the clock tree, routing and the fast corner.
+
+Run F3: restructured picker
+---------------------------
+
+Run F3 placed the synthesis of ``ee372fc`` (143,264 cells) on its own outline, 420.4 x 220.4 um,
+then ran ``repair_design`` and setup repair before detailed placement (33 minutes with eight
+threads). Repair took the worst slack from -1,234 ps to -466 ps and stopped with 32,138
+endpoints still short (``RSZ-0062``). The misses are now spread over several units rather than
+held by the picker alone. Worst flop endpoints per clock group after repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register group
+     - Flops short
+     - WNS (ps)
+     - TNS (ps)
+     - Path
+   * - Record ingest queue storage, banks 0 to 7
+     - 1,844 of 2,176
+     - -343
+     - -189,026
+     - ``rec0_slot`` (400 ps input budget) to the queue write select, whose net runs through
+       nine buffers in series across the die
+   * - Routing unit, completion register
+     - 159 of 256
+     - -384
+     - -33,552
+     - ``in_valid`` from the picker with fanouts of 24 to 28 on one-size cells (200 to 280 ps
+       slews)
+   * - Bank picker, tag register
+     - 161 of 472
+     - -330
+     - -27,703
+     - a serial chain of twelve OR cells that ABC built for the tag lookup, because the path
+       looked short enough without wires
+   * - Index expander, stage 1
+     - 145 of 149
+     - -424
+     - -19,140
+     - ``summary_valid`` across the die through eleven buffers
+   * - Staging writer, row select
+     - 36 of 36
+     - -434
+     - -12,689
+     - drain ``beat_is_last`` into the row select
+   * - Bank picker, window entries
+     - up to 24 of 63 each
+     - -455
+     - about -90,000
+     - the grant loop into the entry fields
+
+What follows from it: ABC maps each unit to the full period without wires, and about 40% of
+the mapped delay was added by wires and buffering. The next synthesis maps to 650 ps. The record
+lanes need an input register ahead of the queue selects. The write then reaches its bank one
+cycle later, so the ordering rule of finding R5 has to be shown again by the corners run.
+Hold was not repaired in this stage (-13.6 ps with ideal clocks).

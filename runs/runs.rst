@@ -78,6 +78,26 @@ each run is named by its commit.
      - 
      - 48,559 (macros 22,408)
      - Placement of the full design
+   * - S5
+     - ``4b3de20``
+     - synthesis, hierarchical, restructured picker: 140,039 cells, 578 buffers
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Bank picker restructuring
+   * - F3
+     - ``ee372fc``
+     - synthesis (143,264 cells, 578 buffers), placement with setup repair
+     - -466
+     - -490,997
+     - -13.6
+     - 
+     - 
+     - 420.4 x 220.4 um die, utilization 0.480
+     - Placement of the full design
 
 Overflow and DRC have no figure yet because no run has reached global routing on the full
 design.
