@@ -53,13 +53,19 @@ CHECK_ODB ?= build/flow/final.odb
 CHECK_NETLIST ?= build/flow/final.v
 IR_DIR ?= build/signoff/kadina/ir
 
-.PHONY: latency xcheck check-slvt check-clock check-power check-ir
+.PHONY: latency xcheck check-scan check-slvt check-clock check-power check-ir
 
 latency:
 	tests/latency/run.sh
 
 xcheck:
 	tests/xcheck/run.sh
+
+SCAN_NETLIST ?= build/flow/final.v
+SCAN_REPORT ?= build/flow/reports/scan_chains.txt
+
+check-scan:
+	tests/scan/run.sh $(SCAN_NETLIST) $(SCAN_REPORT)
 
 check-slvt:
 	$(PYTHON) scripts/check_slvt.py $(CHECK_ODB) --work build/checks/slvt
@@ -84,5 +90,5 @@ power-sources: $(FLOORPLAN_ODB)
 signoff: $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) ; \
 	status=$$? ; \
-	$(MAKE) latency xcheck check-slvt check-clock check-power check-ir || status=1 ; \
+	$(MAKE) -k latency xcheck check-scan check-slvt check-clock check-power check-ir || status=1 ; \
 	exit $$status

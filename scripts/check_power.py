@@ -6,9 +6,22 @@ import pathlib
 import re
 import subprocess
 import sys
+import time
 
 CAP_PCT = 15.0
 MIN_ANNOTATED_PCT = 95.0
+THREADS = 4
+
+# The ASAP7 flop power tables end at a 320 ps input slew, and OpenSTA extrapolates past it.
+# An unbuffered clock net reaches tens of nanoseconds there, which turns into hundreds of mW.
+MAX_CLOCK_SLEW_PS = 320.0
+
+# Idle window, counted from time zero of the bench, which releases both resets by 43.2 ns.
+IDLE_START_NS = 150
+IDLE_END_NS = 650
+
+SCOPE = "power_tb/bench/dut"
+TRAFFIC_PORTS = ("rec0_valid", "rec1_valid", "idx_valid", "drain_valid")
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 LIB_DIR = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
@@ -16,70 +29,83 @@ CELL_LIBS = ["asap7sc7p5t_AO_LVT_SS_nldm_*.lib.gz", "asap7sc7p5t_INVBUF_LVT_SS_n
              "asap7sc7p5t_OA_LVT_SS_nldm_*.lib.gz", "asap7sc7p5t_SIMPLE_LVT_SS_nldm_*.lib.gz",
              "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib"]
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-CELL_NAME = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 
-IDLE_BENCH = """`timescale 1ns/1ps
+POWER_BENCH = """`timescale 1ns/1ps
 
-module power_idle_tb;
-
-  logic clk_core = 1'b0;
-  logic clk_reg = 1'b0;
-  logic rst_core_n = 1'b1;
-  logic rst_reg_n = 1'b1;
-
-  always #0.5 clk_core = ~clk_core;
-
-  initial begin
-    #1.37;
-    forever #2.5 clk_reg = ~clk_reg;
-  end
-
-  wire rec0_ready, rec1_ready, idx_ready, drain_valid, drain_last, reg_ack;
-  wire [5:0] drain_warp;
-  wire [3:0] drain_offset;
-  wire [7:0] drain_mask;
-  wire [511:0] drain_data;
-  wire [31:0] reg_rdata;
-  wire [15:0] scan_out;
-
-  kadina dut (
-    .clk_core(clk_core), .rst_core_n(rst_core_n), .clk_reg(clk_reg), .rst_reg_n(rst_reg_n),
-    .rec0_valid(1'b0), .rec0_slot(10'd0), .rec0_size(2'd0), .rec0_data(256'd0), .rec0_ready(rec0_ready),
-    .rec1_valid(1'b0), .rec1_slot(10'd0), .rec1_size(2'd0), .rec1_data(256'd0), .rec1_ready(rec1_ready),
-    .idx_valid(1'b0), .idx_warp(6'd0), .idx_active(8'd0), .idx_slot(80'd0), .idx_size(16'd0), .idx_ready(idx_ready),
-    .drain_valid(drain_valid), .drain_warp(drain_warp), .drain_offset(drain_offset), .drain_mask(drain_mask),
-    .drain_last(drain_last), .drain_data(drain_data), .drain_ready(1'b1),
-    .reg_req(1'b0), .reg_write(1'b0), .reg_addr(16'd0), .reg_wdata(32'd0), .reg_ack(reg_ack), .reg_rdata(reg_rdata),
-    .scan_en(1'b0), .scan_in(16'd0), .scan_out(scan_out)
-  );
-
-  initial begin
-    #2;
-    rst_core_n = 1'b0;
-    rst_reg_n = 1'b0;
-    #20;
-    rst_core_n = 1'b1;
-    rst_reg_n = 1'b1;
-    #{settle_ns};
-    $dumpfile("{vcd}");
-    $dumpvars(0, dut);
-    #{window_ns};
-    $finish;
-  end
-
-endmodule
-"""
-
-SUSTAINED_WRAPPER = """`timescale 1ns/1ps
-
-module power_sustained_tb;
+module power_tb;
 
   kadina_tb bench ();
 
+  string vcd = "power.vcd";
+  bit idle = 1'b0;
+  bit dumping = 1'b0;
+  real window_start = -1.0;
+  real window_end = -1.0;
+  int records = 0;
+  int index_beats = 0;
+  int drain_beats = 0;
+
+  // IDLE
+  // Every data and control input is held from time zero, so the bench keeps its clocks and
+  // reset sequence but none of its stimulus reaches the netlist. The drain stays ready, so any
+  // drain beat is counted.
   initial begin
-    $dumpfile("{vcd}");
-    $dumpvars(0, bench.dut);
+    void'($value$plusargs("power_vcd=%s", vcd));
+    idle = $test$plusargs("power_idle");
+    if (idle) begin
+      force bench.dut.rec0_valid = 1'b0;
+      force bench.dut.rec0_slot = '0;
+      force bench.dut.rec0_size = '0;
+      force bench.dut.rec0_data = '0;
+      force bench.dut.rec1_valid = 1'b0;
+      force bench.dut.rec1_slot = '0;
+      force bench.dut.rec1_size = '0;
+      force bench.dut.rec1_data = '0;
+      force bench.dut.idx_valid = 1'b0;
+      force bench.dut.idx_warp = '0;
+      force bench.dut.idx_active = '0;
+      force bench.dut.idx_slot = '0;
+      force bench.dut.idx_size = '0;
+      force bench.dut.drain_ready = 1'b1;
+      force bench.dut.reg_req = 1'b0;
+      force bench.dut.reg_write = 1'b0;
+      force bench.dut.reg_addr = '0;
+      force bench.dut.reg_wdata = '0;
+      force bench.dut.scan_en = 1'b0;
+      force bench.dut.scan_in = '0;
+      #({idle_start});
+      window_start = $realtime;
+      dumping = 1'b1;
+      $dumpfile(vcd);
+      $dumpvars(0, bench.dut);
+      #({idle_end} - {idle_start});
+      window_end = $realtime;
+      $finish;
+    end
   end
+
+  // SUSTAINED
+  // The window opens at the first record taken after reset and closes one period after the last drain beat.
+  always @(posedge bench.clk_core) begin
+    if (!idle && !dumping && ((bench.dut.rec0_valid && bench.dut.rec0_ready) || (bench.dut.rec1_valid && bench.dut.rec1_ready))) begin
+      window_start = $realtime;
+      dumping = 1'b1;
+      $dumpfile(vcd);
+      $dumpvars(0, bench.dut);
+    end
+    if (dumping) begin
+      records += (bench.dut.rec0_valid && bench.dut.rec0_ready) + (bench.dut.rec1_valid && bench.dut.rec1_ready);
+      index_beats += bench.dut.idx_valid && bench.dut.idx_ready;
+      if (bench.dut.drain_valid && bench.dut.drain_ready) begin
+        drain_beats++;
+        if (!idle)
+          window_end = $realtime + bench.period_ns;
+      end
+    end
+  end
+
+  final $display("POWER WINDOW %0.0f %0.0f records %0d index %0d drain %0d",
+                 1000.0 * window_start, 1000.0 * window_end, records, index_beats, drain_beats);
 
 endmodule
 """
@@ -188,82 +214,164 @@ def write_cell_models(netlist, target):
     return len(used)
 
 
-# NET NAMES
-# Verilator leaves names that start with an underscore out of a trace, and --trace-underscore
-# stops Verilator 5.046 with an internal error on the bench. The netlist nets (_NNN_) are
-# therefore renamed in a copy and named back in the VCD header.
+# ACTIVITY WINDOW
+# Verilator writes the dump from the $dumpvars call to $finish. The copy starts its time at the
+# window start and stops at the window end, so that OpenSTA divides the toggles by the window alone.
 
-RENAMED = "trace_net_"
-
-
-def rename_netlist(netlist, target):
-    text = netlist.read_text()
-    if RENAMED in text:
-        raise ValueError(f"{netlist} already uses the prefix {RENAMED}")
-    target.write_text(re.sub(r"(?<![\w\\$])_(\d+)_(?!\w)", rf"{RENAMED}\1_", text))
-
-
-def restore_vcd_names(vcd):
-    restored = vcd.with_suffix(".restored")
-    with vcd.open() as source, restored.open("w") as target:
+def cut_vcd(source_path, target_path, start_ps, end_ps):
+    unknown = 0
+    last = None
+    with source_path.open() as source, target_path.open("w") as target:
         for line in source:
-            target.write(re.sub(rf"\b{RENAMED}(\d+)_", r"_\1_", line))
+            target.write(line)
             if line.startswith("$enddefinitions"):
                 break
-        for block in iter(lambda: source.read(1 << 20), ""):
-            target.write(block)
-    restored.replace(vcd)
+        for line in source:
+            if line.startswith("#"):
+                stamp = int(line[1:])
+                if stamp > end_ps:
+                    break
+                last = max(stamp - start_ps, 0)
+                target.write(f"#{last}\n")
+                continue
+            if line[0] in "xXzZ" or (line[0] in "bB" and re.search(r"[xXzZ]", line.split()[0])):
+                unknown += 1
+            target.write(line)
+        if last is None:
+            raise RuntimeError(f"{source_path} holds no value change")
+        if last < end_ps - start_ps:
+            target.write(f"#{end_ps - start_ps}\n")
+    source_path.unlink()
+    return unknown
 
 
 # SIMULATION
 
-def simulate(name, top, sources, work, plusargs, verdict=None):
-    build = work / f"obj_{name}"
-    log = work / f"{name}_build.log"
-    command = ["verilator", "--binary", "--timing", "--trace", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--top-module", top, "-Mdir", str(build), "-o", "sim"] + [str(source) for source in sources]
+def build_bench(netlist, work):
+    models = work / "cells.v"
+    count = write_cell_models(netlist, models)
+    print(f"{count} cell types, models from Liberty in {models}")
+
+    bench = work / "power_tb.sv"
+    bench.write_text(POWER_BENCH.replace("{idle_start}", str(IDLE_START_NS))
+                     .replace("{idle_end}", str(IDLE_END_NS)))
+
+    # Gate wire elimination is off because with it Verilator 5.046 stops in V3Localize on the fork
+    # in run_reset_min of the traced bench. The netlist nets (_NNN_) are traced only with
+    # --trace-underscore. The C++ is compiled at -O0, which takes a fraction of the default time
+    # and still runs the short workloads in seconds.
+    build = work / "obj"
+    command = ["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "-fno-gate", "-j", str(THREADS),
+               "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_SLOW=-O0",
+               "--top-module", "power_tb", "-Mdir", str(build), "-o", "sim",
+               str(netlist.resolve()), str(models), str(ROOT / "tb/models/asap7_cells.v"),
+               str(ROOT / "tb/models/fakeram_256x128.v"), str(ROOT / "tb/models/fakeram7_256x256.v"),
+               str(ROOT / "tb/kadina_tb.sv"), str(bench)]
+    log = work / "build.log"
     with log.open("w") as handle:
         if subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode != 0:
-            raise RuntimeError(f"{name} bench does not build, see {log}")
-    run_log = work / f"{name}_run.log"
-    with run_log.open("w") as handle:
-        result = subprocess.run([str(build / "sim")] + plusargs, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT)
+            raise RuntimeError(f"power bench does not build, see {log}")
+    return build / "sim"
+
+
+def run_bench(binary, work, name, plusargs):
+    raw = work / f"{name}_raw.vcd"
+    log = work / f"{name}_run.log"
+    with log.open("w") as handle:
+        result = subprocess.run([str(binary), "+test=sustained", "+period_ns=1", f"+power_vcd={raw}"] + plusargs,
+                                stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT)
+    text = log.read_text()
     if result.returncode != 0:
-        raise RuntimeError(f"{name} simulation failed, see {run_log}")
-    if verdict is not None and not re.search(rf"^{verdict}$", run_log.read_text(), re.MULTILINE):
-        raise RuntimeError(f"{name} bench did not end with {verdict}, see {run_log}")
+        raise RuntimeError(f"{name} simulation failed, see {log}")
+    window = re.search(r"^POWER WINDOW (-?\d+) (-?\d+) records (\d+) index (\d+) drain (\d+)$", text, re.MULTILINE)
+    if not window:
+        raise RuntimeError(f"{name} simulation gave no window, see {log}")
+    start, end, records, index_beats, drain_beats = (int(value) for value in window.groups())
+    if start < 0 or end <= start:
+        raise RuntimeError(f"{name} simulation has no activity window ({start} to {end} ps), see {log}")
+    if name == "sustained":
+        if not re.search(r"^BENCH PASS$", text, re.MULTILINE):
+            raise RuntimeError(f"sustained bench did not end with BENCH PASS, see {log}")
+        # every transfer of the run must fall inside the window
+        summary = re.search(r"^sustained: (\d+) records, (\d+) index beats, \d+ warps, (\d+) drain beats", text,
+                            re.MULTILINE)
+        if not summary:
+            raise RuntimeError(f"no transfer counts from the sustained bench, see {log}")
+        expected = tuple(int(value) for value in summary.groups())
+        if min(expected) == 0 or (records, index_beats, drain_beats) != expected:
+            raise RuntimeError(f"sustained window holds {records} records, {index_beats} index beats and "
+                               f"{drain_beats} drain beats against {expected[0]}, {expected[1]} and {expected[2]} "
+                               f"in the bench, see {log}")
+    elif records or index_beats or drain_beats or re.search(r"^BENCH FAIL", text, re.MULTILINE):
+        raise RuntimeError(f"idle window is not quiet ({records} records, {index_beats} index beats, "
+                           f"{drain_beats} drain beats), see {log}")
+
+    vcd = work / f"{name}.vcd"
+    unknown = cut_vcd(raw, vcd, start, end)
+    if unknown:
+        raise RuntimeError(f"{name} activity holds {unknown} unknown values, see {vcd}")
+    print(f"{name}: window {start / 1000:.1f} to {end / 1000:.1f} ns, {records} records, "
+          f"{index_beats} index beats, {drain_beats} drain beats")
+    return vcd
 
 
 # POWER
 
-def standard_cell_power(odb, sdc, vcd, scope, work, name):
-    log = work / f"{name}_power.log"
-    environment = dict(os.environ, ODB=str(odb), SDC=str(sdc), VCD=str(vcd), SCOPE=scope,
-                       FLOW_BUILD=str(work / "flow"))
-    with log.open("w") as handle:
-        result = subprocess.run(["openroad", "-no_init", "-exit", str(ROOT / "scripts/check_power.tcl")],
+def start_power(odb, sdc, spef, vcd, work, name):
+    # The two reports run side by side on half the threads each.
+    environment = dict(os.environ, ODB=str(odb), SDC=str(sdc), SPEF=str(spef or ""), VCD=str(vcd), SCOPE=SCOPE,
+                       FLOW_BUILD=str(work / "flow"), THREADS=str(THREADS // 2))
+    with (work / f"{name}_power.log").open("w") as handle:
+        return subprocess.Popen(["openroad", "-no_init", "-threads", str(THREADS // 2), "-exit",
+                                 str(ROOT / "scripts/check_power.tcl")],
                                 stdout=handle, stderr=subprocess.STDOUT, env=environment, cwd=ROOT)
+
+
+def read_power(process, vcd, work, name):
+    log = work / f"{name}_power.log"
+    if process.wait() != 0:
+        raise RuntimeError(f"OpenROAD failed on the {name} activity, see {log}")
     text = log.read_text()
+
     rows = {}
     for group in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
         match = re.search(rf"^{group}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text, re.MULTILINE)
         if match:
             rows[group] = float(match.group(4))
-    if result.returncode != 0 or "Total" not in rows:
+    if "Total" not in rows:
         raise RuntimeError(f"no power report for {name}, see {log}")
     rows["standard"] = rows["Total"] - rows.get("Macro", 0.0) - rows.get("Pad", 0.0)
 
+    figures = {}
+    for key in ("vcd", "unannotated", "clock_tree_buffers", "worst_clock_slew_ps"):
+        match = re.search(rf"^{key}\s+(\S+)", text, re.MULTILINE)
+        if not match:
+            raise RuntimeError(f"no {key} figure in {log}")
+        figures[key] = float(match.group(1))
+    rows["tree"] = int(figures["clock_tree_buffers"])
+    rows["slew"] = figures["worst_clock_slew_ps"]
+
     # Pins without activity get the default rate, which says nothing about the workload.
-    from_vcd = re.search(r"^vcd\s+(\d+)", text, re.MULTILINE)
-    unannotated = re.search(r"^unannotated\s+(\d+)", text, re.MULTILINE)
-    if not from_vcd or not unannotated:
-        raise RuntimeError(f"no activity annotation in {log}")
-    annotated = int(from_vcd.group(1))
-    total = annotated + int(unannotated.group(1))
+    annotated = figures["vcd"]
+    total = annotated + figures["unannotated"]
     rows["annotated"] = 100.0 * annotated / max(total, 1)
     if rows["annotated"] < MIN_ANNOTATED_PCT:
-        raise RuntimeError(f"{name}: only {rows['annotated']:.1f}% of {total} pins have activity from {vcd} "
+        raise RuntimeError(f"{name}: only {rows['annotated']:.1f}% of {total:.0f} pins have activity from {vcd} "
                            f"(at least {MIN_ANNOTATED_PCT:.0f}%)")
+
+    traffic = {}
+    for port in TRAFFIC_PORTS:
+        match = re.search(rf"^port_activity {port} (\S+) \S+ (\w+)", text, re.MULTILINE)
+        if not match or match.group(2) != "vcd":
+            raise RuntimeError(f"{name}: port {port} has no activity from {vcd}, see {log}")
+        traffic[port] = float(match.group(1))
+    if name == "sustained" and min(traffic.values()) == 0:
+        quiet = " ".join(port for port, density in traffic.items() if density == 0)
+        raise RuntimeError(f"sustained activity in {vcd} shows no traffic on {quiet}")
+    if name == "idle" and max(traffic.values()) > 0:
+        busy = " ".join(port for port, density in traffic.items() if density > 0)
+        raise RuntimeError(f"idle activity in {vcd} shows traffic on {busy}")
     return rows
 
 
@@ -272,61 +380,90 @@ def main():
     parser.add_argument("--odb", type=pathlib.Path, required=True)
     parser.add_argument("--netlist", type=pathlib.Path, required=True)
     parser.add_argument("--sdc", type=pathlib.Path, default=ROOT / "constraints/func.sdc")
+    parser.add_argument("--spef", type=pathlib.Path, help="default: the .spef beside the database, if any")
     parser.add_argument("--work", type=pathlib.Path, default=ROOT / "build/checks/power")
-    parser.add_argument("--settle-ns", type=int, default=100)
-    parser.add_argument("--window-ns", type=int, default=500)
+    parser.add_argument("--idle-vcd", type=pathlib.Path, help="use this idle activity instead of simulating")
+    parser.add_argument("--sustained-vcd", type=pathlib.Path, help="use this sustained activity instead of simulating")
+    parser.add_argument("--estimate", action="store_true",
+                        help="accept a database without clock tree or extracted parasitics")
     arguments = parser.parse_args()
     work = arguments.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
+    started = time.monotonic()
 
-    for path in (arguments.odb, arguments.netlist, arguments.sdc):
-        if not path.is_file():
+    spef = arguments.spef
+    if spef is None and arguments.odb.with_suffix(".spef").is_file():
+        spef = arguments.odb.with_suffix(".spef")
+    inputs = [arguments.odb, arguments.netlist, arguments.sdc, spef, arguments.idle_vcd, arguments.sustained_vcd]
+    for path in inputs:
+        if path is not None and not path.is_file():
             print(f"POWER FAIL {path} not found")
             return 1
+    if spef is None and not arguments.estimate:
+        print(f"POWER FAIL no extracted parasitics for {arguments.odb} (give --spef, or --estimate for placement wires)")
+        return 1
 
-    idle_vcd = work / "idle.vcd"
-    sustained_vcd = work / "sustained.vcd"
     try:
-        models = work / "cells.v"
-        count = write_cell_models(arguments.netlist, models)
-        print(f"{count} cell types modelled from Liberty in {models}")
-        netlist = work / "netlist.v"
-        rename_netlist(arguments.netlist, netlist)
-        common = [netlist, models, ROOT / "tb/models/asap7_cells.v",
-                  ROOT / "tb/models/fakeram_256x128.v", ROOT / "tb/models/fakeram7_256x256.v"]
+        vcds = {"idle": arguments.idle_vcd, "sustained": arguments.sustained_vcd}
+        if None in vcds.values():
+            binary = build_bench(arguments.netlist, work)
+            print(f"bench built in {time.monotonic() - started:.0f} s")
+            if vcds["idle"] is None:
+                vcds["idle"] = run_bench(binary, work, "idle", ["+power_idle"])
+            if vcds["sustained"] is None:
+                vcds["sustained"] = run_bench(binary, work, "sustained", [])
+        simulated = time.monotonic()
 
-        idle_bench = work / "power_idle_tb.sv"
-        idle_bench.write_text(IDLE_BENCH.replace("{settle_ns}", str(arguments.settle_ns))
-                              .replace("{window_ns}", str(arguments.window_ns)).replace("{vcd}", str(idle_vcd)))
-        simulate("idle", "power_idle_tb", common + [idle_bench], work, [])
-        restore_vcd_names(idle_vcd)
-
-        wrapper = work / "power_sustained_tb.sv"
-        wrapper.write_text(SUSTAINED_WRAPPER.replace("{vcd}", str(sustained_vcd)))
-        simulate("sustained", "power_sustained_tb", common + [ROOT / "tb/kadina_tb.sv", wrapper], work,
-                 ["+test=sustained", "+period_ns=1"], verdict="BENCH PASS")
-        restore_vcd_names(sustained_vcd)
-
-        idle = standard_cell_power(arguments.odb.resolve(), arguments.sdc.resolve(), idle_vcd,
-                                   "power_idle_tb/dut", work, "idle")
-        sustained = standard_cell_power(arguments.odb.resolve(), arguments.sdc.resolve(), sustained_vcd,
-                                        "power_sustained_tb/bench/dut", work, "sustained")
+        processes = {name: start_power(arguments.odb.resolve(), arguments.sdc.resolve(),
+                                       spef.resolve() if spef else None, vcd.resolve(), work, name)
+                     for name, vcd in vcds.items()}
+        try:
+            power = {name: read_power(process, vcds[name], work, name) for name, process in processes.items()}
+        finally:
+            for process in processes.values():
+                if process.poll() is None:
+                    process.kill()
+                    process.wait()
     except (RuntimeError, ValueError, OSError) as error:
         print(f"POWER FAIL {error}")
         return 1
+    finished = time.monotonic()
 
     print(f"{'workload':10} {'sequential':>11} {'combinational':>14} {'clock':>9} {'std cells':>10} {'annotated':>10}")
-    for name, rows in (("idle", idle), ("sustained", sustained)):
+    for name, rows in power.items():
         print(f"{name:10} {1000 * rows.get('Sequential', 0):11.3f} {1000 * rows.get('Combinational', 0):14.3f} "
               f"{1000 * rows.get('Clock', 0):9.3f} {1000 * rows['standard']:10.3f} {rows['annotated']:9.1f}%")
     print("power in mW")
 
-    if sustained["standard"] <= 0:
+    tree = power["idle"]["tree"]
+    slew = max(rows["slew"] for rows in power.values())
+    clocks = f"worst register clock slew {slew:.0f} ps" if tree else "clocks ideal"
+    print(f"{tree} clock tree buffers, {clocks}, parasitics {'from ' + str(spef) if spef else 'estimated from placement'}")
+    print(f"time: simulation {simulated - started:.0f} s, power {finished - simulated:.0f} s")
+
+    notes = []
+    if tree == 0:
+        notes.append("no clock tree, clocks ideal")
+    if spef is None:
+        notes.append("placement wire estimates")
+    if tree == 0 and not arguments.estimate:
+        print(f"POWER FAIL {arguments.odb} has no clock tree, and the idle cap counts the tree")
+        return 1
+    if tree > 0 and slew > MAX_CLOCK_SLEW_PS:
+        print(f"POWER FAIL register clock slew {slew:.0f} ps is past the {MAX_CLOCK_SLEW_PS:.0f} ps "
+              f"of the Liberty power tables")
+        return 1
+
+    idle = 1000 * power["idle"]["standard"]
+    sustained = 1000 * power["sustained"]["standard"]
+    if sustained <= 0:
         print("POWER FAIL sustained standard-cell power is zero")
         return 1
-    share = 100.0 * idle["standard"] / sustained["standard"]
+    share = 100.0 * idle / sustained
     verdict = "PASS" if share <= CAP_PCT else "FAIL"
-    print(f"POWER {verdict} idle is {share:.1f}% of sustained standard-cell power (cap {CAP_PCT:.0f}%)")
+    basis = f" ({', '.join(notes)})" if notes else ""
+    print(f"POWER {verdict} idle {idle:.2f} mW, sustained {sustained:.2f} mW, ratio {share:.1f}% "
+          f"(cap {CAP_PCT:.0f}%){basis}")
     return 0 if verdict == "PASS" else 1
 
 

@@ -2,11 +2,38 @@ source flow/common.tcl
 
 read_libraries
 read_db $::env(ODB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_parasitic_estimates
-estimate_parasitics -placement
 
+# CLOCK TREE
+# The tree builder names its buffers clkbuf_*. Without them the clock nets are unbuffered, and
+# propagated slews on them run far past the power tables, so the clocks stay ideal.
+set tree_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} { incr tree_buffers }
+}
+set ::clock_tree_built [expr {$tree_buffers > 0}]
+read_sdc $::env(SDC)
+
+# PARASITICS
+if {$::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+} else {
+    set_parasitic_estimates
+    estimate_parasitics -placement
+}
+
+# ACTIVITY
 read_vcd -scope $::env(SCOPE) $::env(VCD)
 report_activity_annotation
-report_power
+foreach port {rec0_valid rec1_valid idx_valid drain_valid} {
+    puts "port_activity $port [get_property [get_ports $port] activity]"
+}
+
+set worst_slew 0.0
+foreach pin [all_registers -clock_pins] {
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+}
+puts "clock_tree_buffers $tree_buffers"
+puts "worst_clock_slew_ps $worst_slew"
+
+# POWER
+report_power -digits 4
