@@ -9,6 +9,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# MODE
+# Functional mode holds scan_en low. The flow leaves it free (flow_scan_free), so that repair
+# also sees the shift paths through the scan flops and the clock gates' test enables.
+if {![info exists ::flow_scan_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -1,10 +1,12 @@
 source flow/settings.tcl
 
 proc read_libraries {} {
-    global platform_dir tech_lef cell_lef macro_lefs cell_libs macro_libs
+    global platform_dir tech_lef physical_lefs macro_lefs physical_libs macro_libs
 
     read_lef $tech_lef
-    read_lef $cell_lef
+    foreach lef $physical_lefs {
+        read_lef $lef
+    }
     foreach lef $macro_lefs {
         read_lef $lef
     }
@@ -12,7 +14,7 @@ proc read_libraries {} {
     source $platform_dir/liberty_suppressions.tcl
 
     # Cell libraries go first because the SDC takes its units (ps, fF) from the first Liberty read.
-    foreach lib [concat $cell_libs $macro_libs] {
+    foreach lib [concat $physical_libs $macro_libs] {
         read_liberty $lib
     }
 }
@@ -34,6 +36,7 @@ proc set_parasitic_estimates {} {
 
 # Any STA warning while the SDC is read (an object that matches nothing) stops the stage.
 proc read_constraints {sdc} {
+    set ::flow_scan_free 1
     tee -variable log [list read_sdc $sdc]
     set problems [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-\d+\].*$} $log]
     if {[llength $problems]} {

@@ -4,16 +4,18 @@ set_thread_count $threads
 
 # LIBRARIES
 read_lef $tech_lef
-read_lef $cell_lef
+foreach lef $physical_lefs {
+    read_lef $lef
+}
 foreach lef $macro_lefs {
     read_lef $lef
 }
 source $platform_dir/liberty_suppressions.tcl
 define_corners slow fast
-foreach lib $cell_libs {
+foreach lib $physical_libs {
     read_liberty -corner slow $lib
 }
-foreach lib $cell_libs {
+foreach lib $physical_libs {
     read_liberty -corner fast [string map {_SS_ _FF_} $lib]
 }
 foreach lib $macro_libs {

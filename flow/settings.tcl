@@ -29,10 +29,22 @@ set macro_libs [list $lib_dir/$buffer_master.lib $lib_dir/$staging_master.lib]
 
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set cell_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+
+# Synthesis maps to LVT alone. The physical stages read SLVT as well, so that setup repair can
+# swap a cell on a failing path (at most 28% of the cells may be SLVT).
+set physical_libs $cell_libs
+foreach group {AO INVBUF OA SIMPLE} {
+    lappend physical_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_SLVT_SS_nldm_*.lib.gz]
+}
+lappend physical_libs $lib_dir/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+set physical_lefs [list $cell_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lefs [list $lef_dir/$buffer_master.lef $lef_dir/$staging_master.lef]
 
 # SYNTHESIS
 set clock_period 1000
+# ABC maps each unit without wires, and run F3 lost about 40% of the mapped delay to them after
+# placement, so the mapping aims at 650 ps.
+set abc_delay_target 650
 set abc_driver BUFx2_ASAP7_75t_L
 set abc_load 3.898
 set tie_high {TIEHIx1_ASAP7_75t_L H}

@@ -19,6 +19,10 @@ synth -top $top -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/co
 opt -purge
 
 # FLOPS
+# Flops take the names of the registers they hold, so that crossing entries, reports and the
+# equivalence proof can name them. Tcl has a rename of its own, hence the yosys prefix.
+yosys rename -wire {t:$_*DFF*}
+
 set dont_use_args {}
 foreach pattern $dont_use {
     lappend dont_use_args -dont_use $pattern
@@ -38,7 +42,7 @@ set liberty_args {}
 foreach lib $cell_libs {
     lappend liberty_args -liberty $lib
 }
-abc -script "+strash;dch,-f;map,-D,$clock_period;topo;stime,-c" -D $clock_period -constr $constraints {*}$liberty_args {*}$dont_use_args
+abc -script "+strash;dch,-f;map,-D,$abc_delay_target;topo;stime,-c" -D $abc_delay_target -constr $constraints {*}$liberty_args {*}$dont_use_args
 
 flatten
 

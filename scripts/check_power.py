@@ -25,9 +25,8 @@ TRAFFIC_PORTS = ("rec0_valid", "rec1_valid", "idx_valid", "drain_valid")
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 LIB_DIR = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
-CELL_LIBS = ["asap7sc7p5t_AO_LVT_SS_nldm_*.lib.gz", "asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib.gz",
-             "asap7sc7p5t_OA_LVT_SS_nldm_*.lib.gz", "asap7sc7p5t_SIMPLE_LVT_SS_nldm_*.lib.gz",
-             "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib"]
+CELL_LIBS = [f"asap7sc7p5t_{group}_{vt}_SS_nldm_*.lib*" for vt in ("LVT", "SLVT")
+             for group in ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")]
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 POWER_BENCH = """`timescale 1ns/1ps

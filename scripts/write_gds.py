@@ -14,6 +14,7 @@ top = globals().get("top", "kadina")
 lef_files = [
     os.path.join(platform, "lef", "asap7_tech_1x_201209.lef"),
     os.path.join(platform, "lef", "asap7sc7p5t_28_L_1x_220121a.lef"),
+    os.path.join(platform, "lef", "asap7sc7p5t_28_SL_1x_220121a.lef"),
     os.path.join(platform, "lef", "fakeram_256x128.lef"),
     os.path.join(platform, "lef", "fakeram7_256x256.lef"),
 ]

@@ -31,3 +31,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into sixteen chains after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through a two-flop reset synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.req_level*", "u_reg_bridge.ack_level*"]
+reason = "four-phase request and acknowledge levels of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.hold_write*", "u_reg_bridge.hold_addr*", "u_reg_bridge.hold_wdata*"]
+reason = "held from before the request level rises until the core has seen it fall, and used only on the access pulse that follows the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.hold_rdata*"]
+reason = "held while the acknowledge level is high, and loaded into reg_rdata only when the acknowledge synchronizer completes the transfer"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["rec0_size[0]", "rec1_size[0]"]
+reason = "the record buffer takes whole 128-bit memory words, so only the size bit that selects a second row is used"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words and the two byte-address bits are ignored, as the interface specifies"

@@ -1,0 +1,64 @@
+Clock tree of the full design
+=============================
+
+The clock tree stage (``flow/cts.tcl``) first ran on the scan-stitched database of run P2 (RTL
+``da587fc``), without setup repair. Hold repair then started on 38,212 endpoints at -318.7 ps
+and had not finished its first iteration after an hour, so the run was stopped and repeated
+without hold repair to read the tree:
+
+::
+
+    slow setup_wns_ps -2328.5 ... hold_wns_ps -301.3 hold_tns_ps -656088.2
+    fast setup_wns_ps -808.2  ... hold_wns_ps -209.8 hold_tns_ps -475626.2
+       200.88         network latency buffer_bank[7].u_buffer_ram.macro/clk
+               864.08 network latency _330431_/CLK
+
+Cause: each macro's clock buffer hung two levels above the nearest leaf of the ungated tree,
+and the leaves of that tree feed the 258 clock gates, not flops. The macros were clocked about
+450 ps ahead of the flops. The stage now measures the flops' mean clock latency after the tree
+and hangs each macro's buffer on the ungated net whose arrival is nearest to that mean less
+100 ps, weighted by distance to the pin. On the same database (run P2C):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Macro hook-up
+     - Flop latency (ps)
+     - Hold WNS SS / FF (ps)
+     - Hold TNS SS (ps)
+   * - P2
+     - two levels above the nearest leaf
+     - 650 to 864
+     - -301 / -210
+     - -656,088
+   * - P2C
+     - nearest to mean latency less 100 ps
+     - mean 564
+     - -117 / -85
+     - -182,583
+
+Run F3R built the tree on the placed design of ``ee372fc`` (run F3), again without repair:
+
+::
+
+    flop clock latency 787.9 ps mean, macro target 687.9 ps
+    slow setup_wns_ps -691.8 setup_tns_ps -911650.1 hold_wns_ps -369.9 hold_tns_ps -599677.6
+    fast setup_wns_ps -40.8  setup_tns_ps -221.3    hold_wns_ps -267.7 hold_tns_ps -538309.5
+     245.23         network latency _194629_/CLK
+            950.56 network latency _192806_/CLK
+
+The flops' latency spreads from 245 to 951 ps. The tree builder puts the clock gates on one
+tree and builds a separate tree under each gate's output, and it does not balance the gated
+branches against each other. Groups of a few flops under a gate arrive early and the network's
+1,024-flop stages late, and scan shift paths between them miss hold. This is open. The tree
+needs balanced gated branches (``-balance_levels``, or an own trunk with the gate outputs as
+its taps) before hold repair can finish, and the clock gates' enable paths lose the early
+arrival of the gates (setup skew of 641 ps to ``u_bank_picker.control_gate``).
+
+Idle power
+----------
+
+The idle power check (``make check-power``) on the tree of run P2 without repair, with
+placement wire estimates: idle 6.17 mW, sustained 39.02 mW, 15.8% against the limit of 15%.
+Leakage at SS is about 3.85 mW of the idle figure and the ungated part of the tree about 2.2 mW.
