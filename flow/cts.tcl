@@ -193,5 +193,8 @@ foreach corner {slow fast} {
 tee -append -file $timing_report {report_checks -corner slow -path_delay max -fields {slew cap fanout} -digits 1}
 report_design_area
 
+# Buffers and cells added in this stage join the supply nets.
+global_connect
+
 write_db $build_dir/cts.odb
 stage_time cts $start

@@ -62,5 +62,8 @@ puts $stream [format "utilization %.3f" [expr {$cell_area / $core_area}]]
 puts $stream "instances [llength [$block getInsts]]"
 close $stream
 
+# Buffers and cells added in this stage join the supply nets.
+global_connect
+
 write_db $build_dir/place.odb
 stage_time place $start

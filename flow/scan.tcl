@@ -391,6 +391,9 @@ tee -append -file $timing_report {report_worst_slack -min}
 tee -append -file $timing_report {report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end}
 report_design_area
 
+# Buffers and cells added in this stage join the supply nets.
+global_connect
+
 write_db $build_dir/scan.odb
 write_verilog $build_dir/scan.v
 stage_time scan $start
