@@ -74,8 +74,8 @@ First review
    * - R9
      - A bump grid started 25 um from the corner leaves the macro row's strip short of bumps.
      - medium
-     - The outline is placed on the bump grid so that the outermost rows and columns lie at most
-       25 um inside every edge.
+     - The outline is placed on the bump grid so that the outermost rows and columns lie 10.2 to
+       25 um inside every edge, which keeps each pad over the core's M9 straps.
      - Floorplan check in CI; IR maps of both rails with the worst point named.
    * - R10
      - The drain's output budget seemed to leave too little room for clock insertion at SS.

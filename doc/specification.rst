@@ -359,7 +359,8 @@ Power grid and bumps
 
 Bumps sit on the chip's 50 um grid, VDD where the column and row indices add to an even number
 and VSS elsewhere. The outline is placed on that grid so that the outermost bump rows and columns
-lie at most 25 um inside every edge (finding R9). A bump's 16 um landing pad sits above M9 and
+lie 10.2 to 25 um inside every edge, so that each pad lies over the core where the M9 straps run
+(finding R9). A bump's 16 um landing pad sits above M9 and
 joins only its own rail's M9 straps inside its footprint, so both rails' M9 straps run the full
 height in alternation and no pad is drawn in M9 (finding R7). The bump map and sign-off's
 feed points are generated from the outline by ``scripts/bump_map.py``.
@@ -389,13 +390,17 @@ contents undefined.
 Size
 ----
 
-The first synthesis at ``LANES`` = 16 gives about 195,000 cells (177,000 without buffers), 29,112
-flops and 25,000 um2 of cells, nearly four times the planned 50,000 cells. The flops are set by
+The first synthesis at ``LANES`` = 16 gave about 195,000 cells (177,000 without buffers), nearly
+four times the planned 50,000, and the bank picker was the largest block of logic. With the
+picker reworked (whole-row window entries, tags one edge after the pick), the synthesis of run
+F4 gives 144,140 cells, of which 578 are buffers, and 28,624 flops. That is within the size bar
+of 150,000 logic cells but still nearly three times the planned 50,000. The flops are set by
 the line buffers (8,192), the network's two input registers and four stages (6,148), the ingest
-queues (3,314) and the drain FIFO (2,048), and the bank picker is the largest block of logic.
-``LANES`` = 8 would come nearer 50,000 but needs a new picker, line format and drain, because
-the datapath is built around 16 words a cycle, so we keep 16. The corrected planned size is
-about 180,000 cells, above the size bar of the locked limits, and the size stays open. The
-outline from the first synthesis at 48% starting utilization is 445.4 by 229.0 um (102,000 um2),
-with nine bump columns and five bump rows, the outermost 22.7 um and 14.5 um inside the edges.
-The run records are in ``runs/``.
+queues (3,314) and the drain FIFO (2,048). ``LANES`` = 8 would come nearer 50,000 but needs a new
+picker, line format and drain, because the datapath is built around 16 words a cycle, so we keep
+16. The corrected planned size is about 145,000 cells.
+
+The outline at 48% starting utilization, placed on the bump grid with every bump pad over the
+core, is 420.4 by 220.4 um (92,656 um2, 46.2% starting utilization after the snap to the bump
+grid), with nine bump columns and five bump rows, the outermost 10.2 um inside every edge. The
+run records are in ``runs/``.

@@ -108,3 +108,16 @@ the mapped delay was added by wires and buffering. The next synthesis maps to 65
 lanes need an input register ahead of the queue selects. The write then reaches its bank one
 cycle later, so the ordering rule of finding R5 has to be shown again by the corners run.
 Hold was not repaired in this stage (-13.6 ps with ideal clocks).
+
+Run F4: mapping at 650 ps
+-------------------------
+
+Run F4 repeated F3 with ABC mapping each unit to 650 ps instead of the full period (RTL
+``6598c6b``, which also moves the picker's queued-write mask after its oldest-first select).
+Synthesis gave 144,140 cells (F3: 143,264). After placement and setup repair the worst slack is
+-414 ps (F3: -466 ps) and TNS -562,819 ps (F3: -490,997 ps), with 3,693 flop endpoints and 198
+clock-gate enable pins short. The shallower mapping helps the worst paths a little and does
+nothing for the wire-bound ones, which are the record lane selects, the expander's summary
+flag and the routing unit's completion. Those need RTL changes, or placement that keeps each
+unit together. Of the clock-gate misses, 166 are on the test enable (``SE``), which the flow
+times on purpose so that repair sees the shift paths, and 32 on the functional enable.

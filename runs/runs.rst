@@ -99,6 +99,46 @@ each run is named by its commit.
      - 420.4 x 220.4 um die, utilization 0.480
      - Placement of the full design
 
+   * - P2C
+     - ``da587fc``
+     - clock tree on run P2 with the macro hook-up by latency, no repair
+     - -2,329
+     - -3,261,299
+     - -117 (FF -85)
+     - 
+     - 
+     - 
+     - Clock tree of the full design
+   * - F3R
+     - ``ee372fc``
+     - clock tree on run F3 (scan stitched, 16 chains), no repair
+     - -692
+     - -911,650
+     - -370 (FF -268)
+     - 
+     - 
+     - 
+     - Clock tree of the full design
+   * - F4
+     - ``6598c6b``, ABC mapping at 650 ps
+     - synthesis (144,140 cells), placement with setup repair
+     - -414
+     - -562,819
+     - 
+     - 
+     - 
+     - 420.4 x 220.4 um die, utilization 0.481
+     - Placement of the full design
+   * - W1
+     - ``2b6bd15``
+     - whole sign-off run on the clock-tree database of F3R
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Whole sign-off run W1
 Overflow and DRC have no figure yet because no run has reached global routing on the full
 design.
 

@@ -9,53 +9,57 @@ port. The block is one flat ASAP7 level (`kadina`) at 1.0 GHz with twelve SRAM m
 
 ![Placed design](doc/images/placed.png)
 
-The placed design (commit of the expander fix, run P2 in `runs/`): macros blue, flops red,
-other cells grey, clock gates green, signal pins orange, bump straps outlined in black (VDD) and
-purple (VSS). The macro row stands along the north edge in mirrored pairs.
+The placed design of run P2 (RTL `da587fc`): macros blue, flops red, other cells grey, clock
+gates green, signal pins orange, bump straps outlined in black (VDD) and purple (VSS). The macro
+row stands along the north edge in mirrored pairs. The picture has not been redrawn for the
+current outline (420.4 x 220.4 um).
 
 ## Targets and results
 
-Figures name their run (see `runs/runs.rst`). Bench figures are from the sign-off command on
-the RTL of the commit that carries this README (`signoff run --only lock,design,bench,coverage,mutants`).
+Figures name their run (see `runs/runs.rst`). Bench, coverage and mutant figures come from the
+sign-off command on the RTL and bench of commit `2b6bd15`, in the whole run W1 below.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| Warp rate, `+test=throughput` | at most 10 cycles a warp | 10.52 | bench | open (5% over) |
-| Endless stream, `+test=stream` | shown beside the target | 18.06 cycles a warp | bench | lane-bound, see specification |
-| Sustained one warp every 10 cycles, `+test=sustained` | passes | passes | bench | met |
+| Warp rate, `+test=throughput` | at most 10 cycles a warp | 10.52 | W1 | open (5% over) |
+| Endless stream, `+test=stream` | shown beside the target | 18.06 cycles a warp | W1 | lane-bound, see specification |
+| Sustained one warp every 10 cycles, `+test=sustained` | passes | passes | W1 | met |
 | Index beat to first staging word | at most 17 cycles | 16 | `make latency` | met |
-| Bench runs | all pass | 12 of 12 | bench | met |
-| Coverage | 90% lines and branches | 99.7% lines, 99.4% branches | function | met |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | function | met |
+| Bench runs on RTL, synthesized and clock-tree netlists | all pass | 12 of 12; gatesim 24 of 24 | W1 | met |
+| Coverage | 90% lines and branches | 99.7% lines, 99.4% branches | W1 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | W1 | met |
 | Four-state reset check | no unknown control output | none | `make xcheck` | met |
-| Cells | 100,000 planned, 150,000 logic cells at most | 195,345 (177,146 without buffers) | P2 synthesis | open |
-| Outline | 2:1 at 48% starting utilization | 445.4 x 229.0 um, 48.0% | P2 floorplan | met |
-| Placed setup at SS, 1.0 ns | WNS no worse than -50 ps | -2,272 ps | P2 placement | open |
-| SLVT share | at most 28% | 0% (LVT only) | P2 synthesis | met so far |
-| Floorplan and pin sides | as planned | pass | `make check-floorplan` on P2 | met |
-| `signoff run --early` on the placed database | passes | lock, placement, exceptions, constrained and sdc pass (PARTIAL) | P2 | met |
-| Routing, power, IR drop, DRC, LVS, both modes | sign-off | not run | none | open |
+| Cells | 150,000 logic cells at most (1.5 x 100,000) | 143,264 (142,686 without buffers); 144,140 in run F4 | F3, F4 synthesis | met |
+| Outline | 2:1 at 48% starting utilization | 420.4 x 220.4 um, 46.2% after the snap to the bump grid | F3 floorplan | met |
+| Placed setup at SS, 1.0 ns | WNS no worse than -50 ps | -466 ps (F3), -414 ps (F4) | F3, F4 placement | open |
+| Equivalence, synthesized to clock-tree netlist | proved | pass | W1 | met for the clock-tree netlist |
+| Scan shift through every chain | intact | pass, 16 chains, 83 to 1935 flops | `make check-scan` on P2 | met on run P2 only |
+| Idle power against sustained power | at most 15% | 15.8% (6.17 mW against 39.02 mW) | `make check-power` on P2 clock tree, wire estimates | open |
+| SLVT share | at most 28% | 0% (LVT only until run F5) | F3 | met so far |
+| Floorplan and pin sides | as planned | pass | `make check-floorplan` on F4 | met |
+| `signoff run --early` on the placed database | passes | lock, placement, exceptions, constrained and sdc pass (PARTIAL) | F4 | met |
+| Setup and hold in both modes, routing, power, IR drop, DRC, LVS | sign-off | not judged: no routed database | W1 | open |
 
 ## State
 
-The design is **not signed off**, and no whole sign-off run has been made. What is closed and
-open:
+The design is **not signed off**. One whole sign-off run (W1) has been made, on the clock-tree
+database of run F3R, because no run of the full design has finished detailed routing yet. Its
+result and the list of misses are in `runs/signoff_w1.rst` and `signoff/pending`.
 
-- Closed: the full RTL at 16 lanes with every unit and macro, its twelve-run bench on RTL, the
-  coverage and mutant bars, the reference and cycle models, the latency probe, the four-state
-  reset check, the constraints of both modes, and the flow through placement on the designed
+- Closed: the full RTL at 16 lanes with every unit and macro, its twelve-run bench on RTL and on
+  both netlists, the coverage and mutant bars, the reference and cycle models, the latency probe,
+  the four-state reset check, the size bar, the constraints of both modes, equivalence of the
+  clock-tree netlist with the synthesized one, and the flow through placement on the designed
   floorplan with the bump-fed grid.
-- Open: the warp rate (10.52 against 10 cycles), the size (about 195,000 cells, nearly four
-  times the planned 50,000 and over the ceiling of the locked limits), and placed timing. The
-  bank picker holds the worst paths (about 3.2 ns at placement) and most of the logic
-  (82,000 of the mapped gates), so it is the next unit to restructure. Scan stitching, the clock
-  tree, routing and GDS have scripts (`flow/backend.mk`) that ran only on a trial netlist, so the
-  whole sign-off run, the power and IR checks and the idle power check are still to do.
+- Open: placed timing (-414 ps against -50 ps), the clock tree (flop latency spread 245 to
+  951 ps, hold -370 ps before repair), detailed routing and everything judged on the routed
+  layout (timing in both modes, power, IR drop, DRC, LVS), the register-port crossing entries
+  (the netlist of W1 had no register names), the idle power ratio and the warp rate. RTL freeze
+  has not been declared, because placed timing still calls for RTL changes (record lane input
+  register, routing unit completion, expander and writer paths, see `runs/placement.rst`).
 - Kadina is one flat level, so there is no flat timing across a hierarchy to write.
-- CI runs the flow with placement driven by wire length only, because timing-driven placement
-  takes over an hour at this size. The placed figures above come from the same non-timing run.
-  CI takes about 90 minutes (synthesis about 26 and placement about 34 of them), far over the
-  20 minutes aimed at.
+- CI runs the flow with placement driven by wire length only and without setup repair, because
+  timing-driven placement takes over an hour at this size.
 
 ## Documents
 
@@ -76,12 +80,15 @@ OpenROAD, KLayout and Python 3 with NumPy, and the ASAP7 platform in `$FLOW_HOME
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, unit testbenches, `signoff run --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: model tests, unit testbenches, the latency probe, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make units` | unit testbenches of the datapath units, BIST and register bridge |
 | `make model` | reference model tests and the cycle model report |
 | `make bench` | the top-level testbench under sign-off (`--only lock,design,bench`) |
 | `make place` | synthesis, floorplan, power grid and placement in `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
+| `make signoff` | every stage to GDS, the whole sign-off run, then the own checks (latency, four-state, scan shift, SLVT share, clock, idle power, IR maps) |
+| `make check-scan` | scan shift simulation through every chain of `build/flow/final.v` |
+| `make check-power` | idle against sustained standard-cell power on the final database |
 
 `build/` is a link to a folder under `/var/cache`, made by hand; CI starts without it.
