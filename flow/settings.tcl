@@ -105,6 +105,7 @@ set source_points_per_strap 3
 
 # PLACEMENT
 set place_density 0.62
+if {[info exists ::env(PLACE_DENSITY)]} { set place_density $::env(PLACE_DENSITY) }
 set placed_utilization {0.44 0.62}
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}

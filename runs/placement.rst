@@ -121,3 +121,11 @@ nothing for the wire-bound ones, which are the record lane selects, the expander
 flag and the routing unit's completion. Those need RTL changes, or placement that keeps each
 unit together. Of the clock-gate misses, 166 are on the test enable (``SE``), which the flow
 times on purpose so that repair sees the shift paths, and 32 on the functional enable.
+
+The layout picture of run F4 (``doc/images/placed.png``) shows the cause of the wire-bound
+paths. The flops of the line buffers and the network fill a band under the macro row across
+the whole width, and the control logic (ingest, expander, picker and routing unit) gathers in
+the south-west at the placer's target density of 0.62, while the south-east stays empty. The
+record lane selects, the expander's summary flag and the routing unit's inputs then cross most
+of the die. The next placement should bring the target density near the utilization, and keep
+the control units under the macros that they serve.

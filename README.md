@@ -9,10 +9,11 @@ port. The block is one flat ASAP7 level (`kadina`) at 1.0 GHz with twelve SRAM m
 
 ![Placed design](doc/images/placed.png)
 
-The placed design of run P2 (RTL `da587fc`): macros blue, flops red, other cells grey, clock
-gates green, signal pins orange, bump straps outlined in black (VDD) and purple (VSS). The macro
-row stands along the north edge in mirrored pairs. The picture has not been redrawn for the
-current outline (420.4 x 220.4 um).
+The placed design of run F4 (RTL `6598c6b`, 420.4 x 220.4 um): macros blue, flops red, other
+cells grey, clock gates green, bump straps outlined in black (VDD) and purple (VSS). The macro
+row stands along the north edge in mirrored pairs. The flops of the line buffers and the network
+fill the band under the macro row, and the control logic gathers in the south-west, which leaves
+the south-east empty and explains the long wires of the worst placed paths.
 
 ## Targets and results
 
