@@ -104,7 +104,9 @@ set m9_resistance 8.9e-3
 set source_points_per_strap 3
 
 # PLACEMENT
-set place_density 0.62
+# Near the utilization, so that the control logic spreads under the macros it serves (run F6
+# against F5: -344 ps against -366 ps after repair).
+set place_density 0.52
 if {[info exists ::env(PLACE_DENSITY)]} { set place_density $::env(PLACE_DENSITY) }
 set placed_utilization {0.44 0.62}
 set signal_layers {M2 M7}

@@ -129,3 +129,39 @@ the south-west at the placer's target density of 0.62, while the south-east stay
 record lane selects, the expander's summary flag and the routing unit's inputs then cross most
 of the die. The next placement should bring the target density near the utilization, and keep
 the control units under the macros that they serve.
+
+Runs F5 and F6: SLVT for repair, lower density
+----------------------------------------------
+
+Both placed the F4 netlist again from a new floorplan, with the SLVT libraries read by the
+physical stages so that repair can swap cells on failing paths. A first attempt reused the
+database of F4, whose library held no SLVT masters, and ``repair_design`` stopped with a
+segmentation fault in ``Resizer::findBuffers``; the floorplan stage must read the SLVT LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Target density
+     - WNS (ps)
+     - TNS (ps)
+     - SLVT share
+   * - F4
+     - 0.62, LVT only
+     - -414
+     - -562,819
+     - 0%
+   * - F5
+     - 0.62
+     - -366
+     - -520,228
+     - not counted
+   * - F6
+     - 0.52
+     - -344
+     - -456,347
+     - 0.61% (``make check-slvt``)
+
+Repair used SLVT for less than one cell in a hundred and still stopped short (``RSZ-0062``).
+Neither change reaches the wire-bound paths, which need the RTL and placement changes named
+above.

@@ -129,6 +129,26 @@ each run is named by its commit.
      - 
      - 420.4 x 220.4 um die, utilization 0.481
      - Placement of the full design
+   * - F5
+     - ``6598c6b``, SLVT for repair
+     - placement of the F4 netlist with SLVT cells open to setup repair
+     - -366
+     - -520,228
+     - 
+     - 
+     - 
+     - utilization 0.480
+     - Placement of the full design
+   * - F6
+     - ``6598c6b``, SLVT for repair
+     - as F5 with a target density of 0.52
+     - -344
+     - -456,347
+     - 
+     - 
+     - 
+     - utilization 0.482, SLVT 0.61% of cells
+     - Placement of the full design
    * - W1
      - ``2b6bd15``
      - whole sign-off run on the clock-tree database of F3R

@@ -32,11 +32,11 @@ sign-off command on the RTL and bench of commit `2b6bd15`, in the whole run W1 b
 | Four-state reset check | no unknown control output | none | `make xcheck` | met |
 | Cells | 150,000 logic cells at most (1.5 x 100,000) | 143,264 (142,686 without buffers); 144,140 in run F4 | F3, F4 synthesis | met |
 | Outline | 2:1 at 48% starting utilization | 420.4 x 220.4 um, 46.2% after the snap to the bump grid | F3 floorplan | met |
-| Placed setup at SS, 1.0 ns | WNS no worse than -50 ps | -466 ps (F3), -414 ps (F4) | F3, F4 placement | open |
-| Equivalence, synthesized to clock-tree netlist | proved | pass | W1 | met for the clock-tree netlist |
+| Placed setup at SS, 1.0 ns | WNS no worse than -50 ps | -344 ps (best, F6); -466 ps (F3) | F3 to F6 placement | open |
+| Equivalence, synthesized and RTL to clock-tree netlist | proved | pass; 8 of 89,369 RTL compare points by 20,000 random cycles | W1 | met for the clock-tree netlist |
 | Scan shift through every chain | intact | pass, 16 chains, 83 to 1935 flops | `make check-scan` on P2 | met on run P2 only |
 | Idle power against sustained power | at most 15% | 15.8% (6.17 mW against 39.02 mW) | `make check-power` on P2 clock tree, wire estimates | open |
-| SLVT share | at most 28% | 0% (LVT only until run F5) | F3 | met so far |
+| SLVT share | at most 28% | 0.61% | `make check-slvt` on F6 | met so far |
 | Floorplan and pin sides | as planned | pass | `make check-floorplan` on F4 | met |
 | `signoff run --early` on the placed database | passes | lock, placement, exceptions, constrained and sdc pass (PARTIAL) | F4 | met |
 | Setup and hold in both modes, routing, power, IR drop, DRC, LVS | sign-off | not judged: no routed database | W1 | open |
@@ -52,7 +52,7 @@ result and the list of misses are in `runs/signoff_w1.rst` and `signoff/pending`
   the four-state reset check, the size bar, the constraints of both modes, equivalence of the
   clock-tree netlist with the synthesized one, and the flow through placement on the designed
   floorplan with the bump-fed grid.
-- Open: placed timing (-414 ps against -50 ps), the clock tree (flop latency spread 245 to
+- Open: placed timing (-344 ps against -50 ps), the clock tree (flop latency spread 245 to
   951 ps, hold -370 ps before repair), detailed routing and everything judged on the routed
   layout (timing in both modes, power, IR drop, DRC, LVS), the register-port crossing entries
   (the netlist of W1 had no register names), the idle power ratio and the warp rate. RTL freeze
