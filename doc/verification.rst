@@ -56,6 +56,14 @@ Bench runs
 Other checks
 ------------
 
+- In the whole sign-off run W1 the bench also passed on the synthesized netlist and on the
+  clock-tree netlist of run F3R, from three random start states and from all ones (gatesim, 24
+  of 24). Both netlists were proved equal to each other and to the RTL with ``scan_en`` held at
+  0, 8 of 89,369 compare points resting on 20,000 random cycles.
+- The scan shift simulation (``make check-scan``) traces every chain in the netlist, compares it
+  with the stitching report and shifts patterns through all sixteen chains in Icarus. It was
+  seen to fail on swapped stages, a forked chain and a stage whose scan enable was tied low.
+
 - Unit testbenches (``make units``) for the ingest, expander, picker, routing unit with the
   network, staging writer, drain, BIST with the wrappers, and the register bridge with the
   register file. Each was seen to fail on a deliberately broken copy of its unit.
