@@ -46,8 +46,8 @@ reason = "four-phase request and acknowledge levels of the register port, each t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_bridge.hold_write*", "u_reg_bridge.hold_addr*", "u_reg_bridge.hold_wdata*"]
-reason = "held from before the request level rises until the core has seen it fall, and used only on the access pulse that follows the request synchronizer"
+from = ["u_reg_bridge.access_write*", "u_reg_bridge.access_addr*", "u_reg_bridge.access_wdata*"]
+reason = "the request fields, whose flops take the names of the access ports they drive, are held from before the request level rises until the core has seen it fall, and are used only on the access pulse that follows the request synchronizer"
 
 [[crossing]]
 scheme = "qualified"

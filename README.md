@@ -35,7 +35,7 @@ sign-off command on the RTL and bench of commit `2b6bd15`, in the whole run W1 b
 | Placed setup at SS, 1.0 ns | WNS no worse than -50 ps | -344 ps (best, F6); -466 ps (F3) | F3 to F6 placement | open |
 | Equivalence, synthesized and RTL to clock-tree netlist | proved | pass; 8 of 89,369 RTL compare points by 20,000 random cycles | W1 | met for the clock-tree netlist |
 | Scan shift through every chain | intact | pass, 16 chains, 83 to 1903 flops, 28,618 flops | `make check-scan` on the stitched netlist of F3 | met before routing |
-| Idle power against sustained power | at most 15% | 15.8% (6.17 mW against 39.02 mW) | `make check-power` on P2 clock tree, wire estimates | open |
+| Idle power against sustained power | at most 15% | 15.8% (6.17 mW against 39.02 mW); on F3R the check stops at a 674 ps register clock slew | `make check-power` on the P2 clock tree, wire estimates | open |
 | SLVT share | at most 28% | 0.61% | `make check-slvt` on F6 | met so far |
 | Floorplan and pin sides | as planned | pass | `make check-floorplan` on F4 | met |
 | `signoff run --early` on the placed database | passes | lock, placement, exceptions, constrained and sdc pass (PARTIAL) | F4 | met |
