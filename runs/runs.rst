@@ -162,7 +162,8 @@ each run is named by its commit.
 Overflow and DRC have no figure yet because no run has reached global routing on the full
 design.
 
-A clean CI run on ``e2ab219`` passed the model, unit, latency, four-state and sign-off function
-steps, and then stopped in synthesis: ABC's ``buffer -c`` failed with "node has no fanout" on the
-bank picker, whose RTL changed after run P2. The ABC script no longer runs that pass (``7bcbc6a``),
-because placement buffers the netlist with ``repair_design`` in any case.
+A clean CI run on ``e2ab219`` stopped in synthesis, where ABC's ``buffer -c`` failed with "node
+has no fanout" on the bank picker. The ABC script no longer runs that pass (``7bcbc6a``), because
+placement buffers the netlist with ``repair_design`` in any case. A clean CI run of ``14feb84``
+passed all nine steps in 54 minutes: the function step 7 minutes, synthesis through placement
+38 minutes, ``signoff run --early`` 4 minutes.

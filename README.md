@@ -60,7 +60,9 @@ result and the list of misses are in `runs/signoff_w1.rst` and `signoff/pending`
   register, routing unit completion, expander and writer paths, see `runs/placement.rst`).
 - Kadina is one flat level, so there is no flat timing across a hierarchy to write.
 - CI runs the flow with placement driven by wire length only and without setup repair, because
-  timing-driven placement takes over an hour at this size.
+  timing-driven placement takes over an hour at this size. `.ci/run` in a clean checkout of
+  `14feb84` passed all nine steps in 54 minutes (synthesis and placement 38 of them), still well
+  over the 20 minutes aimed at.
 
 ## Documents
 
