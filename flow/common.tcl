@@ -79,8 +79,11 @@ proc place_io_pins {} {
         set_io_pin_constraint -pin_names $names -region $region
     }
 
-    # The core clock enters at the middle of the south edge, under the network.
-    place_pin -pin_name clk_core -layer M5 -location [list [expr {[$die dx] / 2e3}] 0] -pin_size {0.048 0.5}
+    # The core clock enters at the middle of the south edge, under the network. The location is the
+    # pin's centre, so it sits half its length above the edge to stay inside the die.
+    set clock_pin_length 0.5
+    place_pin -pin_name clk_core -layer M5 -location [list [expr {[$die dx] / 2e3}] [expr {$clock_pin_length / 2}]] \
+        -pin_size [list 0.048 $clock_pin_length]
 
     place_pins -hor_layers [dict get $pin_layers west] -ver_layers [dict get $pin_layers south] \
         -min_distance 2 -min_distance_in_tracks
