@@ -74,7 +74,7 @@ Units and pipeline
      - Function
    * - Record ingest
      - ``kadina_record_ingest``
-     - Per-bank write queues fed by both lanes, round-robin on a clash
+     - Input register per lane, per-bank write queues, round-robin on a clash
    * - Index expander
      - ``kadina_index_expander``
      - Prefix sums, destinations, staging line and line buffer allocation, line close and beat summaries
@@ -106,22 +106,65 @@ Units and pipeline
 Record ingest
 ~~~~~~~~~~~~~
 
-Each bank has a write queue of two entries (``QUEUE_DEPTH``). An accepted record is enqueued in
-the cycle it is accepted, its first row into bank ``s mod 8`` and, for three or four words, its second row into
-bank ``(s+1) mod 8``. When both lanes enqueue into one bank in the same cycle, a round-robin
-pointer decides the order and flips after each such clash. A non-empty queue pops its head every
-cycle into a write register, which drives the bank interface register one cycle later, because
-writes win the bank over reads. The ready outputs are registered
-and are high only while every queue will hold at most one entry in the next cycle, so a queue
-never overflows and a write waits at most one cycle behind another.
+Each lane has an input register. A record taken at an edge (valid and ready both high) is
+captured there with its slot, size and data, and the bank of its first row is decoded from the
+slot on the way in. No port input passes more than two gates before a flop, and the write
+queues are loaded from flops only.
 
-The picker issues no read to a bank whose queue is not empty in its pick cycle. The write
-register delays every write by the same cycle that the pick register delays a read, so a record
-accepted at the pick edge reaches the bank after that read and never meets it at the interface
-register. A record accepted before an index beat that names it is therefore written before any
-read of it, which is the
-ordering rule of the index port (finding R5). A lane that keeps one bank busy delays reads of
-that bank for as long as it does so, and no read is ever lost or stale.
+.. list-table:: Input register of lane ``k``
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Contents
+   * - ``lanek_valid``
+     - 1
+     - A record was taken at the last edge
+   * - ``lanek_bank``
+     - 8
+     - One-hot bank of the first row, ``s mod 8``
+   * - ``lanek_two_rows``
+     - 1
+     - ``size[1]``, the record has a second row
+   * - ``lanek_row``
+     - 7
+     - ``s / 8``
+   * - ``lanek_data``
+     - 256
+     - Record words
+
+In the cycle after the take the record enters the write queues from this register, its first
+row for bank ``s mod 8`` and, for three or four words, its second row for bank ``(s+1) mod 8``.
+Each bank has a write queue of ``QUEUE_DEPTH`` (2) entries. When both lanes have a row for one
+bank, a round-robin pointer decides the order and flips after each such clash.
+
+In every cycle in which a bank has a row in its queue or in an input register, the oldest such
+row is issued to the bank's write register, which drives the bank interface register one cycle
+later, because writes win the bank over reads. An empty queue passes the first row straight
+from the input register to the write register, so the bank write still comes two edges after
+the take. A bank can therefore hold ``QUEUE_DEPTH`` + 1 rows that are not yet issued, and a row
+is issued at most ``QUEUE_DEPTH`` + 1 edges after its take.
+
+The ready outputs come from one flop. Ready is high in the next cycle when no lane offers a
+record in this cycle, or when ready is low in this cycle, or when every bank will hold at most
+``QUEUE_DEPTH`` - 2 rows after this cycle's issue. The records taken in the current cycle are
+not decoded for this decision, so a take on either lane counts as two more rows in every bank.
+The lane valids are the only port inputs of the ready flop, and a queue never overflows.
+
+``bank_queue_busy[b]`` is high while bank ``b`` has a row in its queue or in an input register,
+that is from the edge at which a record is taken until the edge at which its row for ``b`` is
+issued. The picker issues no read to a bank whose busy flag is high in its pick cycle. A read
+picked in cycle ``m`` is at the bank interface register in cycle ``m+1``. If the busy flag was
+low in cycle ``m``, every row already taken for that bank was in the write register in cycle
+``m`` at the latest, so its write reaches the bank at least one cycle before the read. A
+write is in the write register in cycle ``m+1`` only if the busy flag was high in cycle ``m``,
+so a write and a picked read never meet at the interface register. A record taken after the
+pick cycle can only be named by an index beat accepted later still, which reaches the picker
+window several cycles after that. A record accepted before an index beat that names it is
+therefore written before any read of it, which is the ordering rule of the index port (finding
+R5). A lane that keeps one bank busy delays reads of that bank for as long as it does so, and no
+read is ever lost or stale. ``ingest_busy`` is high while any busy flag or write register is
+set, which includes a record in an input register.
 
 Index expander
 ~~~~~~~~~~~~~~

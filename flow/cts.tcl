@@ -65,6 +65,43 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# BUFFERS ON CLOCK NETS
+# Repair before the tree treats the clock gates' outputs as data and splits them with buffers. The
+# builder then takes each buffer as one sink and the flops behind it are clocked early: in run W2
+# the flops' latency spread from 188 to 796 ps. Every buffer in the clock network goes before the
+# tree is built.
+set clock_roots {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in {clk_core clk_reg}} {
+        lappend clock_roots [$bterm getNet]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend clock_roots [[$inst findITerm GCLK] getNet]
+    }
+}
+set clock_buffers {}
+set frontier $clock_roots
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            lappend clock_buffers [$inst getName]
+            lappend next [[$inst findITerm Y] getNet]
+        }
+    }
+    set frontier $next
+}
+puts "buffers removed from clock nets: [llength $clock_buffers]"
+# remove_buffers without an argument strips every buffer in the design
+if {[llength $clock_buffers]} {
+    remove_buffers {*}$clock_buffers
+}
+
 # CLOCK TREE
 # The clock gates take their enables late, so the gated branches are built level for level with the
 # free ones (-balance_levels); in run F3R, without it, the flops' latency spread from 245 to 951 ps.

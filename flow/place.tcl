@@ -13,8 +13,8 @@ set_dont_use $dont_use
 global_placement -skip_io -density $place_density
 place_io_pins
 
-# Timing-driven placement takes over an hour at this size, so CI and quick runs place for
-# wire length and routability alone (PLACE_TIMING=0).
+# CI places for wire length and routability alone (PLACE_TIMING=0) to save time. Timing-driven
+# placement is the default, because without it the control units gather far from their macros.
 if {[info exists ::env(PLACE_TIMING)] && $::env(PLACE_TIMING) == 0} {
     global_placement -routability_driven -density $place_density
 } else {

@@ -377,6 +377,13 @@ set_dont_use $dont_use
 estimate_parasitics -placement
 repair_design
 
+# Setup repair sees the functional mode, in which sign-off holds scan_en low. The scan flops' setup
+# and the chain loads on their outputs cost the placed design about 50 ps (run W2).
+set_case_analysis 0 [get_ports scan_en]
+if {![info exists ::env(PLACE_REPAIR)] || $::env(PLACE_REPAIR)} {
+    repair_timing -setup -repair_tns 100 -max_utilization 70
+}
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
@@ -390,6 +397,10 @@ tee -append -file $timing_report {report_tns -max}
 tee -append -file $timing_report {report_worst_slack -min}
 tee -append -file $timing_report {report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end}
 report_design_area
+set stream [open $report_dir/scan.txt w]
+puts $stream [format "functional_wns_ps %.1f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+puts $stream [format "functional_tns_ps %.1f" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+close $stream
 
 # Buffers and cells added in this stage join the supply nets.
 global_connect

@@ -165,3 +165,44 @@ segmentation fault in ``Resizer::findBuffers``; the floorplan stage must read th
 Repair used SLVT for less than one cell in a hundred and still stopped short (``RSZ-0062``).
 Neither change reaches the wire-bound paths, which need the RTL and placement changes named
 above.
+
+Run W2: timing-driven placement
+-------------------------------
+
+Runs F3 to F6 placed with ``PLACE_TIMING=0``, which CI uses, so global placement ran for wire
+length and routability alone. Run W2 placed the synthesis of a clean checkout of ``9a8b919``
+(RTL as ``6598c6b``, flops with register names) with the stage's default, timing-driven global
+placement, then ``repair_design`` and setup repair (26 minutes with eight threads, of which about
+half is the two timing-driven passes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global placement
+     - WNS before setup repair (ps)
+     - WNS (ps)
+     - TNS (ps)
+   * - F6
+     - wire length and routability
+     - -1,045
+     - -344
+     - -456,347
+   * - W2
+     - timing-driven and routability
+     - -337
+     - -46.5
+     - -14,758
+
+The control units now sit under the macros that they serve, and the wire-bound groups of run F3
+(record lane selects, expander summary flag, routing unit completion) have left the list. Eleven
+register groups still miss, all within 47 ps. The bank picker's ``blocked`` flags are the worst
+(96 of 96 short, -46.5 ps), followed by ``idx_ready`` of the expander (-44.1), the picker's
+``read_row``, ``entry[].depend`` and ``owned``, and the writer's ``row_select`` (-39.0).
+
+These figures are for the placed database before scan insertion. Timed on the scan-stitched
+database of the same run, with the functional mode's case analysis (``scan_en`` low), the
+scan flops' larger setup and the chain loads give a WNS of -95.3 ps and TNS of -32,956 ps, again
+led by the picker's ``blocked`` flags. The figure that the trial netlist must meet (-50 ps with
+scan flops in) is therefore still missed by 45 ps, and the picker's pick loop is the path to
+shorten.

@@ -1,9 +1,12 @@
 `timescale 1ns / 1ps
 
-module kadina_record_ingest_tb;
+module kadina_record_ingest_tb #(
+    parameter QUEUE_DEPTH = 2,
+    parameter HELD_ROWS = QUEUE_DEPTH + 1   // rows a bank can hold, the bypass row included
+);
 
-    localparam QUEUE_DEPTH = 2;
     localparam CYCLES = 20000;
+    localparam STREAM_CYCLES = 5000;
 
     reg clk = 1'b0;
     reg rst = 1'b1;
@@ -57,8 +60,11 @@ module kadina_record_ingest_tb;
             #0.5 clk = ~clk;
     end
 
-    // RANDOM SOURCE
+    // RANDOM SOURCES
+    // Port and enable decisions draw once a cycle and each lane draws its records from
+    // its own source, so the offered traffic does not depend on the unit under test.
     reg [31:0] random_state = 32'h1234_5678;
+    reg [31:0] record_state [0:1];
 
     function [31:0] next_random;
         input [31:0] state;
@@ -80,6 +86,31 @@ module kadina_record_ingest_tb;
         end
     endtask
 
+    // Lane seeds go through a multiplying mix, because xorshift is linear and seeds
+    // that differ in a constant would give lanes whose bank clashes repeat for
+    // every seed.
+    function [31:0] mixed_seed;
+        input [31:0] base;
+        input [31:0] salt;
+        reg [31:0] x;
+        begin
+            x = (base ^ salt) * 32'h9e37_79b1;
+            x = x ^ (x >> 16);
+            x = x * 32'h85eb_ca6b;
+            x = x ^ (x >> 13);
+            mixed_seed = (x == 0) ? 32'h1 : x;
+        end
+    endfunction
+
+    task draw_record;
+        input integer lane;
+        output [31:0] value;
+        begin
+            record_state[lane] = next_random(record_state[lane]);
+            value = record_state[lane];
+        end
+    endtask
+
     // SCOREBOARD
     // Expected rows per bank in acceptance order, as {row, data, accept cycle}.
     reg [7:0]   expected_row  [0:7][$];
@@ -89,7 +120,11 @@ module kadina_record_ingest_tb;
     integer cycle = 0;
     integer errors = 0;
     integer accepted = 0;
+    integer total_accepted = 0;
     integer rows_written = 0;
+    integer stream_mode = 0;
+    integer stream_accepted [1:2];
+    integer stream_cycles [1:2];
     integer clash_cycles = 0;
     integer same_slot_cycles = 0;
     integer ready_low_cycles = 0;
@@ -138,17 +173,20 @@ module kadina_record_ingest_tb;
 
     // INTERNAL QUEUE COUNTS
     wire [7:0] queue_overflow;
+    wire [7:0] queue_full;
 
     genvar probe_bank;
     generate
         for (probe_bank = 0; probe_bank < 8; probe_bank = probe_bank + 1) begin : count_probe
             assign queue_overflow[probe_bank] = (dut.bank_queue[probe_bank].count > QUEUE_DEPTH);
+            assign queue_full[probe_bank] = (dut.bank_queue[probe_bank].count == QUEUE_DEPTH);
         end
     endgenerate
 
     // CHECKS AT EVERY EDGE
     integer bank;
     reg take0;
+    reg [7:0] last_busy = 8'd0;
     reg take1;
     reg taken0 = 1'b0;
     reg taken1 = 1'b0;
@@ -175,19 +213,30 @@ module kadina_record_ingest_tb;
                 end
             end
 
-            // Queue contents seen from the ports, before this edge's enqueue.
+            // Rows taken and not yet issued, before this edge's take.
+            // A read picked while busy is low would otherwise reach the bank ahead of
+            // the write of a record accepted earlier.
             for (bank = 0; bank < 8; bank = bank + 1) begin
-                if (bank_queue_busy[bank] !== (in_queue[bank] > 0))
-                    fail("bank_queue_busy differs from the queue contents");
-                if (in_queue[bank] > QUEUE_DEPTH)
-                    fail("queue holds more than QUEUE_DEPTH rows");
-                if (in_queue[bank] == QUEUE_DEPTH)
+                if (in_queue[bank] > 0 && bank_queue_busy[bank] !== 1'b1)
+                    fail("bank_queue_busy low while a taken row is not yet issued");
+                if (in_queue[bank] == 0 && bank_queue_busy[bank] !== 1'b0)
+                    fail("bank_queue_busy high with no row pending");
+                if (in_queue[bank] > HELD_ROWS)
+                    fail("bank holds more than HELD_ROWS rows");
+                if (queue_full[bank])
                     full_queue_cycles = full_queue_cycles + 1;
                 if (queue_overflow[bank])
                     fail("internal queue count over QUEUE_DEPTH");
             end
+            // A read picked while busy was low is at the interface register now.
+            if ((bank_write_valid & ~last_busy) != 8'd0)
+                fail("write at the bank interface one cycle after busy was low");
+            last_busy = bank_queue_busy;
+
             if (ingest_busy !== ((|bank_queue_busy) | (|bank_write_valid)))
                 fail("ingest_busy wrong");
+            if ((taken0 || taken1) && ingest_busy !== 1'b1)
+                fail("ingest_busy low with a record in the input register");
             if (rec0_ready !== rec1_ready)
                 fail("lane ready outputs differ");
             if (ready_expected_low && rec0_ready)
@@ -200,6 +249,12 @@ module kadina_record_ingest_tb;
             for (bank = 0; bank < 8; bank = bank + 1) begin
                 if (in_queue[bank] > 0)
                     in_queue[bank] = in_queue[bank] - 1;
+            end
+
+            // Ready must leave room for two more rows in every bank.
+            for (bank = 0; bank < 8; bank = bank + 1) begin
+                if (rec0_ready && in_queue[bank] + 2 > HELD_ROWS)
+                    fail("ready high while two more rows could overflow a bank");
             end
 
             // Acceptances at this edge, in round-robin order on a clash.
@@ -225,7 +280,14 @@ module kadina_record_ingest_tb;
                 if (take1)
                     push_rows(rec1_slot, rec1_size, rec1_data);
             end
-            accepted = accepted + take0 + take1;
+            total_accepted = total_accepted + take0 + take1;
+            if (stream_mode == 0) begin
+                if (cycle < CYCLES)
+                    accepted = accepted + take0 + take1;
+            end else begin
+                stream_accepted[stream_mode] = stream_accepted[stream_mode] + take0 + take1;
+                stream_cycles[stream_mode] = stream_cycles[stream_mode] + 1;
+            end
             ready_expected_low = ~accept_enable;
         end
         cycle = cycle + 1;
@@ -233,21 +295,25 @@ module kadina_record_ingest_tb;
 
     // STIMULUS
     reg [31:0] dice;
+    reg [31:0] dice0;
+    reg [31:0] dice1;
     integer    load;
     integer    k;
+    integer    phase;
 
     task new_record;
+        input integer  lane;
         output [9:0]   slot;
         output [1:0]   size;
         output [255:0] data;
         reg [31:0] value;
         begin
-            draw(value);
+            draw_record(lane, value);
             // A narrow slot range now and then makes clashes and same-slot writes common.
             slot = (load == 2) ? {7'd0, value[2:0]} : value[9:0];
-            size = value[11:10];
+            size = (stream_mode == 2) ? 2'd1 : value[11:10];
             for (k = 0; k < 8; k = k + 1) begin
-                draw(value);
+                draw_record(lane, value);
                 data[32*k +: 32] = value;
             end
         end
@@ -258,8 +324,14 @@ module kadina_record_ingest_tb;
             random_state = 32'h1234_5678;
         if (random_state == 0)
             random_state = 32'h1;
+        record_state[0] = mixed_seed(random_state, 32'd1);
+        record_state[1] = mixed_seed(random_state, 32'd2);
         for (bank = 0; bank < 8; bank = bank + 1)
             in_queue[bank] = 0;
+        for (phase = 1; phase <= 2; phase = phase + 1) begin
+            stream_accepted[phase] = 0;
+            stream_cycles[phase] = 0;
+        end
 
         repeat (4) @(negedge clk);
         rst = 1'b0;
@@ -273,22 +345,50 @@ module kadina_record_ingest_tb;
             end
 
             // Ports hold a record until it is taken.
+            draw(dice0);
+            draw(dice1);
             if (!rec0_valid || taken0) begin
-                draw(dice);
-                rec0_valid = (dice % 100) < ((load == 0) ? 40 : 95);
-                new_record(rec0_slot, rec0_size, rec0_data);
+                rec0_valid = (dice0 % 100) < ((load == 0) ? 40 : 95);
+                new_record(0, rec0_slot, rec0_size, rec0_data);
             end
             if (!rec1_valid || taken1) begin
-                draw(dice);
-                rec1_valid = (dice % 100) < ((load == 0) ? 40 : 95);
-                new_record(rec1_slot, rec1_size, rec1_data);
+                rec1_valid = (dice1 % 100) < ((load == 0) ? 40 : 95);
+                new_record(1, rec1_slot, rec1_size, rec1_data);
             end
 
             draw(dice);
             accept_enable = (dice % 100) >= 3;
         end
 
-        @(negedge clk);
+        // Full-rate streaming, random sizes and then two-word records only. Each phase
+        // starts from an idle unit with its own record sequence, so that the figure
+        // compares ready rules alone.
+        load = 1;
+        accept_enable = 1'b1;
+        for (phase = 1; phase <= 2; phase = phase + 1) begin
+            while (rec0_valid || rec1_valid) begin
+                @(negedge clk);
+                if (taken0)
+                    rec0_valid = 1'b0;
+                if (taken1)
+                    rec1_valid = 1'b0;
+            end
+            repeat (8) @(negedge clk);
+            record_state[0] = mixed_seed(random_state, 2 * phase + 1);
+            record_state[1] = mixed_seed(random_state, 2 * phase + 2);
+            stream_mode = phase;
+            repeat (STREAM_CYCLES) begin
+                if (!rec0_valid || taken0)
+                    new_record(0, rec0_slot, rec0_size, rec0_data);
+                if (!rec1_valid || taken1)
+                    new_record(1, rec1_slot, rec1_size, rec1_data);
+                rec0_valid = 1'b1;
+                rec1_valid = 1'b1;
+                @(negedge clk);
+            end
+            stream_mode = 0;
+        end
+
         rec0_valid = 1'b0;
         rec1_valid = 1'b0;
         repeat (8) @(negedge clk);
@@ -300,17 +400,23 @@ module kadina_record_ingest_tb;
         if (ingest_busy)
             fail("ingest_busy high when idle");
 
-        $display("records accepted %0d, rows written %0d", accepted, rows_written);
-        $display("clash cycles %0d (same slot %0d), ready low cycles %0d, full queue bank-cycles %0d",
-                 clash_cycles, same_slot_cycles, ready_low_cycles, full_queue_cycles);
+        $display("records accepted %0d, rows written %0d", total_accepted, rows_written);
+        $display("clash cycles %0d (same slot %0d), ready low cycles %0d", clash_cycles, same_slot_cycles, ready_low_cycles);
+        $display("bank-cycles with a full queue %0d", full_queue_cycles);
         $display("longest wait from acceptance to pop %0d cycles", longest_wait);
+        $display("records per cycle: mixed load %0.4f, streaming %0.4f, streaming two-word %0.4f",
+                 accepted * 1.0 / CYCLES,
+                 stream_accepted[1] * 1.0 / stream_cycles[1],
+                 stream_accepted[2] * 1.0 / stream_cycles[2]);
 
         if (accepted < CYCLES / 2)
             fail("too few records accepted");
-        if (clash_cycles < 200 || same_slot_cycles < 20 || full_queue_cycles < 100)
+        if (stream_cycles[1] != STREAM_CYCLES || stream_cycles[2] != STREAM_CYCLES)
+            fail("streaming phases not run");
+        if (clash_cycles < 200 || same_slot_cycles < 20 || full_queue_cycles < 50)
             fail("clash cases not reached");
-        if (longest_wait > QUEUE_DEPTH)
-            fail("a write waited longer than QUEUE_DEPTH cycles");
+        if (longest_wait > HELD_ROWS)
+            fail("a write waited longer than HELD_ROWS cycles");
 
         if (errors == 0)
             $display("UNIT PASS");
