@@ -70,7 +70,12 @@ check_antennas -report_file $report_dir/antenna_global_route.txt
 
 # DETAILED ROUTE
 set drc_report $report_dir/route_drc.rpt
-detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+# A trial run can cap the router's repair iterations (DROUTE_END_ITER) and keep what is left as DRC misses.
+set iteration_args {}
+if {[info exists ::env(DROUTE_END_ITER)]} {
+    set iteration_args [list -droute_end_iter $::env(DROUTE_END_ITER)]
+}
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1 {*}$iteration_args
 write_db $build_dir/route.odb
 
 # FILL
