@@ -62,3 +62,64 @@ Idle power
 The idle power check (``make check-power``) on the tree of run P2 without repair, with
 placement wire estimates: idle 6.17 mW, sustained 39.02 mW, 15.8% against the limit of 15%.
 Leakage at SS is about 3.85 mW of the idle figure and the ungated part of the tree about 2.2 mW.
+
+Runs W2, C1, C3 and C5: where the spread came from
+---------------------------------------------------
+
+Run W2 built the tree with ``-balance_levels`` on its own scan database (placement of a clean
+checkout of ``9a8b919``), again without repair. The spread stayed: flops from 188 to 796 ps,
+setup at SS -295 ps, hold -378 ps. The worst hold paths are scan shift paths (``QN`` to ``SI``)
+from early Benes flops into late interface registers of the buffer wrappers.
+
+The clock path of the earliest flop shows the cause. Between its clock gate and the flop stand two
+buffers that repair put on the gate's output before the tree existed:
+
+::
+
+    u_benes.data_stage[2].gate.gate/GCLK (ICGx1)     264
+    rebuffer29823/Y (BUFx3_ASAP7_75t_SL)             283
+    split29817/Y (BUFx8)  fanout 39                  312
+    u_benes.data_stage[2].data[946]/CLK              347
+
+The builder takes such a buffer as one sink, so the flops behind it get no tree and arrive
+early, and the latency balancing then adds delay chains of up to 20 buffers elsewhere. The clock
+tree stage now removes every buffer in the clock network (from the clock ports and every clock
+gate's output) before the tree is built.
+
+Each run below starts from the same scan database (run C2, the placement of W2 with setup
+repair after scan stitching) and leaves out timing repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Flop latency (ps)
+     - Setup SS (ps)
+     - Hold SS / FF (ps)
+     - Hold TNS SS (ps)
+   * - C1
+     - as W2, gates with more than 128 sinks cloned by location (124 clones), on the scan database of W2
+     - 225 to 856
+     - -300
+     - -376 / -217
+     - -547,779
+   * - C3
+     - clock-net buffers removed (26)
+     - 221 to 535, mean 476
+     - -275
+     - -93 / -73
+     - -251,600
+   * - C5
+     - as C3, and gates cloned (138 clones)
+     - not read
+     - -289
+     - -95 / -63
+     - -86,359
+
+Removing the buffers took the mean latency from 692 to 476 ps and the hold miss from -378 to
+-93 ps. Cloning the gates lowers the hold TNS further but not the worst setup, and it is not in
+the flow. The worst setup paths are now clock-gate enables (``u_index_expander.expand_gate``
+-275 ps, ``u_drain.queue_entry[]`` -251 ps, ``u_bank_picker.entry[0].entry_gate`` -155 ps), whose
+gates are clocked ahead of their flops by the depth of the tree below them. Setup repair after
+the tree has not been tried on these databases.

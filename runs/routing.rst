@@ -1,0 +1,38 @@
+Routing of the full design
+==========================
+
+Global routing
+--------------
+
+Runs P2, F3R and F3S were stopped by hand in the global router's extra iterations, after pin
+access had taken 22 to 28 minutes with eight threads. A global route alone on the tree of run
+F3R (four threads, the flow's layer adjustment of 0.25 on M2 to M7) then finished in 5 minutes
+20 seconds with no overflow, so those runs had been stopped too early.
+
+Run W2 (clock tree of the W2 placement, no timing repair) passed global routing in the flow:
+
+::
+
+    Layer   Resource   Demand   Usage (%)   Overflow
+    M2      1763576    768429   43.57%      0
+    M3      2420627    843565   34.85%      0
+    M4      1856883    702819   37.85%      0
+    M5      2025780    377965   18.66%      0
+    M6      1511018    448454   29.68%      0
+    M7      1520495     95056    6.25%      0
+    Total wire length 2,200,967 um, 169,421 nets, 6 min 40 s
+
+Detailed routing
+----------------
+
+In run W2 the detailed router reached 60% of its first iteration after one hour with eight
+threads, with 39,767 violations counted at that point, and its memory grew to 45.5 GB. The kernel
+then stopped it for lack of memory (the machine has 47 GB, and two clock-tree trials ran beside
+it). No routed database exists yet.
+
+From this, a detailed route of the full design needs several hours and most of the machine's
+memory. The route stage of run W3 therefore runs with six threads and nothing large beside it, and
+caps the router at 20 repair iterations (``DROUTE_END_ITER``), so that a trial database reaches
+the GDS and the sign-off run with its remaining violations listed. What was not checked: the
+cause of the violation count in the first iteration (pin access on M1 and M2 is the first
+suspect), antenna repair, and timing after routing.
