@@ -206,3 +206,43 @@ scan flops' larger setup and the chain loads give a WNS of -95.3 ps and TNS of -
 led by the picker's ``blocked`` flags. The figure that the trial netlist must meet (-50 ps with
 scan flops in) is therefore still missed by 45 ps, and the picker's pick loop is the path to
 shorten.
+
+Runs C2 and W3: setup repair after scan stitching
+-------------------------------------------------
+
+The scan stage now repairs setup once the chains are stitched, with ``scan_en`` held low as in the
+functional sign-off mode. On the placement of W2 (run C2) it took the scan database from -95.3 to
+-55.0 ps (TNS -32,956 to -11,734 ps).
+
+Run W3 rebuilt every stage by make from ``46c2db7``, which adds the record lanes' input register.
+Synthesis gave 144,565 cells (29,178 flops).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Placed WNS (ps)
+     - Placed TNS (ps)
+     - Scan stage, functional WNS (ps)
+     - Scan stage, functional TNS (ps)
+   * - W2 / C2
+     - ``6598c6b``
+     - -46.5
+     - -14,758
+     - -55.0
+     - -11,734
+   * - W3
+     - ``46c2db7``
+     - -86.5
+     - -32,391
+     - -65.9
+     - -5,481
+
+The record ingest left the list of failing groups in W3. The worst paths of both runs end on the
+bank picker's ``blocked`` flags, whose pick loop (read grants fanning out to about 100 predecessor
+selects) is the limit. A one-cycle lag on these flags would cut the loop but costs throughput
+(11.08 cycles a warp instead of 10.52 in a trial of the picker alone), and two restructured
+selects gave no gain in the picker's own synthesis. The placed figure with scan flops in is
+therefore still 5 to 16 ps short of -50 ps, and the two placements differ by 11 ps on the same
+paths.
