@@ -322,7 +322,7 @@ drain gives 8. The cycle model (throughput model note) sets the window (24 recor
 buffer count (8) and the queue depth (2). On random slots it gives 8.04 cycles a warp from a
 preloaded buffer and 9.65 in the throughput run. A line buffer comes back to the picker about
 11 cycles after the last pick of its line, so a warp every 9 cycles needs about five lines in
-flight plus the spread of the picks, and eight buffers cover it. The RTL gives 10.52 cycles a warp
+flight plus the spread of the picks, and eight buffers cover it. The RTL gives 10.38 cycles a warp
 in the throughput run of the testbench, above the goal of 10. The extra network cycle, the
 writer's registered release and the expander's one-cycle-old view of the free window entries
 account for most of the difference (10.35 in the cycle model with all three).
@@ -439,7 +439,7 @@ picker reworked (whole-row window entries, tags one edge after the pick), the sy
 F4 gives 144,140 cells, of which 578 are buffers, and 28,624 flops. That is within the size bar
 of 150,000 logic cells but still nearly three times the planned 50,000. The flops are set by
 the line buffers (8,192), the network's two input registers and four stages (6,148), the ingest
-queues (3,314) and the drain FIFO (2,048). ``LANES`` = 8 would come nearer 50,000 but needs a new
+queues and input registers (3,868) and the drain FIFO (2,048). ``LANES`` = 8 would come nearer 50,000 but needs a new
 picker, line format and drain, because the datapath is built around 16 words a cycle, so we keep
 16. The corrected planned size is about 145,000 cells.
 

@@ -67,6 +67,14 @@ Other checks
 - Unit testbenches (``make units``) for the ingest, expander, picker, routing unit with the
   network, staging writer, drain, BIST with the wrappers, and the register bridge with the
   register file. Each was seen to fail on a deliberately broken copy of its unit.
+- The ingest testbench drives both lanes from a stimulus that does not depend on the unit, and
+  asserts that the picker's busy flag for a bank is high from the take of a record until its row
+  for that bank is issued, that no write follows a cycle with the flag low, that ready is never
+  high unless every bank has room for two more rows, and that every row is written once and in
+  order. It was seen to fail on four broken copies: busy without the input register, busy
+  missing one lane, ready counting one row per take, and the round-robin removed. On the same
+  stimulus the input register raised the accepted records a cycle (1.61 to 1.66 at full rate
+  with random sizes).
 - The latency probe (``make latency``) measures the edges from an index beat to the staging
   write of its first word, with gaps of 0 to 20 cycles and with beats spaced 8 cycles apart.
 - The four-state reset check (``make xcheck``) runs the RTL in Icarus from an all-X start and

@@ -159,8 +159,79 @@ each run is named by its commit.
      - 
      - 
      - Whole sign-off run W1
-Overflow and DRC have no figure yet because no run has reached global routing on the full
-design.
+   * - B2
+     - ``794237f``
+     - ``signoff run --only lock,design,bench`` on the RTL with the record lanes' input register
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench 16 of 16, 10.38 cycles a warp, stream 17.81
+   * - W2
+     - ``6598c6b`` (clean checkout of ``9a8b919``)
+     - timing-driven placement with repair, scan, clock tree with ``-balance_levels`` (no repair), global route; detailed route stopped for lack of memory
+     - -46.5 placed; -295 after the tree
+     - -14,758 placed
+     - -378
+     - 0
+     - not reached
+     - utilization 0.481
+     - Placement of the full design, Clock tree, Routing
+   * - C2
+     - ``6598c6b``
+     - scan stage on the W2 placement with setup repair in functional mode
+     - -55.0
+     - -11,734
+     - -7.7
+     - 
+     - 
+     - 
+     - Placement of the full design
+   * - C1
+     - ``6598c6b``
+     - clock tree on the W2 scan database, gates cloned by location, no repair
+     - -300
+     - -213,686
+     - -376 (FF -217)
+     - 
+     - 
+     - 
+     - Clock tree of the full design
+   * - C3
+     - ``6598c6b``
+     - clock tree on C2 with the clock-net buffers removed, no repair
+     - -275
+     - -74,825
+     - -93 (FF -73)
+     - 
+     - 
+     - 
+     - Clock tree of the full design
+   * - C5
+     - ``6598c6b``
+     - as C3 with gates cloned, no repair
+     - -289
+     - -82,690
+     - -95 (FF -63)
+     - 
+     - 
+     - 
+     - Clock tree of the full design
+   * - W3
+     - ``46c2db7``
+     - every stage by make from synthesis; placed, scan stage repaired; clock tree and route running at the time of writing
+     - -86.5 placed; -65.9 scan stage
+     - -32,391 placed; -5,481 scan stage
+     - 
+     - 
+     - 
+     - utilization 0.484, 144,565 cells
+     - Placement of the full design
+
+DRC has no figure yet because no run has finished detailed routing. Run W2 is the first with a
+global route (no overflow).
 
 A clean CI run on ``e2ab219`` stopped in synthesis, where ABC's ``buffer -c`` failed with "node
 has no fanout" on the bank picker. The ABC script no longer runs that pass (``7bcbc6a``), because
