@@ -123,3 +123,16 @@ the flow. The worst setup paths are now clock-gate enables (``u_index_expander.e
 -275 ps, ``u_drain.queue_entry[]`` -251 ps, ``u_bank_picker.entry[0].entry_gate`` -155 ps), whose
 gates are clocked ahead of their flops by the depth of the tree below them. Setup repair after
 the tree has not been tried on these databases.
+
+Run W3: setup repair after the tree
+-----------------------------------
+
+Run W3 built the tree on its own scan database with the clock-net buffers removed (mean flop
+latency 474 ps) and then started setup repair on 760 endpoints at -249.9 ps, led by the clock-gate
+enables of ``u_drain.queue_entry[]``. After 45 minutes the repair had not finished its first
+pass, so it was stopped, and the stage was started again with hold repair only
+(``REPAIR_SETUP=0``), ahead of the route. The enable paths need a change of their own before
+setup repair after the tree can help: the gates of the drain queue, the expander and the picker's
+window entries are clocked ahead of their flops by the depth of the tree below them, and their
+enables come from deep stall logic. What was not tried: registering those enables a cycle
+earlier, or hanging the gates lower in the tree.
