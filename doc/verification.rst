@@ -91,6 +91,9 @@ bench of the commit that carries this note) caught 27 of 30 mutants over all mod
 covered. An earlier draw on the same RTL with the previous bench caught 23 of 30. The new
 ``corners`` cases and the register timing check of the ``reset`` runs catch four of those
 survivors, each seen to fail on a copy of the RTL with that mutation made by hand.
+The same draw on the RTL of ``794237f``, which adds the record lanes' input register, again
+caught 27 of 30 and 18 of 20 with the same five survivors, and measured 99.7% of lines and 99.4%
+of branches.
 
 These survived:
 

@@ -169,6 +169,16 @@ each run is named by its commit.
      - 
      - 
      - bench 16 of 16, 10.38 cycles a warp, stream 17.81
+   * - M2
+     - ``794237f``
+     - ``signoff run --only lock,design,bench,coverage,mutants``
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants 27 of 30 and 18 of 20, lines 99.7%, branches 99.4%
    * - W2
      - ``6598c6b`` (clean checkout of ``9a8b919``)
      - timing-driven placement with repair, scan, clock tree with ``-balance_levels`` (no repair), global route; detailed route stopped for lack of memory

@@ -28,8 +28,8 @@ gate-level and equivalence figures from the whole run W1 on commit `2b6bd15`.
 | Sustained one warp every 10 cycles, `+test=sustained` | passes | passes | W1 | met |
 | Index beat to first staging word | at most 17 cycles | 16 | `make latency` | met |
 | Bench runs on RTL, synthesized and clock-tree netlists | all pass | 16 of 16 bench items (B2); gatesim 24 of 24 (W1) | B2, W1 | met |
-| Coverage | 90% lines and branches | 99.7% lines, 99.4% branches | W1 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | W1 | met |
+| Coverage | 90% lines and branches | 99.7% lines, 99.4% branches | W1, M2 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | W1, and M2 on `794237f` | met |
 | Four-state reset check | no unknown control output | none | `make xcheck` | met |
 | Cells | 150,000 logic cells at most (1.5 x 100,000) | 144,565 (143,987 without buffers), 29,178 flops | W3 synthesis | met |
 | Outline | 2:1 at 48% starting utilization | 420.4 x 220.4 um, 46.2% after the snap to the bump grid | F3 floorplan | met |
