@@ -136,3 +136,9 @@ setup repair after the tree can help: the gates of the drain queue, the expander
 window entries are clocked ahead of their flops by the depth of the tree below them, and their
 enables come from deep stall logic. What was not tried: registering those enables a cycle
 earlier, or hanging the gates lower in the tree.
+
+The second start of the stage built the tree again and began hold repair on 36,009 endpoints at
+-90.6 ps (TNS -286,244 ps, mostly scan shift paths into ``SI``). It had not finished its first
+iteration after more than 90 minutes, when this record was written. Hold repair at this size
+needs fewer failing endpoints to start from (gate clones lowered the hold TNS to a third in run
+C5) or a faster method, such as delay cells placed on the shift paths by the scan stage.

@@ -58,15 +58,15 @@ result and the list of misses are in `runs/signoff_w1.rst` and `signoff/pending`
 - Open: placed timing with scan flops (-55 to -66 ps against -50 ps, limited by the bank
   picker's pick loop), the clock-gate enable paths after the tree (-250 ps at SS before repair in
   W3), detailed routing (run W2 ran out of the machine's 47 GB at 60% of the router's first
-  iteration; run W3 was still in clock-tree repair when this was written) and everything judged
+  iteration; run W3 was still in its first pass of hold repair, on 36,009 endpoints, when this was written) and everything judged
   on the routed layout (timing in both modes, power, IR drop, DRC, LVS, the whole run in both
   modes), the idle power ratio and the warp rate. RTL freeze has not been declared, because the
   picker loop still calls for an RTL change (`runs/placement.rst`).
 - Kadina is one flat level, so there is no flat timing across a hierarchy to write.
 - CI runs the flow with placement driven by wire length only and without setup repair, to save
   time; the physical runs use timing-driven placement, the stage's default. `.ci/run` in a clean
-  checkout of `14feb84` passed all nine steps in 54 minutes (synthesis and placement 38 of
-  them), still well over the 20 minutes aimed at.
+  checkout of `b80fc2c` passed all nine steps (the function step 6 minutes, synthesis and
+  placement 31 minutes, `signoff run --early` 3 minutes), still well over the 20 minutes aimed at.
 
 ## Documents
 
