@@ -47,7 +47,7 @@ file delete $summary_file
 # GLOBAL ROUTE
 # A quarter of every layer is held back, as the platform does, and the tree keeps to M4 and above.
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-pin_access
+# Pin access is left to the detailed router: called here as well, it ran twice (19 and 16 minutes in run W2).
 
 # ALLOW_CONGESTION lets a trial database route on with overflow, so that the stages after it can be tried.
 set congestion_args {}
@@ -63,6 +63,8 @@ close $stream
 
 estimate_parasitics -global_routing
 corner_summary global_route $summary_file
+# The globally routed database lets a detailed route be tried again without the global route.
+write_db $build_dir/grt.odb
 
 # ANTENNAS
 # The ASAP7 technology LEF has no antenna rules and the kit no diode, so this finds nothing to repair.
