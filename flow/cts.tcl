@@ -103,11 +103,10 @@ if {[llength $clock_buffers]} {
 }
 
 # CLOCK TREE
-# The clock gates take their enables late, so the gated branches are built level for level with the
-# free ones (-balance_levels); in run F3R, without it, the flops' latency spread from 245 to 951 ps.
+# The builder balances the gated branches against the free ones with delay buffers of its own.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -balance_levels -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets
 
 # Each macro hangs on a buffer of its own, fed from the ungated branch of its clock that comes nearest
 # to the flops' mean latency less 100 ps and lies near the pin. The early clock covers most of the

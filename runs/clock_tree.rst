@@ -142,3 +142,50 @@ The second start of the stage built the tree again and began hold repair on 36,0
 iteration after more than 90 minutes, when this record was written. Hold repair at this size
 needs fewer failing endpoints to start from (gate clones lowered the hold TNS to a third in run
 C5) or a faster method, such as delay cells placed on the shift paths by the scan stage.
+
+Run W4: the tree of W3 without repair
+-------------------------------------
+
+Run W4 built the tree again on the scan database of W3 and left out timing repair, so that a
+routed database reaches the sign-off run (11 minutes). The log shows that ``-balance_levels`` has
+no effect in this version of the builder (CTS-0132, the option is obsolete). The builder balances
+the gated branches with delay buffers of its own (CTS-0033, 116 on ``clk_core``), and the option
+is no longer given.
+
+::
+
+    flop clock latency 473.8 ps mean, macro target 373.8 ps
+    slow setup_wns_ps -249.1 setup_tns_ps -38461.0 hold_wns_ps -93.9 hold_tns_ps -263973.2
+    fast setup_wns_ps 38.4   setup_tns_ps 0.0      hold_wns_ps -91.6 hold_tns_ps -296984.4
+
+The gated branches now agree in their means (445 to 513 ps by gate group), but inside a branch
+the flops spread by up to 120 ps (``u_staging_writer.line_buffer[].word[]``: 404 to 525 ps under
+gates clocked at 375 ps). At SS, 9,820 endpoints miss hold: 5,046 scan inputs (``SI``), 3,619
+data inputs and about 1,100 macro pins, 6,380 of them by less than 30 ps.
+
+Setup at SS misses on 400 endpoints in five groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Worst (ps)
+     - Cause
+   * - ``u_drain.queue_entry[]`` gate enables
+     - -227
+     - ``drain_ready`` (550 ps port budget) through nine cells to a gate clocked 230 ps ahead of its flops
+   * - ``u_bank_picker.blocked[]`` (96), ``out_group[]``, ``out_buffer[]``, ``last_valid[]``, ``depend``
+     - -141
+     - pick loop, 33 cells from an entry's slot to ``blocked``, and 107 ps of skew
+   * - ``u_bank_picker.entry[].entry_gate`` enables
+     - -130
+     - late grant terms into gates clocked early
+   * - ``u_index_expander.stage1_gate`` enable, stage-1 and record fields
+     - -119
+     - index ports and the window test
+   * - ``u_drain.output_gate`` enable
+     - -116
+     - ``drain_ready`` to the output register's gate
+
+All five call for RTL changes: enables taken from flops rather than from ports or the grant
+logic, and a shorter pick loop.
