@@ -176,6 +176,13 @@ behind it.
 the last stage will move and the beat summary FIFO, the line close FIFO (12 entries) and the
 staging ring have room for one more beat. Reserving window entries at acceptance instead would
 take up to 24 entries out of the window.
+
+The stage advance takes the expander's own terms (which stages hold a beat, the staging lines in
+use and the close backlog) from flops loaded with their next values. Only the picker's free window
+count and the free counts of the two FIFOs pass through logic to the stage clock gates. The stage
+registers load on their clock gate alone, so they take a meaningless beat during reset, which no
+valid flag ever points at.
+
 It allocates staging lines in sequence (nine-bit line numbers, the staging address being the
 low eight bits) and line buffers in sequence modulo the number of line buffers. A warp with no
 active lane allocates no line.
@@ -261,9 +268,13 @@ to exist or the warp's fourth index beat has been accepted. The mask is the low
 no active lane drains one beat with an empty mask and ``drain_last`` set. Words outside the
 mask are undefined.
 
-The drain reads both macros of the beat's half in one cycle and collects the data in a
-four-entry output FIFO whose head drives the port. A line's
-staging entry is returned to the expander when its last beat is accepted.
+The drain reads both macros of the beat's half in one cycle and collects the data in a four-entry
+output FIFO, which is the output register at the port and a three-entry queue behind it. A read is
+issued only while fewer than four beats are in flight or in the FIFO. Read data therefore finds at
+most two beats waiting in the queue, and the queue entry at the write pointer is always free. We
+write the data into that entry on every arrival, also when it goes straight on to the output
+register, and advance the pointer only when the beat stays in the queue. A line's staging entry is
+returned to the expander when its last beat is accepted.
 
 Latency
 ~~~~~~~
@@ -341,8 +352,19 @@ runs on ``clk_reg`` (5.0 ns, asynchronous). In mode ``shift`` both clocks run at
 their own pins, ``scan_en`` is 1 and both resets are held inactive.
 
 Every register group has its own clock gate (``kadina_clock_gate``, the kit's ICG with its test
-enable on ``scan_en``). The gate's enable is the group's load condition or the synchronized
-reset, so a synchronous reset reaches every gated flop (finding R8).
+enable on ``scan_en``). The enable is the group's load condition or the synchronized reset, so a
+synchronous reset reaches every gated flop (finding R8). The clock tree reaches a gate 150 to
+250 ps before the flops behind it, so an enable must come from flops through a few gates. Where
+the load condition depends on an input port or on a long cone, the gate opens on a wider condition
+built from flops, and the flops keep their value through their D pins:
+
+- The drain output register opens whenever a beat waits or arrives, and holds while ``drain_ready``
+  is low and a beat is presented.
+- A drain queue entry is written whenever read data arrives at the write pointer.
+- The staging interface register opens on a functional or a BIST request, ahead of the BIST
+  select. A load for the request that is not selected writes ``ce`` low.
+- The expander's close backlog is written on the stage 2 clock, with the number of closes as its
+  write enable.
 
 Resets
 ~~~~~~

@@ -132,16 +132,21 @@ wire [7:0] end_next = base_next + 8'd8;
 wire known_next = last_next ? ((cum_next > base_next) | (beat_next == 4'd0)) : (cum_next > end_next);
 wire empty_next = last_next & (cum_next == 8'd0);
 
+// The logic reads drain_valid from an inverted copy, so the port flop drives the pin alone and
+// synthesis cannot merge the two.
+reg output_idle;
+wire accept = ~output_idle & drain_ready;
+
 // An accepted beat frees its entry at the same edge. occupancy + issue never exceeds OUTPUT_DEPTH, so an
 // accept always leaves room, and drain_ready passes only the last two gates.
 wire [2:0] occupancy_issue = occupancy + {2'd0, issue};
-wire credit_next = (occupancy_issue < OUTPUT_DEPTH) | (drain_valid & drain_ready);
+wire credit_next = (occupancy_issue < OUTPUT_DEPTH) | accept;
 
 wire issue_next = active_next & known_next & credit_next & (empty_next | released_next);
 assign drain_read_next = {4{issue_next & ~empty_next}} & (beat_next[0] ? 4'b1100 : 4'b0011);
 
 // OUTPUT REGISTER AND QUEUE
-// drain_ready only reaches clock gate enables, a few control flops and drain_read_next.
+// drain_ready reaches flop D pins and drain_read_next, never a clock gate enable.
 
 reg read_valid_1;
 reg read_valid_2;
@@ -151,7 +156,7 @@ reg [SIDE_WIDTH-1:0] read_side_2;
 wire [511:0] read_data = read_side_2[0] ? stage_read_data[1023:512] : stage_read_data[511:0];
 wire [SIDE_WIDTH+511:0] incoming = {read_side_2, read_data};
 
-reg [1:0] queue_write;
+reg [QUEUE_DEPTH-1:0] queue_slot;           // write slot, one-hot
 reg [1:0] queue_read;
 reg [1:0] queue_count;
 reg output_line_end;
@@ -160,12 +165,13 @@ wire queue_empty = (queue_count == 2'd0);
 wire [(SIDE_WIDTH+512)*QUEUE_DEPTH-1:0] queue_entries;
 wire [SIDE_WIDTH+511:0] queue_head = queue_entries[(SIDE_WIDTH+512)*queue_read+:(SIDE_WIDTH+512)];
 
-wire accept = drain_valid & drain_ready;
-wire output_load = ~drain_valid | drain_ready;
-wire output_fill = output_load & (~queue_empty | read_valid_2);
+wire output_load = output_idle | drain_ready;
 wire queue_push = read_valid_2 & ~(output_load & queue_empty);
 wire queue_pop = output_load & ~queue_empty;
 
+// Every beat read from staging is written into the slot at queue_slot, also when it goes straight on to
+// the output register, and the slot is kept only on queue_push. The credit rule leaves that slot free
+// whenever read data arrives, so drain_ready reaches the pointers but no gate enable.
 generate
     for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin : queue_entry
         wire entry_clk;
@@ -173,7 +179,7 @@ generate
 
         kadina_clock_gate gate (
             .clk(clk),
-            .enable((queue_push & (queue_write == entry)) | rst),
+            .enable((read_valid_2 & queue_slot[entry]) | rst),
             .test_enable(test_enable),
             .gated_clk(entry_clk)
         );
@@ -189,20 +195,24 @@ endgenerate
 wire [SIDE_WIDTH+511:0] output_next = queue_empty ? incoming : queue_head;
 wire output_clk;
 
+// The gate opens whenever a beat waits or arrives, and drain_ready only chooses between the new beat and
+// the held one at the D pins. On the enable, drain_ready missed the gate's early clock.
 kadina_clock_gate output_gate (
     .clk(clk),
-    .enable(output_fill | rst),
+    .enable(~queue_empty | read_valid_2 | rst),
     .test_enable(test_enable),
     .gated_clk(output_clk)
 );
 
 always @(posedge output_clk) begin
-    drain_warp <= output_next[SIDE_WIDTH+511:SIDE_WIDTH+506];
-    drain_offset <= output_next[SIDE_WIDTH+505:SIDE_WIDTH+502];
-    drain_mask <= output_next[SIDE_WIDTH+501:SIDE_WIDTH+494];
-    drain_last <= output_next[SIDE_WIDTH+493];
-    output_line_end <= output_next[SIDE_WIDTH+492];
-    drain_data <= output_next[511:0];
+    if (output_load) begin
+        drain_warp <= output_next[SIDE_WIDTH+511:SIDE_WIDTH+506];
+        drain_offset <= output_next[SIDE_WIDTH+505:SIDE_WIDTH+502];
+        drain_mask <= output_next[SIDE_WIDTH+501:SIDE_WIDTH+494];
+        drain_last <= output_next[SIDE_WIDTH+493];
+        output_line_end <= output_next[SIDE_WIDTH+492];
+        drain_data <= output_next[511:0];
+    end
 end
 
 // CONTROL
@@ -239,10 +249,11 @@ always @(posedge control_clk) begin
         occupancy <= 3'd0;
         read_valid_1 <= 1'b0;
         read_valid_2 <= 1'b0;
-        queue_write <= 2'd0;
+        queue_slot <= {{(QUEUE_DEPTH-1){1'b0}}, 1'b1};
         queue_read <= 2'd0;
         queue_count <= 2'd0;
         drain_valid <= 1'b0;
+        output_idle <= 1'b1;
         line_drained <= 1'b0;
         warp_drained <= 1'b0;
     end else begin
@@ -272,7 +283,7 @@ always @(posedge control_clk) begin
         read_valid_2 <= read_valid_1;
 
         if (queue_push) begin
-            queue_write <= (queue_write == QUEUE_LAST) ? 2'd0 : queue_write + 2'd1;
+            queue_slot <= {queue_slot[QUEUE_DEPTH-2:0], queue_slot[QUEUE_DEPTH-1]};
         end
         if (queue_pop) begin
             queue_read <= (queue_read == QUEUE_LAST) ? 2'd0 : queue_read + 2'd1;
@@ -281,6 +292,7 @@ always @(posedge control_clk) begin
 
         if (output_load) begin
             drain_valid <= ~queue_empty | read_valid_2;
+            output_idle <= queue_empty & ~read_valid_2;
         end
 
         line_drained <= accept & output_line_end;

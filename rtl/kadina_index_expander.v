@@ -46,6 +46,7 @@ module kadina_index_expander #(
 );
 
     localparam FREE_BITS = $clog2(WINDOW + 1);
+    localparam [FREE_BITS-1:0] ROW_ENTRIES = 8;
 
     genvar lane;
 
@@ -69,13 +70,13 @@ module kadina_index_expander #(
         .gated_clk   (stage0_clk)
     );
 
+    // The stage registers load on their gate alone and take a meaningless beat during reset. A hold
+    // under the advance term put the window test on every one of their D pins.
     always @(posedge stage0_clk) begin
-        if (take) begin
-            stage0_warp <= idx_warp;
-            stage0_active <= idx_active;
-            stage0_slot <= idx_slot;
-            stage0_size <= idx_size;
-        end
+        stage0_warp <= idx_warp;
+        stage0_active <= idx_active;
+        stage0_slot <= idx_slot;
+        stage0_size <= idx_size;
     end
 
     // STAGE 1: LOCAL PREFIX SUMS
@@ -107,16 +108,38 @@ module kadina_index_expander #(
 
     wire [5:0] beat_total = quad0123 + quad4567;
 
+    // Words from each lane to the end of the beat, capped at 8. Stage 2 needs only whether the
+    // beat ends in a lane's first or second row.
+    wire [5:0] rest [0:7];
+
+    assign rest[0] = beat_total;
+    assign rest[1] = {1'b0, {1'b0, words[1]} + pair23 + quad4567};
+    assign rest[2] = {1'b0, {1'b0, pair23} + quad4567};
+    assign rest[3] = {1'b0, {2'b00, words[3]} + quad4567};
+    assign rest[4] = {1'b0, quad4567};
+    assign rest[5] = {2'b00, {1'b0, words[5]} + pair67};
+    assign rest[6] = {2'b00, pair67};
+    assign rest[7] = {3'b000, words[7]};
+
+    wire [31:0] rest_flat;
+
+    generate
+        for (lane = 0; lane < 8; lane = lane + 1) begin : lane_rest
+            assign rest_flat[4*lane+3:4*lane] = (rest[lane] >= 6'd8) ? 4'd8 : rest[lane][3:0];
+        end
+    endgenerate
+
     // A beat with any active lane takes a whole row of eight window entries.
-    wire [3:0] stage0_count = (|stage0_active) ? 4'd8 : 4'd0;
+    wire stage0_row = |stage0_active;
 
     reg        stage1_valid;
-    reg [3:0]  stage1_count;
+    reg        stage1_row;
     reg [5:0]  stage1_warp;
     reg [7:0]  stage1_active;
     reg [79:0] stage1_slot;
     reg [15:0] stage1_size;
     reg [39:0] stage1_offset;
+    reg [31:0] stage1_rest;
     reg [5:0]  stage1_total;
 
     wire stage1_clk;
@@ -129,15 +152,14 @@ module kadina_index_expander #(
     );
 
     always @(posedge stage1_clk) begin
-        if (stage0_advance) begin
-            stage1_count <= stage0_count;
-            stage1_warp <= stage0_warp;
-            stage1_active <= stage0_active;
-            stage1_slot <= stage0_slot;
-            stage1_size <= stage0_size;
-            stage1_offset <= offset_flat;
-            stage1_total <= beat_total;
-        end
+        stage1_row <= stage0_row;
+        stage1_warp <= stage0_warp;
+        stage1_active <= stage0_active;
+        stage1_slot <= stage0_slot;
+        stage1_size <= stage0_size;
+        stage1_offset <= offset_flat;
+        stage1_rest <= rest_flat;
+        stage1_total <= beat_total;
     end
 
     // WARP STATE
@@ -168,10 +190,9 @@ module kadina_index_expander #(
     // BEAT EXTENT IN THE CURRENT LINE
     // Positions below are counted from the start of line_base, so they run to 47.
     wire [5:0] beat_end = {2'b00, cum[3:0]} + stage1_total;
-    wire [3:0] low_row = {2'b00, cum[3:2]};
-    wire [3:0] high_row = beat_end[5:2];
+    wire [1:0] end_word = cum[1:0] + stage1_total[1:0];
     wire [3:0] low_mask = 4'b1111 << cum[1:0];
-    wire [3:0] high_mask = ~(4'b1111 << beat_end[1:0]);
+    wire [3:0] high_mask = ~(4'b1111 << end_word);
 
     wire [1:0] full_closes = beat_end[5:4];
     wire       partial_close = last_beat & (beat_end[3:0] != 4'd0);
@@ -183,7 +204,7 @@ module kadina_index_expander #(
 
     // STAGE 2: RECORDS FOR THE PICKER
     reg       stage2_valid;
-    reg [3:0] stage2_count;
+    reg       stage2_row;
     reg [7:0] stage2_active;
 
     wire expand_clk;
@@ -195,43 +216,47 @@ module kadina_index_expander #(
         .gated_clk   (expand_clk)
     );
 
+    // The row tests use only the word within the row and the words left in the beat, not the
+    // full positions, to keep the group masks a few gates behind the flops.
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : lane_record
             wire [1:0] size = stage1_size[2*lane+1:2*lane];
-            wire [5:0] start = {2'b00, cum[3:0]} + {1'b0, stage1_offset[5*lane+4:5*lane]};
+            wire [4:0] offset = stage1_offset[5*lane+4:5*lane];
+            wire [5:0] start = {2'b00, cum[3:0]} + {1'b0, offset};
             wire [1:0] step = start[5:4];
-            wire [3:0] row = start[5:2];
-            wire [2:0] row_fill = {1'b0, start[1:0]} + {1'b0, size};
+            wire [2:0] word_sum = {1'b0, cum[1:0]} + {1'b0, offset[1:0]};
+            wire [2:0] row_fill = {1'b0, word_sum[1:0]} + {1'b0, size};
             wire       crosses = row_fill[2];
-            wire [3:0] group_a = ((row == low_row) ? low_mask : 4'b1111) & ((row == high_row) ? high_mask : 4'b1111);
-            wire [3:0] group_b = ((row + 4'd1) == high_row) ? high_mask : 4'b1111;
+            wire [3:0] reach = {2'b00, word_sum[1:0]} + stage1_rest[4*lane+3:4*lane];
+            wire       first_row = (offset[4:2] == 3'd0) & ~word_sum[2];
+            wire       last_row = (reach[3:2] == 2'b00);
+            wire       next_last_row = (reach[3:2] == 2'b01);
+            wire [3:0] group_a = (first_row ? low_mask : 4'b1111) & (last_row ? high_mask : 4'b1111);
+            wire [3:0] group_b = next_last_row ? high_mask : 4'b1111;
 
             always @(posedge expand_clk) begin
-                if (stage1_advance) begin
-                    record_slot[10*lane+9:10*lane] <= stage1_slot[10*lane+9:10*lane];
-                    record_size[2*lane+1:2*lane] <= size;
-                    record_line[9*lane+8:9*lane] <= line_step[step];
-                    record_buffer[3*lane+2:3*lane] <= buffer_step[step];
-                    record_next_buffer[3*lane+2:3*lane] <= buffer_step[step+2'd1];
-                    record_position[4*lane+3:4*lane] <= start[3:0];
-                    record_group_a[4*lane+3:4*lane] <= group_a;
-                    record_group_b[4*lane+3:4*lane] <= crosses ? group_b : 4'b0000;
-                end
+                record_slot[10*lane+9:10*lane] <= stage1_slot[10*lane+9:10*lane];
+                record_size[2*lane+1:2*lane] <= size;
+                record_line[9*lane+8:9*lane] <= line_step[step];
+                record_buffer[3*lane+2:3*lane] <= buffer_step[step];
+                record_next_buffer[3*lane+2:3*lane] <= buffer_step[step+2'd1];
+                record_position[4*lane+3:4*lane] <= start[3:0];
+                record_group_a[4*lane+3:4*lane] <= group_a;
+                record_group_b[4*lane+3:4*lane] <= crosses ? group_b : 4'b0000;
             end
         end
     endgenerate
 
     // Stage 2 holds its beat until the window has room for all of its records. record_valid is
     // therefore not a flop output. It passes one compare against the picker's registered window_free.
-    wire stage2_move = stage2_valid & (window_free >= stage2_count);
+    wire window_row_free = (window_free >= ROW_ENTRIES);
+    wire stage2_move = stage2_valid & (~stage2_row | window_row_free);
 
     assign record_valid = stage2_move ? stage2_active : 8'd0;
 
     always @(posedge expand_clk) begin
-        if (stage1_advance) begin
-            stage2_count <= stage1_count;
-            stage2_active <= stage1_active;
-        end
+        stage2_row <= stage1_row;
+        stage2_active <= stage1_active;
     end
 
     // WARP STATE UPDATE
@@ -245,7 +270,7 @@ module kadina_index_expander #(
             first_line <= 9'd0;
             first_warp <= 6'd0;
             beat_in_warp <= 2'd0;
-        end else if (stage1_advance) begin
+        end else begin
             cum <= last_beat ? 8'd0 : cum_after;
             line_base <= line_step[closes_new];
             buffer_base <= buffer_step[closes_new];
@@ -277,22 +302,16 @@ module kadina_index_expander #(
 
     wire [1:0] close_append = stage1_advance ? closes_new : 2'd0;
     wire       close_push = (close_count != 4'd0) & (close_free != 4'd0);
+    wire [3:0] close_count_next = close_count + {2'b00, close_append} - {3'b000, close_push};
 
-    wire backlog_clk;
-
-    kadina_clock_gate backlog_gate (
-        .clk         (clk),
-        .enable      ((close_append != 2'd0) | rst),
-        .test_enable (test_enable),
-        .gated_clk   (backlog_clk)
-    );
-
-    always @(posedge backlog_clk) begin
-        if (close_append > 2'd0)
+    // The backlog is written on the stage 2 clock with the close count as write enable. A gate of
+    // its own had the sum behind beat_end on its enable.
+    always @(posedge expand_clk) begin
+        if (closes_new > 2'd0)
             close_fill[close_write] <= (full_closes > 2'd0) ? 4'd0 : beat_end[3:0];
-        if (close_append > 2'd1)
+        if (closes_new > 2'd1)
             close_fill[close_write+3'd1] <= (full_closes > 2'd1) ? 4'd0 : beat_end[3:0];
-        if (close_append > 2'd2)
+        if (closes_new > 2'd2)
             close_fill[close_write+3'd2] <= beat_end[3:0];
     end
 
@@ -304,7 +323,7 @@ module kadina_index_expander #(
             close_sequence <= 9'd0;
         end else begin
             close_write <= close_write + {1'b0, close_append};
-            close_count <= close_count + {2'b00, close_append} - close_push;
+            close_count <= close_count_next;
             if (close_push) begin
                 close_read <= close_read + 3'd1;
                 close_sequence <= close_sequence + 9'd1;
@@ -319,6 +338,11 @@ module kadina_index_expander #(
     assign close_mask = (head_fill == 4'd0) ? 16'hFFFF : ~(16'hFFFF << head_fill);
 
     // PIPELINE CONTROL
+    wire stage0_next = take | (stage0_valid & ~stage0_advance);
+    wire stage1_next = stage0_advance | (stage1_valid & ~stage1_advance);
+    wire stage2_next = stage1_advance | (stage2_valid & ~stage2_move);
+    wire row_next = stage1_advance ? stage1_row : stage2_row;
+
     always @(posedge clk) begin
         if (rst) begin
             stage0_valid <= 1'b0;
@@ -326,9 +350,9 @@ module kadina_index_expander #(
             stage2_valid <= 1'b0;
             warp_error <= 1'b0;
         end else begin
-            stage0_valid <= take | (stage0_valid & ~stage0_advance);
-            stage1_valid <= stage0_advance | (stage1_valid & ~stage1_advance);
-            stage2_valid <= stage1_advance | (stage2_valid & ~stage2_move);
+            stage0_valid <= stage0_next;
+            stage1_valid <= stage1_next;
+            stage2_valid <= stage2_next;
             warp_error <= stage1_advance & ~first_beat & (stage1_warp != first_warp);
         end
     end
@@ -347,11 +371,39 @@ module kadina_index_expander #(
     // STAGE ADVANCE
     // A beat is expanded only with room for three more lines, three more closes and one
     // summary. The backlog limit keeps the eight close_fill entries from overflowing.
-    wire expand_room = (summary_free != 4'd0) & (lines_in_use <= 9'd253)
-                     & (close_count <= 4'd5) & (close_count + 4'd3 <= close_free);
+    // The terms held inside the expander are registered from their next-state values, so the
+    // stage gates get them from flops and only the free counts of the window and of the two
+    // FIFOs pass through logic to the enables.
+    reg       stage0_into_empty;   // stage 0 full, stage 1 empty
+    reg       stage0_behind;       // stages 0 and 1 full, local room
+    reg       stage1_room;         // stage 1 full, local room
+    reg       stage2_waits;        // stage 2 holds a beat that needs a window row
+    reg [3:0] close_need;          // close_count + 3
 
-    assign stage1_advance = stage1_valid & (~stage2_valid | stage2_move) & expand_room;
-    assign stage0_advance = stage0_valid & (~stage1_valid | stage1_advance);
+    wire local_room_next = (lines_next[8:0] <= 9'd253) & (close_count_next <= 4'd5);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            stage0_into_empty <= 1'b0;
+            stage0_behind <= 1'b0;
+            stage1_room <= 1'b0;
+            stage2_waits <= 1'b0;
+            close_need <= 4'd3;
+        end else begin
+            stage0_into_empty <= stage0_next & ~stage1_next;
+            stage0_behind <= stage0_next & stage1_next & local_room_next;
+            stage1_room <= stage1_next & local_room_next;
+            stage2_waits <= stage2_next & row_next;
+            close_need <= close_count_next + 4'd3;
+        end
+    end
+
+    wire window_room = ~stage2_waits | window_row_free;
+    wire fifo_room = (summary_free != 4'd0) & (close_need <= close_free);
+    wire outer_room = window_room & fifo_room;
+
+    assign stage1_advance = stage1_room & outer_room;
+    assign stage0_advance = stage0_into_empty | (stage0_behind & outer_room);
 
     // READY
     // Ready is worked out for the state after the coming edge. Entries freed in the window and
@@ -359,11 +411,8 @@ module kadina_index_expander #(
     // window_free less the records entering it, and the FIFOs as their free counts less this
     // cycle's pushes. The accepting beat enters only through the final select, to keep the
     // port path short.
-    wire stage1_next = stage0_advance | (stage1_valid & ~stage1_advance);
-    wire stage2_next = stage1_advance | (stage2_valid & ~stage2_move);
-    wire [3:0] count_next = stage1_advance ? stage1_count : stage2_count;
-    wire [FREE_BITS-1:0] free_next = window_free - (stage2_move ? stage2_count : 4'd0);
-    wire move_next = ~stage2_next | (free_next >= count_next);
+    wire [FREE_BITS-1:0] free_next = window_free - ((stage2_move & stage2_row) ? ROW_ENTRIES : {FREE_BITS{1'b0}});
+    wire move_next = ~stage2_next | ~row_next | (free_next >= ROW_ENTRIES);
 
     wire [5:0] closes_held = {2'b00, close_count} + {4'b0000, close_append};
     wire room_next = (summary_free > {3'b000, stage1_advance}) & (lines_next <= 10'd253)

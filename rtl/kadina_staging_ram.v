@@ -55,9 +55,12 @@ module kadina_staging_ram (
 
     wire interface_clk;
 
+    // The gate opens on either request, ahead of the BIST select. bist_active fans out to every
+    // wrapper and is kept off the enable. A load with the selected request idle writes ce low, so
+    // the macro sees no access.
     kadina_clock_gate interface_gate (
         .clk         (clk),
-        .enable      (request_ce | macro_ce | rst),
+        .enable      (ce | bist_ce | macro_ce | rst),
         .test_enable (scan_en),
         .gated_clk   (interface_clk)
     );

@@ -9,6 +9,7 @@ localparam MAX_WARPS = 1024;
 localparam MAX_WORDS = MAX_WARPS * 128;
 localparam MAX_LINES = MAX_WARPS * 8;
 localparam MAX_BEATS = MAX_WARPS * 16;
+localparam QUEUE_SLOTS = 3;
 
 reg clk = 1'b0;
 reg rst = 1'b1;
@@ -195,6 +196,7 @@ integer phase_first_beat = 0;
 integer held = 0;
 integer expect_line_drained = 0;
 integer expect_warp_drained = 0;
+integer crowded_arrivals = 0;
 reg [5:0] held_warp;
 reg [3:0] held_offset;
 reg [7:0] held_mask;
@@ -329,6 +331,20 @@ task automatic check_cycle;
         sampled_read = drain_read_valid;
         sampled_write = stage_write_valid;
         sampled_addr = drain_read_addr;
+
+        // Read data is written into the queue slot at the write pointer, also when it goes straight to
+        // the output register, so that slot must never hold a waiting beat.
+        if (dut.read_valid_2 === 1'b1 && dut.queue_count >= QUEUE_SLOTS) begin
+            $display("ERROR cycle %0d: read data arrives with %0d beats queued", cycle, dut.queue_count);
+            errors = errors + 1;
+        end
+        if (dut.read_valid_2 === 1'b1 && dut.queue_count == QUEUE_SLOTS - 1) begin
+            crowded_arrivals = crowded_arrivals + 1;
+        end
+        if (dut.output_idle !== ~drain_valid) begin
+            $display("ERROR cycle %0d: output_idle %b with drain_valid %b", cycle, dut.output_idle, drain_valid);
+            errors = errors + 1;
+        end
     end
 endtask
 
@@ -481,6 +497,11 @@ initial begin
     if (drain_busy !== 1'b0 || drain_valid !== 1'b0 || summary_free !== 4'd8 || drained_lines != line_count) begin
         $display("ERROR end: busy %b valid %b summary free %0d, %0d of %0d lines drained", drain_busy, drain_valid,
                  summary_free, drained_lines, line_count);
+        errors = errors + 1;
+    end
+    $display("read data into a queue with %0d beats waiting: %0d times", QUEUE_SLOTS - 1, crowded_arrivals);
+    if (crowded_arrivals == 0) begin
+        $display("ERROR end: the queue never reached its credit limit");
         errors = errors + 1;
     end
 

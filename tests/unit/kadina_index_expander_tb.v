@@ -303,6 +303,7 @@ module kadina_index_expander_tb;
     reg     stage0_advance;
     reg     move_next;
     reg     room_next;
+    reg     local_room;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -325,6 +326,19 @@ module kadina_index_expander_tb;
                            && (lines_in_use <= STAGING_LINES - 3) && (backlog <= 5) && (backlog + 3 <= close_free);
             stage0_advance = (stage0_beat >= 0) && (stage1_beat < 0 || stage1_advance);
             entering = stage2_move ? row_entries(beat_active[stage2_beat]) : 0;
+
+            // The stage gates take their local terms from flops, which must match the state.
+            local_room = (lines_in_use <= STAGING_LINES - 3) && (backlog <= 5);
+            if (dut.stage0_into_empty !== (stage0_beat >= 0 && stage1_beat < 0))
+                fail("stage0_into_empty differs from the stage state");
+            if (dut.stage0_behind !== (stage0_beat >= 0 && stage1_beat >= 0 && local_room))
+                fail("stage0_behind differs from the stage state");
+            if (dut.stage1_room !== (stage1_beat >= 0 && local_room))
+                fail("stage1_room differs from the stage state");
+            if (dut.stage2_waits !== ((stage2_beat >= 0) ? (beat_active[stage2_beat] != 8'd0) : 1'b0))
+                fail("stage2_waits differs from the stage state");
+            if (dut.close_need !== backlog + 3)
+                fail("close_need differs from the close backlog");
 
             // Records of the beat in stage 2, offered only when the window has room.
             id = stage2_beat;

@@ -148,7 +148,25 @@ module kadina_mbist_tb;
         end
     endgenerate
 
+    // Staging macro accesses, which must be exactly the BIST operations while BIST runs.
+    integer staging_accesses [0:3];
+
+    generate
+        for (bank = 0; bank < 4; bank = bank + 1) begin : staging_access_count
+            always @(posedge clk)
+                if (staging[bank].ram.macro.ce_in)
+                    staging_accesses[bank] = staging_accesses[bank] + 1;
+        end
+    endgenerate
+
     integer cycles;
+
+    // Raised only while BIST is active, so every request meets the BIST select.
+    reg request_in_bist = 1'b0;
+
+    always @(negedge clk)
+        if (request_in_bist)
+            func_ce = bist_active ? 12'hF00 : 12'h000;
 
     task run_bist;
         input  [11:0] mask;
@@ -157,6 +175,8 @@ module kadina_mbist_tb;
                 operations[index] = 0;
                 compares[index] = 0;
             end
+            for (index = 0; index < 4; index = index + 1)
+                staging_accesses[index] = 0;
             @(negedge clk);
             select = mask;
             start = 1'b1;
@@ -175,6 +195,8 @@ module kadina_mbist_tb;
                 check(operations[index] == (mask[index] ? 5120 : 0), "wrong operation count");
                 check(compares[index] == (mask[index] ? 2560 : 0), "wrong compare count");
             end
+            for (index = 0; index < 4; index = index + 1)
+                check(staging_accesses[index] == (mask[8+index] ? 5120 : 0), "staging macro accesses differ from BIST");
             $display("BIST select %03h: %0d cycles, fail %03h", mask, cycles, fail);
             @(negedge clk);
             check(!done, "done longer than one cycle");
@@ -236,6 +258,19 @@ module kadina_mbist_tb;
         check(fail == (fault_expected | 12'h208), "bench-injected fault not flagged exactly");
         buffer[3].ram.macro.fault_enable = (fault_expected == 12'h0FF);
         staging[1].ram.macro.fault_enable = (fault_expected == 12'hF00);
+
+        // FUNCTIONAL REQUEST DURING BIST
+        // The staging interface register also loads on a functional request while BIST has the
+        // macro, and such a load must not reach it.
+        func_we = 1'b1;
+        func_addr = 8'h5A;
+        func_wdata = {8{32'hDEAD_BEEF}};
+        request_in_bist = 1'b1;
+        run_bist(12'hA00);
+        request_in_bist = 1'b0;
+        func_ce = 12'd0;
+        func_we = 1'b0;
+        check(fail == (fault_expected & 12'hA00), "functional request disturbed BIST");
 
         // FUNCTIONAL PATH AFTER BIST
         // Read-first, overwrite, one cycle from interface register to rd_out.
