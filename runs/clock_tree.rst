@@ -189,3 +189,22 @@ Setup at SS misses on 400 endpoints in five groups:
 
 All five call for RTL changes: enables taken from flops rather than from ports or the grant
 logic, and a shorter pick loop.
+
+Hold repair rate on the W4 tree
+-------------------------------
+
+To judge whether hold repair can finish inside the stage, repair ran alone on the W4 tree with
+both corners, no hold margin and four threads. It found 15,017 endpoints and fixed them at about
+450 a minute, mostly with one buffer each:
+
+::
+
+    Iteration | Buffers |  Area  |   WNS   |     TNS
+            0 |       0 |  +0.0% | -97.038 | -306453.2
+        13040 |   13820 |  +2.1% | -78.903 | -127181.1
+
+It was stopped after 30 minutes, because the router of W4 had grown to 41 GB beside it. The
+worst endpoint (``staging_macro[1].u_staging_ram.macro/wd_in[84]``, -78.9 ps) was not fixed in
+that time. From this rate a full pass takes about 35 minutes and some 16,000 buffers, so hold
+repair without margin fits in the stage. With the 20 ps margin the earlier runs started from
+36,009 endpoints; whether the margin alone made them slow was not measured.
