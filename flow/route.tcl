@@ -23,7 +23,13 @@ foreach lib $macro_libs {
     read_liberty -corner fast $lib
 }
 
-read_db $build_dir/cts.odb
+# DETAILED_ONLY starts again from the globally routed database, whose guides it keeps.
+set detailed_only [expr {[info exists ::env(DETAILED_ONLY)] && $::env(DETAILED_ONLY)}]
+if {$detailed_only} {
+    read_db $build_dir/grt.odb
+} else {
+    read_db $build_dir/cts.odb
+}
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 # The enable is constant in every sign-off mode and is left free here only so that shift paths get hold repair.
@@ -42,33 +48,39 @@ proc corner_summary {stage file} {
     close $stream
 }
 set summary_file $report_dir/route.txt
-file delete $summary_file
+if {!$detailed_only} {
+    file delete $summary_file
+}
 
 # GLOBAL ROUTE
-# A quarter of every layer is held back, as the platform does, and the tree keeps to M4 and above.
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-# Pin access is left to the detailed router: called here as well, it ran twice (19 and 16 minutes in run W2).
+if {!$detailed_only} {
+    # A quarter of every layer is held back, as the platform does, and the tree keeps to M4 and above.
+    set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+    # Pin access is left to the detailed router: called here as well, it ran twice (19 and 16 minutes in run W2).
 
-# ALLOW_CONGESTION lets a trial database route on with overflow, so that the stages after it can be tried.
-set congestion_args {}
-if {[info exists ::env(ALLOW_CONGESTION)]} {
-    set congestion_args -allow_congestion
+    # ALLOW_CONGESTION lets a trial database route on with overflow, so that the stages after it can be tried.
+    set congestion_args {}
+    if {[info exists ::env(ALLOW_CONGESTION)]} {
+        set congestion_args -allow_congestion
+    }
+    tee -variable grt_log "global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt -verbose $congestion_args"
+    # the last figure of the Total row is the total overflow
+    regexp -line {^Total\s.*\s(\d+)\s*$} $grt_log -> overflow
+    set stream [open $summary_file a]
+    puts $stream "global_route_overflow [expr {[info exists overflow] ? $overflow : "unknown"}]"
+    close $stream
+
+    estimate_parasitics -global_routing
+    corner_summary global_route $summary_file
+    # The globally routed database lets a detailed route be tried again without the global route.
+    write_db $build_dir/grt.odb
 }
-tee -variable grt_log "global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt -verbose $congestion_args"
-# the last figure of the Total row is the total overflow
-regexp -line {^Total\s.*\s(\d+)\s*$} $grt_log -> overflow
-set stream [open $summary_file a]
-puts $stream "global_route_overflow [expr {[info exists overflow] ? $overflow : "unknown"}]"
-close $stream
-
-estimate_parasitics -global_routing
-corner_summary global_route $summary_file
-# The globally routed database lets a detailed route be tried again without the global route.
-write_db $build_dir/grt.odb
 
 # ANTENNAS
 # The ASAP7 technology LEF has no antenna rules and the kit no diode, so this finds nothing to repair.
-check_antennas -report_file $report_dir/antenna_global_route.txt
+if {!$detailed_only} {
+    check_antennas -report_file $report_dir/antenna_global_route.txt
+}
 
 # DETAILED ROUTE
 set drc_report $report_dir/route_drc.rpt
