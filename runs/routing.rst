@@ -36,3 +36,36 @@ caps the router at 20 repair iterations (``DROUTE_END_ITER``), so that a trial d
 the GDS and the sign-off run with its remaining violations listed. What was not checked: the
 cause of the violation count in the first iteration (pin access on M1 and M2 is the first
 suspect), antenna repair, and timing after routing.
+
+Run W4
+------
+
+Run W4 routes the tree of W4 (RTL ``794237f``, clock tree without timing repair) with six threads
+and the router capped at its first iteration (``DROUTE_END_ITER=1``), so that a routed database
+reaches the sign-off run however many violations it keeps. Global routing again ended without
+overflow, in 15 minutes:
+
+::
+
+    Layer   Resource   Demand   Usage (%)   Overflow
+    M2      1763636    787621   44.66%      0
+    M3      2422336    858554   35.44%      0
+    M4      1859808    732980   39.41%      0
+    M5      2026620    383109   18.90%      0
+    M6      1511155    486004   32.16%      0
+    M7      1522035     99685    6.55%      0
+    Total wire length 2,277,126 um
+
+    global_route slow setup_wns_ps -283.7 setup_tns_ps -101435.8 hold_wns_ps -145.2 hold_tns_ps -290590.0
+    global_route fast setup_wns_ps 29.4   setup_tns_ps 0.0       hold_wns_ps -129.7 hold_tns_ps -330300.0
+
+The detailed router's memory rose from 9.4 GB after pin access to 26.3 GB at 10% of the first
+iteration and 40.3 GB at 20% to 40%, with 21,037 violations counted at 40%. At 46.2 GB the kernel
+stopped it, after 1 hour 53 minutes, while small simulation jobs held about 3 GB beside it. The
+growth does not follow the thread count: with eight threads (W2) the router held 27 GB at 10%,
+and a small trial of the lane-8 design held 18 GB at half of its first iteration with four
+threads. Its cause is not known.
+
+The detailed route was started again from the globally routed database (``DETAILED_ONLY=1``)
+with eight threads, and a 24 GB swap file was added to the machine so that the router can pass
+the 47 GB of memory.
