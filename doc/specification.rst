@@ -177,11 +177,18 @@ the last stage will move and the beat summary FIFO, the line close FIFO (12 entr
 staging ring have room for one more beat. Reserving window entries at acceptance instead would
 take up to 24 entries out of the window.
 
+The last stage moves on the picker's ``row_free`` flag, which is set when the next row of the
+window will be free at the coming edge. That includes a row whose last pending reads were picked
+at the edge that loaded the flag, one cycle before the picker's free entry count shows them. The
+ready rule still works from the free entry count. A row that enters on ``row_free`` alone takes
+the place of the row leaving at the same edge, so no further room is assumed from the count in
+that cycle.
+
 The stage advance takes the expander's own terms (which stages hold a beat, the staging lines in
-use and the close backlog) from flops loaded with their next values. Only the picker's free window
-count and the free counts of the two FIFOs pass through logic to the stage clock gates. The stage
-registers load on their clock gate alone, so they take a meaningless beat during reset, which no
-valid flag ever points at.
+use and the close backlog) from flops loaded with their next values. Only the picker's row flag
+and the free counts of the two FIFOs reach the stage clock gates, and the row flag is itself a
+picker flop. The stage registers load on their clock gate alone, so they take a meaningless beat
+during reset, which no valid flag ever points at.
 
 It allocates staging lines in sequence (nine-bit line numbers, the staging address being the
 low eight bits) and line buffers in sequence modulo the number of line buffers. A warp with no
@@ -203,8 +210,13 @@ The window holds ``WINDOW`` (24) entries in three rows of eight. An expander bea
 active lane takes a whole row, lane ``j`` in entry ``8r+j``, and the entries of idle lanes are
 freed at once. The lanes therefore go into the window without steering, and the entry age
 follows from the order in which the rows were written and the lane order within a row. A beat
-enters only when a whole row is free. An entry is freed when its last read
-is picked, and the head moves over freed entries. A record has read A (words 0 and 1) and, with three
+enters only when a whole row is free. An entry is freed when its last read is picked, and the
+head moves over freed entries one cycle later. The picker also registers ``row_free`` for the
+expander. It is set when the row written next holds no valid entry, or when it is the oldest row
+and each bank holds at most one of its pending reads, that read ready and the bank free of queued
+writes. Every such read is then picked at that edge, because no older read competes for its bank.
+The test runs beside the bank grant and takes the queued writes last, as the grant does, so the
+pick loop is unchanged. The new row is then written at the edge at which the old one leaves. A record has read A (words 0 and 1) and, with three
 or four words, read B (words 2 and 3). A pending read is eligible in a cycle when:
 
 - its bank has no queued write in that cycle,
@@ -219,7 +231,7 @@ distinct positions, which is a partial permutation of the network.
 The pick edge registers the bank reads, the network input valids and destinations, and the
 filled output positions. The buffer and group tags of each filled position follow one edge
 later. They are read from the window with the registered grants, because an entry is written
-again two edges after its last pick at the earliest. The staging writer delays them by seven
+again at the edge after its last pick at the earliest. The staging writer delays them by seven
 cycles to meet the words at the network output.
 
 Routing unit and network
@@ -255,8 +267,9 @@ reads win the staging ports: in a cycle in which the drain reads macros ``2h`` a
 writer writes only rows of the other two macros. With writes winning, a line arriving in one
 burst would write all four macros at once and stop the drain, which costs about four cycles a
 warp in the cycle model. The oldest line is released when its final mask has
-arrived from the expander and every word of that mask is written. The release returns the line
-buffer to the picker and advances the count of released lines seen by the drain.
+arrived from the expander and every word of that mask is written. The decision is registered, and
+the picker takes it from that flop, so the buffer is cleared and handed to its next line at the
+same edge. The count of released lines seen by the drain advances at that edge too.
 
 Drain
 ~~~~~
@@ -267,6 +280,9 @@ to exist or the warp's fourth index beat has been accepted. The mask is the low
 ``min(8, total - 8j)`` bits, and ``drain_last`` marks beat ``ceil(total/8) - 1``. A warp with
 no active lane drains one beat with an empty mask and ``drain_last`` set. Words outside the
 mask are undefined.
+
+Beat summaries wait in a 12-entry FIFO, three warps behind the warp being drained. With eight
+entries the expander waited on this FIFO in the throughput run.
 
 The drain reads both macros of the beat's half in one cycle and collects the data in a four-entry
 output FIFO, which is the output register at the port and a three-entry queue behind it. A read is
@@ -333,10 +349,9 @@ drain gives 8. The cycle model (throughput model note) sets the window (24 recor
 buffer count (8) and the queue depth (2). On random slots it gives 8.04 cycles a warp from a
 preloaded buffer and 9.65 in the throughput run. A line buffer comes back to the picker about
 11 cycles after the last pick of its line, so a warp every 9 cycles needs about five lines in
-flight plus the spread of the picks, and eight buffers cover it. The RTL gives 10.38 cycles a warp
-in the throughput run of the testbench, above the goal of 10. The extra network cycle, the
-writer's registered release and the expander's one-cycle-old view of the free window entries
-account for most of the difference (10.35 in the cycle model with all three).
+flight plus the spread of the picks, and eight buffers cover it. The RTL gives 9.95 cycles a warp
+in the throughput run of the testbench (seed 1, 9.37 to 9.87 for seeds 2 to 5). The extra network
+cycle and the drain's registered read issue keep it above the cycle model.
 
 The record lanes bring one record a beat each. Two-word records therefore arrive at 4 words
 (2 records) a cycle at most, while the stated rate needs 3.2 records a cycle. This conflict is

@@ -131,6 +131,7 @@ module kadina #(
     // INDEX EXPANDER
     wire         expander_idx_ready;
     wire [$clog2(WINDOW+1)-1:0] window_free;
+    wire         row_free;
     wire         line_drained;
     wire [3:0]   close_free;
     wire [3:0]   summary_free;
@@ -170,6 +171,7 @@ module kadina #(
         .idx_size           (idx_size),
         .idx_ready          (expander_idx_ready),
         .window_free        (window_free),
+        .row_free           (row_free),
         .line_drained       (line_drained),
         .close_free         (close_free),
         .summary_free       (summary_free),
@@ -227,6 +229,7 @@ module kadina #(
         .record_group_a     (record_group_a),
         .record_group_b     (record_group_b),
         .window_free        (window_free),
+        .row_free           (row_free),
         .bank_write_valid   (bank_queue_busy),
         .release_valid      (release_valid),
         .release_buffer     (release_buffer),

@@ -17,6 +17,7 @@ module kadina_bank_picker #(
     input  wire [31:0]  record_group_a,
     input  wire [31:0]  record_group_b,
     output reg  [$clog2(WINDOW+1)-1:0] window_free,
+    output reg          row_free,
 
     input  wire [7:0]   bank_write_valid,
     input  wire         release_valid,
@@ -344,6 +345,23 @@ module kadina_bank_picker #(
         end
     endfunction
 
+    // Sixteen bits in four groups of four, as a shallow tree.
+    function at_most_one;
+        input [15:0] bits;
+        integer g;
+        reg [3:0] any;
+        reg [3:0] single;
+        begin
+            for (g = 0; g < 4; g = g + 1) begin
+                any[g] = |bits[4*g +: 4];
+                single[g] = ~((bits[4*g] & bits[4*g+1]) | (bits[4*g] & bits[4*g+2]) | (bits[4*g] & bits[4*g+3])
+                            | (bits[4*g+1] & bits[4*g+2]) | (bits[4*g+1] & bits[4*g+3]) | (bits[4*g+2] & bits[4*g+3]));
+            end
+            at_most_one = (&single) & ~((any[0] & any[1]) | (any[0] & any[2]) | (any[0] & any[3])
+                                      | (any[1] & any[2]) | (any[1] & any[3]) | (any[2] & any[3]));
+        end
+    endfunction
+
     // Read A needs the following line only for a word 1 at position 15, read B
     // whenever word 2 or word 3 wraps past position 15.
     function [1:0] read_owns;
@@ -469,6 +487,33 @@ module kadina_bank_picker #(
 
     wire [ROW_BITS-1:0] tail_next = (tail == ROWS - 1) ? {ROW_BITS{1'b0}} : tail + 1'b1;
 
+    // ROW FREE AFTER THIS EDGE
+    // The next row to be written is empty, or it is the oldest row and each of its banks holds at most
+    // one of its pending reads, ready. Nothing older then competes for those banks, so every such read
+    // is granted now. The test runs beside the grant, and the queued writes enter last, as there.
+    wire [ROWS-1:0]   row_clears;
+    wire [8*ROWS-1:0] row_banks;
+
+    generate
+        for (p = 0; p < ROWS; p = p + 1) begin : row_clear
+            wire [7:0] bank_clear;
+            for (b = 0; b < 8; b = b + 1) begin : bank
+                wire [15:0] on_bank;
+                for (e = 0; e < 8; e = e + 1) begin : lane
+                    assign on_bank[2*e] = pending[16*p+2*e] & bank_of_a[8*(8*p+e)+b];
+                    assign on_bank[2*e+1] = pending[16*p+2*e+1] & bank_of_b[8*(8*p+e)+b];
+                end
+                assign bank_clear[b] = at_most_one(on_bank) & ~|(on_bank & ~read_ready[16*p +: 16]);
+                assign row_banks[8*p+b] = |on_bank;
+            end
+            assign row_clears[p] = &bank_clear;
+        end
+    endgenerate
+
+    wire [ROW_BITS-1:0] tail_after = any_record ? tail_next : tail;
+    wire row_free_next = row_clears[tail_after] & ~|(row_banks[8*tail_after +: 8] & bank_write_valid)
+                       & ~(any_record & (tail_next == tail));
+
     always @(posedge control_clk) begin : control
         integer n;
         if (rst) begin
@@ -477,6 +522,7 @@ module kadina_bank_picker #(
             blocked <= {WORDS{1'b0}};
             tail <= {ROW_BITS{1'b0}};
             window_free <= WINDOW;
+            row_free <= 1'b1;
             last_valid <= 16'd0;
             for (n = 0; n < LINE_BUFFERS; n = n + 1)
                 owner[9*n +: 9] <= n;
@@ -487,6 +533,7 @@ module kadina_bank_picker #(
             if (any_record)
                 tail <= tail_next;
             window_free <= free_after_pass - new_count;
+            row_free <= row_free_next;
             last_valid <= batch_cover | last_blocks;
             for (n = 0; n < LINE_BUFFERS; n = n + 1) begin
                 owner[9*n +: 9] <= owner_next[9*n +: 9];
@@ -569,7 +616,7 @@ module kadina_bank_picker #(
     end
 
     // TAGS
-    // An entry is written again two edges after its last pick at the earliest, so its
+    // An entry is written again at the edge after its last pick at the earliest, so its
     // fields are still in place in the cycle after the pick.
     reg [15:0] tag_valid_next;
     reg [47:0] out_buffer_next;

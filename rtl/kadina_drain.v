@@ -31,16 +31,19 @@ module kadina_drain (
     output drain_busy
 );
 
-localparam SUMMARY_DEPTH = 8;
+localparam SUMMARY_DEPTH = 12;
+localparam [3:0] SUMMARY_LAST = SUMMARY_DEPTH - 1;
 localparam OUTPUT_DEPTH = 4;
 localparam QUEUE_DEPTH = OUTPUT_DEPTH - 1;
 localparam [1:0] QUEUE_LAST = QUEUE_DEPTH - 1;
 localparam SIDE_WIDTH = 21;                   // warp, offset, mask, last, line end, half
 
 // SUMMARY FIFO
+// Twelve entries hold three warps behind the one being drained. With eight, the expander waited on
+// this FIFO in the throughput run.
 
-reg [2:0] summary_write;
-reg [2:0] summary_read;
+reg [3:0] summary_write;
+reg [3:0] summary_read;
 reg [3:0] summary_count;
 
 wire [24*SUMMARY_DEPTH-1:0] summary_entries;
@@ -233,8 +236,8 @@ always @(posedge control_clk) begin
     read_side_2 <= read_side_1;
 
     if (rst) begin
-        summary_write <= 3'd0;
-        summary_read <= 3'd0;
+        summary_write <= 4'd0;
+        summary_read <= 4'd0;
         summary_count <= 4'd0;
         summary_free <= SUMMARY_DEPTH;
         warp_active <= 1'b0;
@@ -258,10 +261,10 @@ always @(posedge control_clk) begin
         warp_drained <= 1'b0;
     end else begin
         if (summary_valid) begin
-            summary_write <= summary_write + 3'd1;
+            summary_write <= (summary_write == SUMMARY_LAST) ? 4'd0 : summary_write + 4'd1;
         end
         if (summary_pop) begin
-            summary_read <= summary_read + 3'd1;
+            summary_read <= (summary_read == SUMMARY_LAST) ? 4'd0 : summary_read + 4'd1;
         end
         summary_count <= summary_count + summary_valid - summary_pop;
         summary_free <= summary_free - summary_valid + summary_pop;

@@ -16,6 +16,7 @@ module kadina_index_expander #(
     output reg          idx_ready,
 
     input  wire [$clog2(WINDOW+1)-1:0] window_free,
+    input  wire         row_free,
     input  wire         line_drained,
     input  wire [3:0]   close_free,
     input  wire [3:0]   summary_free,
@@ -248,9 +249,9 @@ module kadina_index_expander #(
     endgenerate
 
     // Stage 2 holds its beat until the window has room for all of its records. record_valid is
-    // therefore not a flop output. It passes one compare against the picker's registered window_free.
-    wire window_row_free = (window_free >= ROW_ENTRIES);
-    wire stage2_move = stage2_valid & (~stage2_row | window_row_free);
+    // therefore not a flop output. row_free is a picker flop that also counts the row whose last reads
+    // are picked at the edge that loads it, one cycle before window_free shows those entries.
+    wire stage2_move = stage2_valid & (~stage2_row | row_free);
 
     assign record_valid = stage2_move ? stage2_active : 8'd0;
 
@@ -372,8 +373,8 @@ module kadina_index_expander #(
     // A beat is expanded only with room for three more lines, three more closes and one
     // summary. The backlog limit keeps the eight close_fill entries from overflowing.
     // The terms held inside the expander are registered from their next-state values, so the
-    // stage gates get them from flops and only the free counts of the window and of the two
-    // FIFOs pass through logic to the enables.
+    // stage gates get them from flops. Only row_free and the free counts of the two FIFOs come
+    // from outside.
     reg       stage0_into_empty;   // stage 0 full, stage 1 empty
     reg       stage0_behind;       // stages 0 and 1 full, local room
     reg       stage1_room;         // stage 1 full, local room
@@ -398,7 +399,7 @@ module kadina_index_expander #(
         end
     end
 
-    wire window_room = ~stage2_waits | window_row_free;
+    wire window_room = ~stage2_waits | row_free;
     wire fifo_room = (summary_free != 4'd0) & (close_need <= close_free);
     wire outer_room = window_room & fifo_room;
 
@@ -409,10 +410,12 @@ module kadina_index_expander #(
     // Ready is worked out for the state after the coming edge. Entries freed in the window and
     // entries popped from the two FIFOs meanwhile can only add room, so the window is taken as
     // window_free less the records entering it, and the FIFOs as their free counts less this
-    // cycle's pushes. The accepting beat enters only through the final select, to keep the
-    // port path short.
-    wire [FREE_BITS-1:0] free_next = window_free - ((stage2_move & stage2_row) ? ROW_ENTRIES : {FREE_BITS{1'b0}});
-    wire move_next = ~stage2_next | ~row_next | (free_next >= ROW_ENTRIES);
+    // cycle's pushes. A row that enters on row_free alone takes the entries of the row leaving
+    // at the same edge, so no room is left from window_free then. The accepting beat enters only
+    // through the final select, to keep the port path short.
+    wire row_entering = stage2_move & stage2_row;
+    wire move_next = ~stage2_next | ~row_next
+                   | (row_entering ? (window_free >= 2 * ROW_ENTRIES) : (window_free >= ROW_ENTRIES));
 
     wire [5:0] closes_held = {2'b00, close_count} + {4'b0000, close_append};
     wire room_next = (summary_free > {3'b000, stage1_advance}) & (lines_next <= 10'd253)

@@ -22,8 +22,8 @@ module kadina_staging_writer #(
     output [31:0] stage_write_addr,
     output [1023:0] stage_write_data,
 
-    output reg release_valid,
-    output reg [2:0] release_buffer,
+    output release_valid,
+    output [2:0] release_buffer,
     output reg [8:0] lines_released,
     output writer_busy
 );
@@ -309,7 +309,7 @@ wire control_clk;
 
 kadina_clock_gate control_gate (
     .clk(clk),
-    .enable(close_valid | head_ready | release_now | release_valid | rst),
+    .enable(close_valid | head_ready | release_now | rst),
     .test_enable(test_enable),
     .gated_clk(control_clk)
 );
@@ -325,8 +325,6 @@ always @(posedge control_clk) begin
         close_count <= 4'd0;
         close_free <= CLOSE_DEPTH;
         release_now <= 1'b0;
-        release_valid <= 1'b0;
-        release_buffer <= 3'd0;
         release_next <= 3'd0;
         lines_released <= 9'd0;
         for (initial_buffer = 0; initial_buffer < LINE_BUFFERS; initial_buffer = initial_buffer + 1) begin
@@ -346,9 +344,7 @@ always @(posedge control_clk) begin
         close_free <= close_free - close_valid + release_now;
 
         release_now <= release_now ? second_ready : head_ready;
-        release_valid <= release_now;
         if (release_now) begin
-            release_buffer <= release_next;
             release_next <= release_second;
             lines_released <= head_line + 9'd1;
             // The address byte is picked by a compare in an unrolled loop. A variable-index part-select
@@ -362,6 +358,11 @@ always @(posedge control_clk) begin
         end
     end
 end
+
+// The picker takes the release from the decision flop, so its owner table moves at the edge that
+// clears the buffer.
+assign release_valid = release_now;
+assign release_buffer = release_next;
 
 assign writer_busy = (|chain_valid[16*NETWORK_DELAY+15:16]) | (|filled) | close_head_valid;
 

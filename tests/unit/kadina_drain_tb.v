@@ -197,6 +197,7 @@ integer held = 0;
 integer expect_line_drained = 0;
 integer expect_warp_drained = 0;
 integer crowded_arrivals = 0;
+integer full_summary_cycles = 0;
 reg [5:0] held_warp;
 reg [3:0] held_offset;
 reg [7:0] held_mask;
@@ -387,7 +388,9 @@ task automatic drive_cycle;
         summary_valid = 1'b0;
         if (push_wait > 0) begin
             push_wait = push_wait - 1;
-        end else if (pushed_warp < warp_count && summary_free != 4'd0) begin
+        end else if (summary_free == 4'd0) begin
+            full_summary_cycles = full_summary_cycles + 1;
+        end else if (pushed_warp < warp_count) begin
             warp = pushed_warp;
             lines_in_use = warp_first_line[warp] + (warp_cum[warp][3] + 15) / 16 - drained_lines;
             if (pushed_beat != 0 || lines_in_use <= 256) begin
@@ -494,7 +497,7 @@ initial begin
         #0.1;
         drive_cycle;
     end
-    if (drain_busy !== 1'b0 || drain_valid !== 1'b0 || summary_free !== 4'd8 || drained_lines != line_count) begin
+    if (drain_busy !== 1'b0 || drain_valid !== 1'b0 || summary_free !== 4'd12 || drained_lines != line_count) begin
         $display("ERROR end: busy %b valid %b summary free %0d, %0d of %0d lines drained", drain_busy, drain_valid,
                  summary_free, drained_lines, line_count);
         errors = errors + 1;
@@ -502,6 +505,11 @@ initial begin
     $display("read data into a queue with %0d beats waiting: %0d times", QUEUE_SLOTS - 1, crowded_arrivals);
     if (crowded_arrivals == 0) begin
         $display("ERROR end: the queue never reached its credit limit");
+        errors = errors + 1;
+    end
+    $display("summary FIFO full in %0d cycles", full_summary_cycles);
+    if (full_summary_cycles == 0) begin
+        $display("ERROR end: the summary FIFO never filled");
         errors = errors + 1;
     end
 

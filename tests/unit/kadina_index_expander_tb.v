@@ -21,6 +21,7 @@ module kadina_index_expander_tb;
     wire        idx_ready;
 
     reg [4:0]   window_free = WINDOW;
+    reg         row_free = 1'b1;
     reg         line_drained = 1'b0;
     reg [3:0]   close_free = FIFO_DEPTH;
     reg [3:0]   summary_free = FIFO_DEPTH;
@@ -58,6 +59,7 @@ module kadina_index_expander_tb;
         .idx_size           (idx_size),
         .idx_ready          (idx_ready),
         .window_free        (window_free),
+        .row_free           (row_free),
         .line_drained       (line_drained),
         .close_free         (close_free),
         .summary_free       (summary_free),
@@ -242,6 +244,7 @@ module kadina_index_expander_tb;
     integer window_occupancy = 0;
     integer window_freeing = 0;
     integer free_percent = 100;
+    reg     window_lag = 1'b0;
 
     integer close_occupancy = 0;
     reg     close_pop = 1'b0;
@@ -273,6 +276,7 @@ module kadina_index_expander_tb;
 
     integer most_lines = 0;
     integer full_window_cycles = 0;
+    integer early_rows = 0;
     integer full_summary_cycles = 0;
     integer stall_cycles = 0;
     integer empty_beats = 0;
@@ -287,7 +291,7 @@ module kadina_index_expander_tb;
     endtask
 
     // CHECKS AND BOOKKEEPING AT EVERY EDGE
-    // The reference holds a beat in stage 2 until window_free covers its records. Stage 1 moves up
+    // The reference holds a beat with records in stage 2 until row_free is set. Stage 1 moves up
     // when stage 2 is empty or moving and there is room for three lines, three closes (five at
     // most waiting in the backlog) and one summary. Ready is predicted from the state after the
     // edge, with window_free less the records entering and the FIFO free counts less the pushes.
@@ -321,7 +325,9 @@ module kadina_index_expander_tb;
             // Stage moves in this cycle.
             lines_in_use = lines_allocated - lines_drained;
             backlog = closes_generated - closes_seen;
-            stage2_move = (stage2_beat >= 0) && (window_free >= row_entries(beat_active[stage2_beat]));
+            stage2_move = (stage2_beat >= 0) && (row_entries(beat_active[stage2_beat]) == 0 || row_free);
+            if (stage2_move && row_entries(beat_active[stage2_beat]) != 0 && window_free < 8)
+                early_rows = early_rows + 1;
             stage1_advance = (stage1_beat >= 0) && (stage2_beat < 0 || stage2_move) && (summary_free >= 1)
                            && (lines_in_use <= STAGING_LINES - 3) && (backlog <= 5) && (backlog + 3 <= close_free);
             stage0_advance = (stage0_beat >= 0) && (stage1_beat < 0 || stage1_advance);
@@ -461,7 +467,7 @@ module kadina_index_expander_tb;
 
             // Reference ready for the next cycle.
             count_next = (stage2_beat >= 0) ? row_entries(beat_active[stage2_beat]) : 0;
-            move_next = (stage2_beat < 0) || (window_free - entering >= count_next);
+            move_next = (stage2_beat < 0) || (count_next == 0) || (window_free >= entering + count_next);
             backlog = closes_generated - closes_seen + close_valid;
             room_next = (summary_free >= 1 + stage1_advance) && (lines_in_use <= STAGING_LINES - 3)
                       && (backlog <= 5) && (backlog + 3 <= close_free);
@@ -538,6 +544,7 @@ module kadina_index_expander_tb;
                 summary_pop_percent = (dice[11:8] < 4) ? 10 : 90;
                 drain_percent = (dice[15:12] < 5) ? 0 : (dice[15:12] < 8) ? 20 : 90;
                 beat_gap = (dice[19:16] < 8) ? 0 : dice[19:16] - 6;
+                window_lag = dice[20];
             end
 
             // Index port holds a beat until it is taken.
@@ -553,7 +560,8 @@ module kadina_index_expander_tb;
             draw(dice);
             accept_enable = (dice % 100) >= 2;
 
-            // Window entries leave after a random life, oldest first.
+            // Window entries leave after a random life, oldest first. row_free counts the entries
+            // leaving at the coming edge. In some phases window_free does not, as in the picker.
             freeing = 0;
             for (entry = 0; entry < window_occupancy; entry = entry + 1) begin
                 draw(dice);
@@ -561,7 +569,8 @@ module kadina_index_expander_tb;
                     freeing = freeing + 1;
             end
             window_freeing = freeing;
-            window_free = WINDOW - window_occupancy + freeing;
+            window_free = WINDOW - window_occupancy + (window_lag ? 0 : freeing);
+            row_free = (WINDOW - window_occupancy + freeing >= 8);
 
             draw(dice);
             close_pop = (close_occupancy > 0) && (dice % 100 < close_pop_percent);
@@ -580,6 +589,7 @@ module kadina_index_expander_tb;
             @(negedge clk);
             window_freeing = window_occupancy;
             window_free = WINDOW - window_occupancy + window_freeing;
+            row_free = 1'b1;
             close_pop = (close_occupancy > 0);
             close_free = FIFO_DEPTH - close_occupancy + close_pop;
             summary_pop = (summary_occupancy > 0);
@@ -598,10 +608,11 @@ module kadina_index_expander_tb;
                  beats_accepted, empty_beats, closes_seen, errors_seen, stall_cycles);
         $display("full window cycles %0d, full summary FIFO cycles %0d, most close FIFO entries %0d, most lines in use %0d",
                  full_window_cycles, full_summary_cycles, most_closes, most_lines);
+        $display("rows entering on row_free with window_free below a row %0d", early_rows);
 
         if (beats_accepted < 5000 || empty_beats < 200 || errors_seen < 20)
             fail("too little traffic");
-        if (full_window_cycles < 10 || full_summary_cycles < 10 || most_closes < 6 || most_lines < 250)
+        if (full_window_cycles < 10 || full_summary_cycles < 10 || most_closes < 6 || most_lines < 250 || early_rows < 10)
             fail("limits not reached");
 
         if (errors == 0)

@@ -121,7 +121,6 @@ integer pick_percent = 70;
 integer gap = 0;
 integer spaced_mode = 0;
 reg expect_release = 1'b0;
-reg release_pending = 1'b0;
 
 // DRAIN READS
 // drain_read_next is driven a cycle ahead, read_now is the pair the drain reads in this cycle.
@@ -354,16 +353,20 @@ task automatic check_edge;
             end
         end
 
-        // release seen this cycle happened at the last edge
+        // A release seen this cycle clears its buffer at the coming edge, and the count follows at
+        // that edge.
+        if (lines_released !== lines_done[8:0]) begin
+            $display("ERROR cycle %0d: %0d lines released, expected %0d", cycle, lines_released, lines_done);
+            errors = errors + 1;
+        end
         if (release_valid !== expect_release) begin
             $display("ERROR cycle %0d: release %b, expected %b", cycle, release_valid, expect_release);
             errors = errors + 1;
         end
         if (release_valid === 1'b1) begin
             buffer = lines_done % LINE_BUFFERS;
-            if (release_buffer !== buffer[2:0] || lines_released !== lines_done[8:0] + 9'd1) begin
-                $display("ERROR cycle %0d: release of buffer %0d count %0d, expected buffer %0d count %0d", cycle,
-                         release_buffer, lines_released, buffer, lines_done + 1);
+            if (release_buffer !== buffer[2:0]) begin
+                $display("ERROR cycle %0d: release of buffer %0d, expected buffer %0d", cycle, release_buffer, buffer);
                 errors = errors + 1;
             end
             for (position = 0; position < 16; position = position + 1) begin
@@ -390,10 +393,9 @@ task automatic check_edge;
             end
         end
 
-        // The release at the coming edge was decided at the last one, from the head line or, after a
-        // release, from the line behind it.
-        expect_release = release_pending;
-        release_pending = release_pending ? line_releasable(lines_done + 1) : line_releasable(lines_done);
+        // The release of the next cycle is decided at the coming edge, from the oldest line not yet
+        // released. That is the line behind a line released in this cycle.
+        expect_release = line_releasable(lines_done);
     end
 endtask
 
