@@ -169,6 +169,16 @@ each run is named by its commit.
      - 
      - 
      - bench 16 of 16, 10.38 cycles a warp, stream 17.81
+   * - B3
+     - ``1d8da87``
+     - ``signoff run --only lock,design,bench`` with the clock gate enables from flops and the warp rate changes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench 16 of 16, 9.95 cycles a warp, stream 17.81
    * - M2
      - ``794237f``
      - ``signoff run --only lock,design,bench,coverage,mutants``

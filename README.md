@@ -23,7 +23,7 @@ gate-level and equivalence figures from the whole run W1 on commit `2b6bd15`.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| Warp rate, `+test=throughput` | at most 10 cycles a warp | 10.38 | B2 | open (4% over) |
+| Warp rate, `+test=throughput` | at most 10 cycles a warp | 9.95 (10.38 on the RTL of W4) | B3 | met on RTL |
 | Endless stream, `+test=stream` | shown beside the target | 17.81 cycles a warp | B2 | lane-bound, see specification |
 | Sustained one warp every 10 cycles, `+test=sustained` | passes | passes | W1 | met |
 | Index beat to first staging word | at most 17 cycles | 16 | `make latency` | met |
