@@ -179,6 +179,16 @@ each run is named by its commit.
      - 
      - 
      - bench 16 of 16, 9.95 cycles a warp, stream 17.81
+   * - M3
+     - ``1d8da87``
+     - ``signoff run --only lock,design,bench,coverage,mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - coverage 99.7% lines, 99.7% branches; mutants 27 of 30, 18 of 20 in control, the same five survivors as M2
    * - M2
      - ``794237f``
      - ``signoff run --only lock,design,bench,coverage,mutants``
