@@ -228,6 +228,11 @@ Per bank, the oldest eligible read is picked. So a word for line ``L+1`` takes p
 only once position ``p`` of line ``L`` has been picked, and all picked words of a cycle have
 distinct positions, which is a partial permutation of the network.
 
+Each entry keeps the one-hot bank of its read A, decoded from the slot when the entry is
+written. Read B uses the same vector rotated by one bank. Because entries keep lane order
+within a row, the oldest request of a bank is the lowest requesting lane of the oldest row
+with a request, and the grant needs only the row order and a fixed lane priority.
+
 The pick edge registers the bank reads, the network input valids and destinations, and the
 filled output positions. The buffer and group tags of each filled position follow one edge
 later. They are read from the window with the registered grants, because an entry is written
@@ -380,6 +385,14 @@ built from flops, and the flops keep their value through their D pins:
   select. A load for the request that is not selected writes ``ce`` low.
 - The expander's close backlog is written on the stage 2 clock, with the number of closes as its
   write enable.
+- The entry gates of a bank picker window row open whenever that row is the tail row and either
+  ``window_free`` is at least 8 or ``row_free`` is set (``row_open``). A load without a write
+  changes only fields that are not read. A row is loaded at the edge after the last pick of its
+  entries at the earliest, which is the edge at which the tags of that pick are registered, so
+  the tag lookup still reads the old fields.
+- The bank picker's output gate opens while any read is pending or a read or tag valid is up. In
+  every cycle in which the exact condition would keep it closed, the output registers and their
+  next values are all zero.
 
 Resets
 ~~~~~~

@@ -39,7 +39,6 @@ module kadina_bank_picker #(
     localparam READS = 2 * WINDOW;
     localparam WORDS = 4 * WINDOW;
     localparam READ_BITS = ENTRY_BITS + 1;     // read id = {entry, half}
-    localparam WORD_BITS = ENTRY_BITS + 2;     // word id = {entry, word}
     localparam ROWS = WINDOW / 8;
     localparam ROW_BITS = $clog2(ROWS);
 
@@ -53,14 +52,16 @@ module kadina_bank_picker #(
     reg  [WORDS-1:0]           blocked;        // word 4e+k: an older read at its position is pending
     reg  [READS-1:0]           owned;          // every line the read writes owns its buffer
     reg  [ROW_BITS-1:0]        tail;           // row written next
+    reg  [ROWS-1:0]            row_open;       // tail row, and the window has a free row
     reg  [9*LINE_BUFFERS-1:0]  owner;
     reg  [15:0]                last_valid;     // youngest read per position is pending
-    reg  [16*WORD_BITS-1:0]    last_word;      // youngest word at each position
+    reg  [16*READ_BITS-1:0]    last_read;      // youngest read at each position
     reg  [ROWS*ROWS-1:0]       row_older;      // bit ROWS*r+s: row s was written before row r
     wire [WINDOW*WINDOW-1:0]   older;          // bit WINDOW*e+i: entry i is older than e
 
     // ENTRY FIELDS
-    wire [10*WINDOW-1:0]        entry_slot;
+    wire [8*WINDOW-1:0]         entry_bank;     // one-hot bank of read A
+    wire [7*WINDOW-1:0]         entry_row;
     wire [2*WINDOW-1:0]         entry_size;
     wire [4*WINDOW-1:0]         entry_position;
     wire [9*WINDOW-1:0]         entry_line;
@@ -69,6 +70,25 @@ module kadina_bank_picker #(
     wire [4*WINDOW-1:0]         entry_group_a;
     wire [4*WINDOW-1:0]         entry_group_b;
     wire [WORDS*READ_BITS-1:0]  entry_depend;
+
+    // Flag of the read named by an early index. The index is decoded in two groups, so the
+    // late flag passes a flat AND-OR instead of a tree of multiplexers.
+    function read_flag;
+        input [READS-1:0] flags;
+        input [READ_BITS-1:0] index;
+        integer high;
+        integer low;
+        reg [7:0] low_hit;
+        reg [READS/8-1:0] high_hit;
+        begin
+            for (high = 0; high < READS / 8; high = high + 1) begin
+                for (low = 0; low < 8; low = low + 1)
+                    low_hit[low] = flags[8*high+low] & (index[2:0] == low);
+                high_hit[high] = (|low_hit) & (index[READ_BITS-1:3] == high);
+            end
+            read_flag = |high_hit;
+        end
+    endfunction
 
     // ==================================================================
     // PICK
@@ -95,36 +115,51 @@ module kadina_bank_picker #(
 
     // READ READY
     wire [READS-1:0] read_ready;
-    wire [8*WINDOW-1:0] bank_of_a;     // one-hot bank per entry
+    wire [8*WINDOW-1:0] bank_of_a;
     wire [8*WINDOW-1:0] bank_of_b;
 
     generate
         for (e = 0; e < WINDOW; e = e + 1) begin : read_decode
-            wire [2:0] bank_a = entry_slot[10*e +: 3];
-            wire [2:0] bank_b = bank_a + 3'd1;
-
             assign read_ready[2*e] = pending[2*e] & owned[2*e] & ~blocked[4*e] & ~blocked[4*e+1];
             assign read_ready[2*e+1] = pending[2*e+1] & owned[2*e+1] & ~blocked[4*e+2] & ~blocked[4*e+3];
-            assign bank_of_a[8*e +: 8] = 8'd1 << bank_a;
-            assign bank_of_b[8*e +: 8] = 8'd1 << bank_b;
+            assign bank_of_a[8*e +: 8] = entry_bank[8*e +: 8];
+            assign bank_of_b[8*e +: 8] = {entry_bank[8*e +: 7], entry_bank[8*e+7]};
         end
     endgenerate
 
     // BANK REQUESTS AND OLDEST GRANT
-    // A queued write blocks every read of its bank alike, so it applies after the oldest-first
-    // select, where it arrives last.
+    // Entries keep lane order within a row, so the oldest request of a bank is the lowest
+    // requesting lane of the oldest requesting row. A queued write blocks every read of its
+    // bank alike and joins at the last gate.
     wire [8*WINDOW-1:0] request;       // bit WINDOW*b+e
+    wire [8*ROWS-1:0]   row_request;   // bit ROWS*b+r
+    wire [8*WINDOW-1:0] bank_free;     // no older request and no queued write
     wire [8*WINDOW-1:0] grant;
     wire [7:0]          bank_request;
 
     generate
         for (b = 0; b < 8; b = b + 1) begin : bank_select
-            for (e = 0; e < WINDOW; e = e + 1) begin : entry
+            genvar r;
+            for (e = 0; e < WINDOW; e = e + 1) begin : entry_request
                 assign request[WINDOW*b+e] = (read_ready[2*e] & bank_of_a[8*e+b]) | (read_ready[2*e+1] & bank_of_b[8*e+b]);
-                assign grant[WINDOW*b+e] = ~bank_write_valid[b] & request[WINDOW*b+e]
-                                         & ~|(request[WINDOW*b +: WINDOW] & older[WINDOW*e +: WINDOW]);
             end
-            assign bank_request[b] = ~bank_write_valid[b] & |request[WINDOW*b +: WINDOW];
+
+            for (r = 0; r < ROWS; r = r + 1) begin : row_any
+                assign row_request[ROWS*b+r] = |request[WINDOW*b+8*r +: 8];
+            end
+
+            for (e = 0; e < WINDOW; e = e + 1) begin : entry
+                localparam integer ROW = e / 8;
+                localparam integer LANE = e % 8;
+                localparam [7:0] LOWER = (8'd1 << LANE) - 8'd1;
+                wire lane_ahead = |(request[WINDOW*b+8*ROW +: 8] & LOWER);
+                wire row_ahead = |(row_request[ROWS*b +: ROWS] & row_older[ROWS*ROW +: ROWS]);
+
+                assign bank_free[WINDOW*b+e] = ~(bank_write_valid[b] | lane_ahead | row_ahead);
+                assign grant[WINDOW*b+e] = request[WINDOW*b+e] & bank_free[WINDOW*b+e];
+            end
+
+            assign bank_request[b] = ~bank_write_valid[b] & |row_request[ROWS*b +: ROWS];
         end
     endgenerate
 
@@ -133,16 +168,18 @@ module kadina_bank_picker #(
 
     generate
         for (e = 0; e < WINDOW; e = e + 1) begin : read_grant_decode
-            wire [7:0] column;
+            wire [7:0] free;
             for (b = 0; b < 8; b = b + 1) begin : bank
-                assign column[b] = grant[WINDOW*b+e];
+                assign free[b] = bank_free[WINDOW*b+e];
             end
-            assign read_grant[2*e] = |(column & bank_of_a[8*e +: 8]);
-            assign read_grant[2*e+1] = |(column & bank_of_b[8*e +: 8]);
+            assign read_grant[2*e] = read_ready[2*e] & |(free & bank_of_a[8*e +: 8]);
+            assign read_grant[2*e+1] = read_ready[2*e+1] & |(free & bank_of_b[8*e +: 8]);
         end
     endgenerate
 
     // BANK SIDE RESULT
+    // Every field is gathered by a reduction over the entries, so that each bit is a
+    // balanced AND-OR and not a chain through the entries.
     reg [63:0] read_row_next;
     reg [15:0] in_valid_next;
     reg [63:0] in_dest_next;
@@ -150,22 +187,28 @@ module kadina_bank_picker #(
     always @* begin : bank_result
         integer n;
         integer j;
-        read_row_next = 64'd0;
-        in_valid_next = 16'd0;
-        in_dest_next = 64'd0;
+        integer t;
+        reg [WINDOW-1:0] take;
+        reg [WINDOW-1:0] field;
         for (n = 0; n < 8; n = n + 1) begin
-            for (j = 0; j < WINDOW; j = j + 1) begin
-                if (grant[WINDOW*n+j]) begin
-                    if (bank_of_a[8*j+n]) begin
-                        read_row_next[8*n +: 8] = read_row_next[8*n +: 8] | {1'b0, entry_slot[10*j+3 +: 7]};
-                        in_valid_next[2*n +: 2] = in_valid_next[2*n +: 2] | word_present[4*j +: 2];
-                        in_dest_next[8*n +: 8] = in_dest_next[8*n +: 8] | word_position[16*j +: 8];
-                    end else begin
-                        read_row_next[8*n +: 8] = read_row_next[8*n +: 8] | {1'b1, entry_slot[10*j+3 +: 7]};
-                        in_valid_next[2*n +: 2] = in_valid_next[2*n +: 2] | word_present[4*j+2 +: 2];
-                        in_dest_next[8*n +: 8] = in_dest_next[8*n +: 8] | word_position[16*j+8 +: 8];
-                    end
-                end
+            take = grant[WINDOW*n +: WINDOW];
+            for (j = 0; j < WINDOW; j = j + 1)
+                field[j] = bank_of_b[8*j+n];
+            read_row_next[8*n+7] = |(take & field);
+            for (t = 0; t < 7; t = t + 1) begin
+                for (j = 0; j < WINDOW; j = j + 1)
+                    field[j] = entry_row[7*j+t];
+                read_row_next[8*n+t] = |(take & field);
+            end
+            for (t = 0; t < 2; t = t + 1) begin
+                for (j = 0; j < WINDOW; j = j + 1)
+                    field[j] = bank_of_b[8*j+n] ? word_present[4*j+2+t] : word_present[4*j+t];
+                in_valid_next[2*n+t] = |(take & field);
+            end
+            for (t = 0; t < 8; t = t + 1) begin
+                for (j = 0; j < WINDOW; j = j + 1)
+                    field[j] = bank_of_b[8*j+n] ? word_position[16*j+8+t] : word_position[16*j+t];
+                in_dest_next[8*n+t] = |(take & field);
             end
         end
     end
@@ -177,13 +220,13 @@ module kadina_bank_picker #(
 
     always @* begin : position_result
         integer q;
-        integer k;
-        out_valid_next = 16'd0;
+        integer r;
+        reg [READS-1:0] covers;
         for (q = 0; q < 16; q = q + 1) begin
-            for (k = 0; k < WORDS; k = k + 1) begin
-                if (word_present[k] && word_position[4*k +: 4] == q)
-                    out_valid_next[q] = out_valid_next[q] | read_grant[k/2];
-            end
+            for (r = 0; r < READS; r = r + 1)
+                covers[r] = (word_present[2*r] && word_position[8*r +: 4] == q)
+                        || (word_present[2*r+1] && word_position[8*r+4 +: 4] == q);
+            out_valid_next[q] = |(read_grant & covers);
         end
     end
 
@@ -201,8 +244,8 @@ module kadina_bank_picker #(
     wire [ENTRY_BITS*8-1:0] lane_entry;
 
     generate
-        for (e = 0; e < WINDOW; e = e + 1) begin : entry_row
-            assign written[e] = any_record & (tail == e / 8);
+        for (e = 0; e < WINDOW; e = e + 1) begin : entry_row_select
+            assign written[e] = any_record & row_open[e/8];
         end
 
         for (p = 0; p < 8; p = p + 1) begin : lane_target
@@ -212,110 +255,150 @@ module kadina_bank_picker #(
     endgenerate
 
     // PENDING AFTER THIS EDGE
-    // A predecessor pointer never names an entry written at this edge, so the
-    // blocked updates use pending_kept and stay clear of the entry write path.
+    // A batch arrives only when window_free is at least 8, and the entries still held then
+    // are the youngest ones, so the tail row is free whenever it is open. Every read of an
+    // open row is idle, and its blocked and owned flags are loaded without regard to
+    // record_valid, which arrives late.
     wire [READS-1:0] pending_kept = pending & ~read_grant;
     reg  [READS-1:0] pending_next;
 
     always @* begin : pending_update
         integer n;
-        pending_next = pending_kept;
         for (n = 0; n < WINDOW; n = n + 1) begin
-            if (written[n]) begin
-                pending_next[2*n] = record_valid[n%8];
-                pending_next[2*n+1] = record_valid[n%8] & record_size[2*(n%8)+1];
-            end
+            pending_next[2*n] = pending_kept[2*n] | (row_open[n/8] & record_valid[n%8]);
+            pending_next[2*n+1] = pending_kept[2*n+1] | (row_open[n/8] & record_valid[n%8] & record_size[2*(n%8)+1]);
         end
     end
 
     // LANE COVERAGE
     reg [16*8-1:0] lane_cover;         // positions written by each lane
-    reg [16*8-1:0] earlier_cover;      // positions written by lower lanes
+    reg [16*8-1:0] lane_half;          // the word at each position is in read B
 
     always @* begin : coverage
         integer j;
-        integer k;
         integer q;
-        reg [4:0] lane_sum;
-        lane_cover = {16*8{1'b0}};
+        reg [3:0] offset;
         for (j = 0; j < 8; j = j + 1) begin
-            for (k = 0; k < 4; k = k + 1) begin
-                lane_sum = {1'b0, record_position[4*j +: 4]} + k;
-                for (q = 0; q < 16; q = q + 1) begin
-                    if (record_valid[j] && record_size[2*j +: 2] >= k && lane_sum[3:0] == q)
-                        lane_cover[16*j+q] = 1'b1;
-                end
+            for (q = 0; q < 16; q = q + 1) begin
+                offset = q - record_position[4*j +: 4];
+                lane_cover[16*j+q] = record_valid[j] & (offset[3:2] == 2'b00) & (offset[1:0] <= record_size[2*j +: 2]);
+                lane_half[16*j+q] = offset[1];
             end
         end
-        earlier_cover[15:0] = 16'd0;
-        for (j = 1; j < 8; j = j + 1)
-            earlier_cover[16*j +: 16] = earlier_cover[16*(j-1) +: 16] | lane_cover[16*(j-1) +: 16];
+    end
+
+    // YOUNGEST LANE PER POSITION
+    // A parallel prefix over the lanes (three levels) finds the youngest lane up to each
+    // lane that writes a position, and whether its word is in read B. record_valid is late,
+    // so it must not pass a chain through all eight lanes.
+    reg [16*8-1:0] found;              // bit 16*j+q: a lane up to j writes position q
+    reg [4*16*8-1:0] youngest;         // {lane, half} of that lane's word
+
+    always @* begin : lane_prefix
+        integer level;
+        integer j;
+        integer q;
+        integer prior;
+        reg [16*8-1:0] found_step;
+        reg [4*16*8-1:0] youngest_step;
+        found = lane_cover;
+        for (j = 0; j < 8; j = j + 1)
+            for (q = 0; q < 16; q = q + 1)
+                youngest[4*(16*j+q) +: 4] = {j[2:0], lane_half[16*j+q]};
+        for (level = 0; level < 3; level = level + 1) begin
+            found_step = found;
+            youngest_step = youngest;
+            for (j = 0; j < 8; j = j + 1) begin
+                if (j & (1 << level)) begin
+                    prior = ((j >> level) << level) - 1;
+                    for (q = 0; q < 16; q = q + 1) begin
+                        found_step[16*j+q] = found[16*j+q] | found[16*prior+q];
+                        youngest_step[4*(16*j+q) +: 4] = found[16*j+q] ? youngest[4*(16*j+q) +: 4]
+                                                                      : youngest[4*(16*prior+q) +: 4];
+                    end
+                end
+            end
+            found = found_step;
+            youngest = youngest_step;
+        end
     end
 
     // POSITION CHAINS
-    // A new word waits on the youngest read that covers its position, from a
-    // lower lane of this batch or from the last table. The last table term is
-    // resolved against this cycle's grants, so a read picked now never blocks.
-    // The youngest word is picked now only if it heads its position, so the
-    // late term is the filled-position vector and not a select by the pointer.
+    // A new word waits on the youngest read that covers its position, from a lower lane of
+    // this batch or from the last table. The last table term is resolved against this
+    // cycle's grants, so a read picked now never blocks. Each new word selects its last
+    // table read from registers and tests that read's grant itself, so the late grant
+    // passes no position select.
+    wire [15:0] last_held;             // youngest read per position was pending before this edge
     wire [15:0] last_blocks;
-    reg  [16*WORD_BITS-1:0] chain_word;
+    wire [15:0] batch_cover = found[16*7 +: 16];
+    reg  [16*READ_BITS-1:0] last_read_next;
     reg  [31:0] lane_blocked;
     reg  [32*READ_BITS-1:0] lane_depend;
-    wire [15:0] batch_cover = earlier_cover[16*7 +: 16] | lane_cover[16*7 +: 16];
 
     generate
         for (p = 0; p < 16; p = p + 1) begin : last_check
-            wire [WORD_BITS-1:0] word = last_word[WORD_BITS*p +: WORD_BITS];
-            wire heads = ~blocked[word];
-            assign last_blocks[p] = last_valid[p] & pending[word[WORD_BITS-1:1]] & ~(out_valid_next[p] & heads);
+            wire [READ_BITS-1:0] read = last_read[READ_BITS*p +: READ_BITS];
+            assign last_held[p] = last_valid[p] & read_flag(pending, read);
+            assign last_blocks[p] = last_held[p] & ~read_flag(read_grant, read);
         end
     endgenerate
 
-    // The positions are selected one-hot and merged by OR, so the late last_blocks
-    // pass a flat AND-OR rather than a chain of 16 priority selects.
     always @* begin : chains
         integer j;
         integer k;
         integer q;
-        reg [3:0] lane_sum;
+        integer t;
+        reg [15:0] earlier;
         reg [15:0] select;
-        reg [WORD_BITS-1:0] depend;
-        chain_word = last_word;
-        lane_blocked = 32'd0;
-        lane_depend = {32*READ_BITS{1'b0}};
+        reg [15:0] column;
+        reg [3:0] lane_sum;
+        reg [3:0] batch_word;
+        reg [READ_BITS-1:0] last_pointer;
+        for (q = 0; q < 16; q = q + 1)
+            last_read_next[READ_BITS*q +: READ_BITS] = batch_cover[q] ? {tail, youngest[4*(16*7+q) +: 4]}
+                                                                      : last_read[READ_BITS*q +: READ_BITS];
         for (j = 0; j < 8; j = j + 1) begin
+            if (j == 0)
+                earlier = 16'd0;
+            else
+                earlier = found[16*(j-1) +: 16];
             for (k = 0; k < 4; k = k + 1) begin
                 lane_sum = record_position[4*j +: 4] + k;
                 select = 16'd1 << lane_sum;
-                depend = {WORD_BITS{1'b0}};
-                for (q = 0; q < 16; q = q + 1) begin
-                    if (select[q])
-                        depend = depend | chain_word[WORD_BITS*q +: WORD_BITS];
+                for (t = 0; t < READ_BITS; t = t + 1) begin
+                    for (q = 0; q < 16; q = q + 1)
+                        column[q] = last_read[READ_BITS*q+t];
+                    last_pointer[t] = |(select & column);
                 end
-                lane_blocked[4*j+k] = (record_size[2*j +: 2] >= k) & |(select & (earlier_cover[16*j +: 16] | last_blocks));
-                lane_depend[READ_BITS*(4*j+k) +: READ_BITS] = depend[WORD_BITS-1:1];
-            end
-            for (k = 0; k < 4; k = k + 1) begin
-                lane_sum = record_position[4*j +: 4] + k;
-                for (q = 0; q < 16; q = q + 1) begin
-                    if (record_valid[j] && record_size[2*j +: 2] >= k && lane_sum == q)
-                        chain_word[WORD_BITS*q +: WORD_BITS] = {lane_entry[ENTRY_BITS*j +: ENTRY_BITS], k[1:0]};
+                for (t = 0; t < 4; t = t + 1) begin
+                    for (q = 0; q < 16; q = q + 1) begin
+                        if (j == 0)
+                            column[q] = 1'b0;
+                        else
+                            column[q] = youngest[4*(16*(j-1)+q)+t];
+                    end
+                    batch_word[t] = |(select & column);
                 end
+                lane_blocked[4*j+k] = (record_size[2*j +: 2] >= k)
+                                    & (|(select & earlier) | (|(select & last_held) & ~read_flag(read_grant, last_pointer)));
+                lane_depend[READ_BITS*(4*j+k) +: READ_BITS] = |(select & earlier) ? {tail, batch_word} : last_pointer;
             end
         end
     end
 
     // BLOCKED AFTER THIS EDGE
+    // A blocked word of a pending read always has its predecessor pending, so only the
+    // predecessor's grant is tested. Words of idle reads may keep a stale flag.
     reg [WORDS-1:0] blocked_next;
 
     always @* begin : blocked_update
         integer n;
-        for (n = 0; n < WORDS; n = n + 1)
-            blocked_next[n] = blocked[n] & pending_kept[entry_depend[READ_BITS*n +: READ_BITS]];
-        for (n = 0; n < WINDOW; n = n + 1) begin
-            if (written[n])
-                blocked_next[4*n +: 4] = lane_blocked[4*(n%8) +: 4];
+        for (n = 0; n < WORDS; n = n + 1) begin
+            if (row_open[n/32])
+                blocked_next[n] = lane_blocked[n%32];
+            else
+                blocked_next[n] = blocked[n] & ~read_flag(read_grant, entry_depend[READ_BITS*n +: READ_BITS]);
         end
     end
 
@@ -424,16 +507,21 @@ module kadina_bank_picker #(
     end
 
     wire [COUNT_BITS-1:0] free_after_pass = window_free + pass_count;
+    wire [COUNT_BITS-1:0] free_next = free_after_pass - new_count;
 
     // ==================================================================
     // REGISTERS
     // ==================================================================
 
     // ENTRY STORAGE
+    // The entry gate opens on row_open, a registered superset of the write. An open row
+    // holds no entry, so a load without a write is harmless, and the fields of a picked
+    // entry stay in place for the tag lookup one edge later.
     generate
         for (e = 0; e < WINDOW; e = e + 1) begin : entry
             wire entry_clk;
-            reg [9:0] slot;
+            reg [7:0] bank;
+            reg [6:0] row;
             reg [1:0] size;
             reg [3:0] position;
             reg [8:0] line;
@@ -446,13 +534,14 @@ module kadina_bank_picker #(
 
             kadina_clock_gate entry_gate (
                 .clk         (clk),
-                .enable      (written[e] | rst),
+                .enable      (row_open[e/8] | rst),
                 .test_enable (test_enable),
                 .gated_clk   (entry_clk)
             );
 
             always @(posedge entry_clk) begin
-                slot <= record_slot[10*LANE +: 10];
+                bank <= 8'd1 << record_slot[10*LANE +: 3];
+                row <= record_slot[10*LANE+3 +: 7];
                 size <= record_size[2*LANE +: 2];
                 position <= record_position[4*LANE +: 4];
                 line <= record_line[9*LANE +: 9];
@@ -463,7 +552,8 @@ module kadina_bank_picker #(
                 depend <= lane_depend[4*READ_BITS*LANE +: 4*READ_BITS];
             end
 
-            assign entry_slot[10*e +: 10] = slot;
+            assign entry_bank[8*e +: 8] = bank;
+            assign entry_row[7*e +: 7] = row;
             assign entry_size[2*e +: 2] = size;
             assign entry_position[4*e +: 4] = position;
             assign entry_line[9*e +: 9] = line;
@@ -486,6 +576,7 @@ module kadina_bank_picker #(
     );
 
     wire [ROW_BITS-1:0] tail_next = (tail == ROWS - 1) ? {ROW_BITS{1'b0}} : tail + 1'b1;
+    wire [ROW_BITS-1:0] tail_after = any_record ? tail_next : tail;
 
     // ROW FREE AFTER THIS EDGE
     // The next row to be written is empty, or it is the oldest row and each of its banks holds at most
@@ -510,7 +601,6 @@ module kadina_bank_picker #(
         end
     endgenerate
 
-    wire [ROW_BITS-1:0] tail_after = any_record ? tail_next : tail;
     wire row_free_next = row_clears[tail_after] & ~|(row_banks[8*tail_after +: 8] & bank_write_valid)
                        & ~(any_record & (tail_next == tail));
 
@@ -521,6 +611,7 @@ module kadina_bank_picker #(
             pending <= {READS{1'b0}};
             blocked <= {WORDS{1'b0}};
             tail <= {ROW_BITS{1'b0}};
+            row_open <= {{ROWS-1{1'b0}}, 1'b1};
             window_free <= WINDOW;
             row_free <= 1'b1;
             last_valid <= 16'd0;
@@ -530,16 +621,17 @@ module kadina_bank_picker #(
             entry_valid <= written | (entry_valid & ~passed);
             pending <= pending_next;
             blocked <= blocked_next;
-            if (any_record)
-                tail <= tail_next;
-            window_free <= free_after_pass - new_count;
+            tail <= tail_after;
+            for (n = 0; n < ROWS; n = n + 1)
+                row_open[n] <= (tail_after == n) && ((free_next >= 8) || row_free_next);
+            window_free <= free_next;
             row_free <= row_free_next;
             last_valid <= batch_cover | last_blocks;
             for (n = 0; n < LINE_BUFFERS; n = n + 1) begin
                 owner[9*n +: 9] <= owner_next[9*n +: 9];
             end
         end
-        last_word <= chain_word;
+        last_read <= last_read_next;
     end
 
     // OWNED FLAGS
@@ -552,7 +644,7 @@ module kadina_bank_picker #(
             second = owns(owner_next, entry_next_buffer[3*n +: 3], entry_line[9*n +: 9] + 9'd1);
             owned[2*n] <= read_owns(1'b0, entry_position[4*n +: 4], entry_size[2*n +: 2], first, second);
             owned[2*n+1] <= read_owns(1'b1, entry_position[4*n +: 4], entry_size[2*n +: 2], first, second);
-            if (written[n])
+            if (row_open[n/8])
                 owned[2*n +: 2] <= lane_owned[2*(n%8) +: 2];
         end
     end
@@ -589,11 +681,14 @@ module kadina_bank_picker #(
     endgenerate
 
     // OUTPUT REGISTERS
+    // The gate opens on any pending read, a registered superset of a bank request. While
+    // no read is pending and no valid is up, every output register and its next value are
+    // zero, so the extra loads change nothing.
     wire output_clk;
 
     kadina_clock_gate output_gate (
         .clk         (clk),
-        .enable      (rst | (|bank_request) | (|read_valid) | (|tag_valid)),
+        .enable      (rst | (|pending) | (|read_valid) | (|tag_valid)),
         .test_enable (test_enable),
         .gated_clk   (output_clk)
     );
@@ -627,6 +722,9 @@ module kadina_bank_picker #(
         integer j;
         integer h;
         integer q;
+        integer t;
+        reg [WINDOW-1:0] take;
+        reg [WINDOW-1:0] field;
         reg [3:0] position;
         reg [2:0] buffer;
         reg [2:0] next_buffer;
@@ -634,36 +732,51 @@ module kadina_bank_picker #(
         reg [3:0] group_b;
         reg [4:0] sum;
         reg [2:0] row_fill;
-        reg [3:0] destination;
-        tag_valid_next = 16'd0;
-        out_buffer_next = 48'd0;
-        out_group_next = 64'd0;
+        reg [15:0] hit;
+        reg [15:0] column;
+        reg [3*16-1:0] word_buffer;    // per bank word 2n+h
+        reg [4*16-1:0] word_group;
         for (n = 0; n < 8; n = n + 1) begin
-            position = 4'd0;
-            buffer = 3'd0;
-            next_buffer = 3'd0;
-            group_a = 4'd0;
-            group_b = 4'd0;
-            for (j = 0; j < WINDOW; j = j + 1) begin
-                if (picked[WINDOW*n+j]) begin
-                    position = position | entry_position[4*j +: 4];
-                    buffer = buffer | entry_buffer[3*j +: 3];
-                    next_buffer = next_buffer | entry_next_buffer[3*j +: 3];
-                    group_a = group_a | entry_group_a[4*j +: 4];
-                    group_b = group_b | entry_group_b[4*j +: 4];
-                end
+            take = picked[WINDOW*n +: WINDOW];
+            for (t = 0; t < 4; t = t + 1) begin
+                for (j = 0; j < WINDOW; j = j + 1)
+                    field[j] = entry_position[4*j+t];
+                position[t] = |(take & field);
+                for (j = 0; j < WINDOW; j = j + 1)
+                    field[j] = entry_group_a[4*j+t];
+                group_a[t] = |(take & field);
+                for (j = 0; j < WINDOW; j = j + 1)
+                    field[j] = entry_group_b[4*j+t];
+                group_b[t] = |(take & field);
+            end
+            for (t = 0; t < 3; t = t + 1) begin
+                for (j = 0; j < WINDOW; j = j + 1)
+                    field[j] = entry_buffer[3*j+t];
+                buffer[t] = |(take & field);
+                for (j = 0; j < WINDOW; j = j + 1)
+                    field[j] = entry_next_buffer[3*j+t];
+                next_buffer[t] = |(take & field);
             end
             for (h = 0; h < 2; h = h + 1) begin
                 sum = {1'b0, position} + {2'b00, read_row[8*n+7], h[0]};
                 row_fill = {1'b0, position[1:0]} + {read_row[8*n+7], h[0]};
-                destination = in_dest[8*n+4*h +: 4];
-                for (q = 0; q < 16; q = q + 1) begin
-                    if (in_valid[2*n+h] && destination == q) begin
-                        tag_valid_next[q] = 1'b1;
-                        out_buffer_next[3*q +: 3] = out_buffer_next[3*q +: 3] | (sum[4] ? next_buffer : buffer);
-                        out_group_next[4*q +: 4] = out_group_next[4*q +: 4] | (row_fill[2] ? group_b : group_a);
-                    end
-                end
+                word_buffer[3*(2*n+h) +: 3] = sum[4] ? next_buffer : buffer;
+                word_group[4*(2*n+h) +: 4] = row_fill[2] ? group_b : group_a;
+            end
+        end
+        for (q = 0; q < 16; q = q + 1) begin
+            for (j = 0; j < 16; j = j + 1)
+                hit[j] = in_valid[j] && in_dest[4*j +: 4] == q;
+            tag_valid_next[q] = |hit;
+            for (t = 0; t < 3; t = t + 1) begin
+                for (j = 0; j < 16; j = j + 1)
+                    column[j] = word_buffer[3*j+t];
+                out_buffer_next[3*q+t] = |(hit & column);
+            end
+            for (t = 0; t < 4; t = t + 1) begin
+                for (j = 0; j < 16; j = j + 1)
+                    column[j] = word_group[4*j+t];
+                out_group_next[4*q+t] = |(hit & column);
             end
         end
     end

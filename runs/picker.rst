@@ -70,3 +70,194 @@ The hierarchical synthesis of the full design with the step 4 picker gives 143,2
 which 578 are buffers, and 28,624 flops (142,686 logic cells against the limit of 150,000).
 The earlier synthesis of run S2 gave 196,769 cells (177,146 without buffers). The buffer count
 fell from 17,690 because ABC's buffering pass is no longer run.
+
+Run Q1: pick loop reworked, judged at placement
+-----------------------------------------------
+Run Q1 places the reworked picker on the whole chip with the flow of run W3 (``make place
+THREADS=4``, setup repair at placement), on the RTL of W3 with only the picker changed. The
+baseline is run W3. The per-class figures come from a per-register slack script run on both
+placed databases.
+
+Causes and fixes
+~~~~~~~~~~~~~~~~
+
+* The bank of each read was decoded from the stored slot in front of every request. Each entry
+  now holds the one-hot bank of read A, decoded when it is written. Read B takes the same
+  vector rotated by one bank.
+* The oldest-first grant used the full entry age matrix. Entries keep lane order within a row,
+  so a bank now grants the lowest requesting lane of the oldest row with a request. A read's
+  grant is its ready flag and the free flag of its own bank.
+* The blocked update selected ``pending_kept`` by the predecessor pointer. A blocked word of a
+  pending read always has its predecessor pending, so only the predecessor's grant is tested,
+  through a two-group one-hot select with the registered pointer. New words select their last
+  table read from registers and test its grant directly, instead of passing the grant through
+  a position select.
+* The lane chain of the position update (eight lanes in series after the late
+  ``record_valid``) became a three-level parallel prefix.
+* Several fields were merged by an OR chain through all 24 entries (``read_row``, the tags),
+  seen as twelve AO221 cells in series at W3. They are now reductions over a vector.
+* Entry gates open on ``row_open`` (tail row, and ``window_free`` at least 8), a registered
+  superset of the write. The output gate opens on any pending read or any valid up. The control
+  flags of an open row (``pending``, ``blocked``, ``owned``) are loaded under ``row_open``
+  instead of the late write.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - W3
+     - New
+   * - placed WNS, clk_core (ps)
+     - -86.5
+     - -18.3
+   * - placed TNS (ps)
+     - -32,390.6
+     - -1,470.6
+   * - synthesized cells (without buffers)
+     - 144,565 (143,987)
+     - 142,196 (141,618)
+   * - flops
+     - 29,178
+     - 29,285
+   * - placed instances
+     - 169,384
+     - 163,780
+   * - utilization
+     - 0.484
+     - 0.481
+   * - synthesis time (s)
+     - 560
+     - 1,527
+
+Worst placed slack per picker class (ps, after setup repair at placement, ideal clocks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - W3
+     - New
+     - Change
+   * - ``blocked`` D
+     - -86.5
+     - -18.3
+     - +68
+   * - ``entry[].depend`` D
+     - -82.1
+     - -8.9
+     - +73
+   * - ``out_buffer`` D
+     - -73.1
+     - +71.2
+     - +144
+   * - ``out_group`` D
+     - -59.8
+     - +106.1
+     - +166
+   * - ``last_valid`` D
+     - -45.0
+     - -12.3
+     - +33
+   * - ``owned`` D
+     - -26.7
+     - +1.6
+     - +28
+   * - ``read_row`` D
+     - -2.7
+     - +6.4
+     - +9
+   * - ``in_dest`` D
+     - +27.0
+     - -8.2
+     - -35
+   * - ``out_valid`` D
+     - +87.2
+     - -12.9
+     - -100
+   * - ``entry[].entry_gate`` ENA
+     - +49.5
+     - +438.3
+     - +389
+   * - ``output_gate`` ENA
+     - +270.3
+     - +396.3
+     - +126
+
+The worst 20 endpoints of W3 were 17 picker endpoints (``blocked``, ``depend``), the expander's
+``idx_ready`` (-85.0) and two staging writer ``row_select`` bits (-84.3). In the new run they are
+18 ``blocked`` bits, one ``out_valid`` bit and one ``row_select`` bit (-14.2), and 40 endpoints
+fail in all.
+
+The placed figures come after setup repair, which stops near zero on every class it works on,
+so a class that was met at W3 can end lower (``in_dest``, ``out_valid``). The new worst path
+reaches the read grant at about 585 ps, buffers it to 33 loads by 703 ps, and spends the rest in
+the predecessor select. ``in_dest`` ends in three OR5 cells in series, so ABC still builds a
+chain from the vector reduction.
+
+Scan stage
+~~~~~~~~~~
+
+We ran the scan stage on the placed database (``make scan THREADS=4``, 361 s against 1,571 s
+at W3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - W3
+     - New
+   * - functional WNS after scan (ps)
+     - -65.9
+     - -0.8
+   * - functional TNS after scan (ps)
+     - -5,481.1
+     - -1.1
+   * - hold WNS (ps)
+     - -7.6
+     - -7.7
+   * - chain lengths
+     - 15 of 1,939 or 1,940, one of 83
+     - 15 of 1,946 or 1,947, one of 83
+
+Two ``blocked`` bits fail after scan (-0.8 and -0.3 ps). No clock tree was built for the new
+RTL.
+
+Checks
+~~~~~~
+
+* ``tests/unit/run.sh kadina_bank_picker``: UNIT PASS, 58,320 records, 23,881 edges,
+  199,251 bank vector checks. The bench now checks the registered bank vector and row against
+  the slot of every held record, and ``row_open`` against the tail row and ``window_free``.
+* Broken copy (bank vector decoded from two slot bits): UNIT FAIL with
+  789,776 errors.
+* A lockstep bench (not committed), the new picker against the W3 picker on the unit
+  stimulus, every port compared at every edge: 0 mismatches in 23,881 edges (WINDOW 16,
+  LINE_BUFFERS 6) and in 19,083 edges (WINDOW 24, LINE_BUFFERS 8).
+* Chip bench (``signoff run ... --only lock,design,bench``): design 14
+  of 14, bench 16 of 16, cycles_per_warp 10.38, streamed_cycles_per_warp 17.81. The ``lock`` item was not applicable,
+  because the checkout had no locked limits beside it.
+
+Open points
+~~~~~~~~~~~
+
+* The goal of 100 ps on every class is met for the tags and both gate enables only. ``blocked``
+  gained 68 ps and ``depend`` 73 ps, and ``in_dest`` and ``out_valid`` lost slack.
+* Clock gate enables were not timed after a clock tree. From the W3 shift between placement and
+  the tree (about 180 ps at the entry gates and 330 ps at the output gate) the margins would
+  be about +260 and +60 ps, which is an estimate only.
+* Synthesis takes 1,527 s against 560 s (1,393 s against 312 s of CPU time), mostly in
+  ``hierarchy`` and ``read_verilog`` on the picker's selects, which are written as functions
+  inside loops. The machine carried other heavy jobs during this run.
+
+Merged with the warp rate change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The warp rate change (``row_free``) was written against the old picker. Merged into the new one,
+every bench run deadlocked, because ``row_open`` opened a row only from ``window_free``, one edge
+after ``row_free`` let the expander send the row. ``row_open`` now also follows ``row_free``, and
+the unit bench checks that ``row_free`` is set only with no read of the tail row pending (a copy
+without the one-read-per-bank test fails it at edge 6). On the merged RTL the unit bench passes,
+the chip bench passes 16 of 16 with 9.95 cycles a warp, and the merged picker has not been placed.

@@ -189,6 +189,16 @@ each run is named by its commit.
      - 
      - 
      - coverage 99.7% lines, 99.7% branches; mutants 27 of 30, 18 of 20 in control, the same five survivors as M2
+   * - Q1
+     - ``794237f`` with the reworked picker
+     - timing-driven placement with repair, scan stage
+     - -18.3 (scan -0.8)
+     - -1,471 (scan -1.1)
+     - 
+     - 
+     - 
+     - 
+     - Bank picker (run Q1)
    * - M2
      - ``794237f``
      - ``signoff run --only lock,design,bench,coverage,mutants``

@@ -602,6 +602,36 @@ task drive_records;
     end
 endtask
 
+// STRUCTURE CHECK
+// The registered bank vector of every held record with a pending read must match its slot.
+// row_open names exactly the tail row while the window has a free row or row_free is set,
+// and row_free is set only when no read of the tail row is still pending.
+
+integer bank_checks = 0;
+
+task check_structure;
+    integer record;
+    integer entry;
+    integer row;
+    begin
+        for (record = passed; record < written; record = record + 1) begin
+            entry = record % WINDOW;
+            if (in_window(record) && !rec_idle[record % RING] && |picker.pending[2*entry +: 2]) begin
+                bank_checks = bank_checks + 1;
+                if (picker.entry_bank[8*entry +: 8] !== (8'd1 << (rec_slot[record % RING] % 8)))
+                    fail("registered bank vector does not match the slot");
+                if (picker.entry_row[7*entry +: 7] !== rec_slot[record % RING] / 8)
+                    fail("registered bank row does not match the slot");
+            end
+        end
+        for (row = 0; row < WINDOW / 8; row = row + 1)
+            if (picker.row_open[row] !== (picker.tail == row && (window_free >= 8 || picker.row_free)))
+                fail("row_open differs from the tail row with a free row");
+        if (picker.row_free && |((picker.pending >> (16 * picker.tail)) & 16'hffff))
+            fail("row_free set while a read of the tail row is pending");
+    end
+endtask
+
 // ONE CYCLE
 
 task cycle;
@@ -610,6 +640,7 @@ task cycle;
         edge_count = edge_count + 1;
         @(negedge clk);
         check_outputs;
+        check_structure;
         apply_edge;
         drive_busy;
         drive_release;
@@ -731,6 +762,9 @@ initial begin
 
     if (next_release < 600)
         fail("line sequence did not wrap");
+    if (bank_checks == 0)
+        fail("no bank vector was checked");
+    $display("bank vectors checked: %0d", bank_checks);
     if (errors == 0) begin
         $display("UNIT PASS kadina_bank_picker: %0d records, %0d edges", written, edge_count);
     end else begin
