@@ -69,3 +69,12 @@ threads. Its cause is not known.
 The detailed route was started again from the globally routed database (``DETAILED_ONLY=1``)
 with eight threads, and a 24 GB swap file was added to the machine so that the router can pass
 the 47 GB of memory.
+
+The second start read the guides from the globally routed database and reached the end of the
+first iteration after about two hours with eight threads (9.4 GB less after pin access than the
+first start, 47.6 GB at the most, about 8 GB of it in swap). It ended the iteration with 83,412
+violations. ``DROUTE_END_ITER=1`` did not stop the router there. It went on into its second iteration
+(iteration 1, at 10% after 16 minutes), so the router's end iteration is not a count of
+iterations, and the value that stops it after the first was not tried. When this was written no
+routed database existed yet, so the sign-off run of W4 in both modes has not been made. What was
+not checked: the kinds and places of the violations after the first iteration.
