@@ -497,3 +497,19 @@ The outline at 48% starting utilization, placed on the bump grid with every bump
 core, is 420.4 by 220.4 um (92,656 um2, 46.2% starting utilization after the snap to the bump
 grid), with nine bump columns and five bump rows, the outermost 10.2 um inside every edge. The
 run records are in ``runs/``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ae7cc16``. The changes that the runs of the full design called for
+are in it: clock gate enables taken from flops (drain, expander, staging wrapper, picker rows),
+the shorter pick loop of the bank picker, and the warp rate changes (``row_free``, the 12-entry
+summary FIFO, the release from the writer's flop). Its synthesis (run W5) gives 144,479 cells, of
+which 579 are buffers, and 29,418 flops. The outline stays 420.4 by 220.4 um (92,656 um2), from
+the 48% starting utilization of the first synthesis.
+
+A later RTL change needs a reason from a report, a review finding or a failing test. Two are
+known. ``drain_valid`` is masked by the core reset at the top, and that path missed setup by
+58 ps before repair after the tree in run W4. Two mutants of the new picker survive the chip
+bench (the predecessor select of ``blocked`` inverted, and a group tag stuck at 0), which calls
+for better tests rather than for an RTL change.

@@ -95,7 +95,12 @@ The same draw on the RTL of ``794237f``, which adds the record lanes' input regi
 caught 27 of 30 and 18 of 20 with the same five survivors, and measured 99.7% of lines and 99.4%
 of branches.
 
-These survived:
+On the frozen RTL of ``ae7cc16`` (reworked picker, enables from flops, warp rate changes) the
+draw caught 26 of 30 (86.7%) and 18 of 20 in control, with 99.8% of lines and 99.7% of branches
+covered (run M4). The picker's new code gives two new survivors in the main draw, listed after
+the table below, and the tag lookup survivor of the earlier draws is no longer drawn.
+
+These survived the earlier draws:
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +122,20 @@ These survived:
    * - The write register term of the ingest busy flag removed (control draw)
      - ``STATUS[0]`` is read while the queue terms are also set. This reading was not confirmed
        by a run.
+
+Survivors new in run M4, both open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - In the picker's predecessor select for ``blocked``, the flag-and-index term inverted
+     - Not analysed by a run. The word is then taken as unblocked a cycle early, and the chip
+       bench checks data and order at the drain port only, where a younger word that lands in
+       its own line buffer still gives the right data. The picker's unit bench checks the
+       oldest-first order, but the mutant draw runs the chip bench, and whether the unit
+       bench catches this mutant was not run.
+   * - The group tag of a word stuck at 0 in the picker's tag lookup
+     - Not analysed by a run.
+
