@@ -269,9 +269,39 @@ each run is named by its commit.
      - 
      - utilization 0.484, 144,565 cells
      - Placement of the full design
+   * - W4
+     - ``46c2db7`` (RTL ``794237f``)
+     - clock tree of the W3 scan database without repair; global route; detailed route in its second iteration at the time of writing
+     - -249.1 tree; -283.7 global route
+     - -38,461 tree; -101,436 global route
+     - -93.9 tree; -145.2 global route (FF -129.7)
+     - 0
+     - 83,412 after the first iteration
+     - 2,277,126 um of global route
+     - Clock tree of the full design, Routing of the full design
+   * - M4
+     - ``ae7cc16``
+     - ``signoff run --only lock,design,bench,coverage,mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - coverage 99.8% lines, 99.7% branches; mutants 26 of 30, 18 of 20 in control, two new picker survivors
+   * - W5
+     - ``ae7cc16`` (RTL freeze)
+     - timing-driven placement with repair
+     - -33.7 placed
+     - -5,397 placed
+     - 
+     - 
+     - 
+     - utilization 0.482, 144,479 cells, 29,418 flops
+     - Placement of the full design
 
-DRC has no figure yet because no run has finished detailed routing. Run W2 is the first with a
-global route (no overflow).
+DRC has no sign-off figure yet because no run has finished detailed routing. The router's own
+count after its first iteration on W4 is 83,412. Runs W2 and W4 routed globally without overflow.
 
 A clean CI run on ``e2ab219`` stopped in synthesis, where ABC's ``buffer -c`` failed with "node
 has no fanout" on the bank picker. The ABC script no longer runs that pass (``7bcbc6a``), because
