@@ -246,3 +246,41 @@ selects) is the limit. A one-cycle lag on these flags would cut the loop but cos
 selects gave no gain in the picker's own synthesis. The placed figure with scan flops in is
 therefore still 5 to 16 ps short of -50 ps, and the two placements differ by 11 ps on the same
 paths.
+
+Run W5: the frozen RTL
+----------------------
+
+Run W5 took the frozen RTL of ``ae7cc16`` (reworked picker, clock gate enables from flops, warp
+rate changes) through synthesis, floorplan, power grid, placement and the scan stage by make,
+with four threads beside the router of W4. Only the scan stage's functional repair followed
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Placed WNS (ps)
+     - Placed TNS (ps)
+     - Scan stage WNS (ps)
+     - Scan stage TNS (ps)
+   * - W3
+     - ``46c2db7``
+     - -86.5
+     - -32,391
+     - -65.9
+     - -5,481
+   * - W5
+     - ``ae7cc16``
+     - -33.7
+     - -5,397
+     - -0.2
+     - -0.4
+
+Synthesis gives 144,479 cells (579 buffers) and 29,418 flops, placement 167,151 instances at
+0.482 utilization. The chains are 15 of 1,955 or 1,956 flops on ``clk_core`` and one of 83 on
+``clk_reg``. The worst placed endpoints are still the picker's ``blocked`` flags (-33.7 ps),
+followed by ``row_open[0]`` (-30.5 ps), which now also takes ``row_free``, and ``depend``. After
+the scan stage the two worst are ``blocked[47]`` (-0.24 ps) and ``row_free`` (-0.19 ps). The
+placement target of -50 ps with scan flops in is met. Not checked in this run: hold, the clock
+tree and routing of the frozen RTL.
