@@ -69,7 +69,11 @@ result and the list of misses are in `runs/signoff_w1.rst` and `signoff/pending`
 - CI runs the flow with placement driven by wire length only and without setup repair, to save
   time; the physical runs use timing-driven placement, the stage's default. `.ci/run` in a clean
   checkout of `b80fc2c` passed all nine steps (the function step 6 minutes, synthesis and
-  placement 31 minutes, `signoff run --early` 3 minutes), still well over the 20 minutes aimed at.
+  placement 31 minutes, `signoff run --early` 3 minutes), still well over the 20 minutes aimed at. On the
+  frozen RTL the steps were run one at a time, not as one clean run: model tests, the eight unit
+  testbenches, the latency probe, the four-state check, the function step (run M4), and
+  synthesis through placement, `signoff run --early` and the floorplan check on the timing-driven
+  placement of run W5; each passed.
 
 ## Documents
 
