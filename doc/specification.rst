@@ -352,11 +352,13 @@ At 16 lanes the block must sustain 6.4 words a cycle, which is one warp of two-w
 (64 words, four lines) every 10 cycles. The eight banks give up to 16 words a cycle and the
 drain gives 8. The cycle model (throughput model note) sets the window (24 records), the line
 buffer count (8) and the queue depth (2). On random slots it gives 8.04 cycles a warp from a
-preloaded buffer and 9.65 in the throughput run. A line buffer comes back to the picker about
-11 cycles after the last pick of its line, so a warp every 9 cycles needs about five lines in
-flight plus the spread of the picks, and eight buffers cover it. The RTL gives 9.95 cycles a warp
-in the throughput run of the testbench (seed 1, 9.37 to 9.87 for seeds 2 to 5). The extra network
-cycle and the drain's registered read issue keep it above the cycle model.
+preloaded buffer and 9.65 in the throughput run. In the model a line buffer comes back to the
+picker about 11 cycles after the last pick of its line, so a warp every 9 cycles needs about five
+lines in flight plus the spread of the picks, and eight buffers cover it. In the RTL the loop is
+13 cycles, and 4 / 10 x 13 = 5.2 lines in flight are still covered. The RTL gives 9.95 cycles a
+warp in the throughput run of the testbench (seed 1, 9.37 to 9.87 for seeds 2 to 5). The extra
+network cycle, the release flop of the staging writer and the drain's registered read issue keep
+it above the cycle model.
 
 The record lanes bring one record a beat each. Two-word records therefore arrive at 4 words
 (2 records) a cycle at most, while the stated rate needs 3.2 records a cycle. This conflict is
