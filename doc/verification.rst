@@ -37,10 +37,13 @@ Bench runs
        both are held, in every window row. Reads of two banks held behind a write stream and
        then picked together. One warp timed from an idle block after two histories that differ
        only in which window entry last held a word at its position, which must drain on the
-       same edge.
+       same edge. A held one-word read and one word of a younger read at the same position of the
+       next line, whose banks free at the same edge, for every lane and word of the younger read
+       and in every window row.
    * - ``+test=registers``
      - Every register, unmapped addresses, the port enable, and counter writes that meet an
-       increment.
+       increment. A lone record taken at 16 successive edges against one ``STATUS`` read must
+       show ``STATUS[0]`` for exactly two adjacent takes, from the take to the bank write.
    * - ``+test=bist``
      - BIST on all twelve macros, ready outputs low while it runs, a start refused during traffic.
    * - ``+test=bist +mem_fault=staging``
@@ -85,57 +88,74 @@ Other checks
 Mutants
 -------
 
-Sign-off's mutant draw (``signoff run --only lock,design,bench,coverage,mutants`` on the RTL and
-bench of the commit that carries this note) caught 27 of 30 mutants over all modules (90%) and
-18 of 20 in control logic (90%). The same run measured 99.7% of lines and 99.4% of branches
-covered. An earlier draw on the same RTL with the previous bench caught 23 of 30. The new
-``corners`` cases and the register timing check of the ``reset`` runs catch four of those
-survivors, each seen to fail on a copy of the RTL with that mutation made by hand.
-The same draw on the RTL of ``794237f``, which adds the record lanes' input register, again
-caught 27 of 30 and 18 of 20 with the same five survivors, and measured 99.7% of lines and 99.4%
-of branches.
+Sign-off's mutant draw (``signoff run --only lock,design,bench,coverage,mutants``) caught 23 of
+30 mutants over all modules with the first bench. The ``corners`` cases and the register timing
+check of the ``reset`` runs were added for four of those survivors, each seen to fail on a copy of
+the RTL with that mutation made by hand, and the draw then caught 27 of 30 (90%) and 18 of 20 in
+control logic (90%), with 99.7% of lines and 99.4% of branches covered. The same draw on the RTL
+of ``794237f``, which adds the record lanes' input register, again caught 27 of 30 and 18 of 20
+with the same five survivors, and measured 99.7% of lines and 99.4% of branches.
 
 On the frozen RTL of ``ae7cc16`` (reworked picker, enables from flops, warp rate changes) the
 draw caught 26 of 30 (86.7%) and 18 of 20 in control, with 99.8% of lines and 99.7% of branches
-covered (run M4). The picker's new code gives two new survivors in the main draw, listed after
-the table below, and the tag lookup survivor of the earlier draws is no longer drawn.
+covered (run M4). The picker's new code gives two new survivors in the main draw, and the tag
+lookup survivor of the earlier draws is no longer drawn.
 
-These survived the earlier draws:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - Why no run catches it
-   * - Clock of the core reset synchronizer's second stage inverted
-     - The core reset releases half a cycle early, but the ports stay closed until the bridge
-       reset synchronizer releases, and every core flop needs only one reset edge.
-   * - A buffer macro's chip enable stuck at 1
-     - The extra reads are never used, because read data is taken only in the cycle after a
-       read. Only power differs.
-   * - Bit 1 of the next line's buffer stuck at 1 in the picker's tag lookup
-     - The mutated gate serves only a bank 7 high-half word at position 4 after a wrap past
-       position 15, and a wrapped word lands at position 0, 1 or 2. The case cannot arise.
-   * - The drain's reset of its beat line counter removed (control draw)
-     - Every run starts the drain from reset values that the random start happens not to disturb.
-       This reading was not confirmed by a run.
-   * - The write register term of the ingest busy flag removed (control draw)
-     - ``STATUS[0]`` is read while the queue terms are also set. This reading was not confirmed
-       by a run.
-
-Survivors new in run M4, both open:
+Run M5 repeated the draw on the same RTL and bench and gave the same figures, 26 of 30 and 18
+of 20 (99.8% of lines, 99.7% of branches), with six survivors. We traced each one to its gate in
+the draw's netlist and looked for a port behaviour that it breaks. Survivors 16, 24 and 95 were
+also made by hand in a scratch copy of the RTL and run. The other three were judged from the RTL
+and from the draw's own runs.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
-     - Why no run catches it
-   * - In the picker's predecessor select for ``blocked``, the flag-and-index term inverted
-     - Not analysed by a run. The word is then taken as unblocked a cycle early, and the chip
-       bench checks data and order at the drain port only, where a younger word that lands in
-       its own line buffer still gives the right data. The picker's unit bench checks the
-       oldest-first order, but the mutant draw runs the chip bench, and whether the unit
-       bench catches this mutant was not run.
-   * - The group tag of a word stuck at 0 in the picker's tag lookup
-     - Not analysed by a run.
+   * - Survivor in M5 (draw)
+     - Finding
+   * - 12 (all): clock of the second stage of ``u_reset_core`` inverted
+     - Not observable. The core reset releases at the falling edge before the edge at which it
+       would release, so the core leaves reset one cycle early. The ports stay closed until the
+       bridge reset synchronizer releases, which is unchanged, and one reset edge already brings
+       every core flop to its reset value. The core thus idles for one cycle in the state it
+       would have held anyway.
+   * - 16 (all): in ``blocked_next`` of word 2 of picker entry 19, the flag-and-index term of
+       read 45 inverted (``read_flag``)
+     - Cannot arise. The inversion changes the flag only when the word's predecessor is one of
+       reads 40 to 47, which are entries 20 to 23 in the same window row. A blocked word waits on
+       an older pending read, and those entries are either written in the same batch in higher
+       lanes, so younger, or held the row before, when no read of theirs can still be pending. A
+       counter in a scratch copy of the picker found the flag set in 438 cycles over the twelve
+       runs of the new bench and never with such a predecessor.
+   * - 24 (all): bit 3 of the second-row group tag of bank 5 reads stuck at 0 (``tag_lookup``)
+     - Not observable at the ports. The word no longer waits for the word at slot 3 of its row,
+       so the row is written early and the late word is added by a rewrite, as for a word of a
+       later beat (findings R3 and R4). Staging ends with the same data, and the extra write only
+       takes the macro's port for one cycle. On the scratch copy the staging writes differ in the
+       ``peak`` (7 writes), ``random`` (9) and ``vectors`` (2) runs, but every warp drains on the
+       same edge in all twelve runs and in 3,000 warps of ``peak`` traffic, with and without drain
+       backpressure. A younger line's release could move only if the macro's port were busy in
+       each following cycle, and we found no traffic that does that.
+   * - 25 (all): ``macro_ce`` of ``buffer_bank[4]`` stuck at 1
+     - Not observable. The macro then reads in every cycle, but a word of this bank reaches staging
+       only from the cycle after a picked read of the bank. During BIST the stuck enable only lets
+       the shared write strobe write the macro when it is not selected, and the interface document
+       gives up every record at an accepted start. Only power differs.
+   * - 93 (control): reset of the drain's ``beat_line`` removed
+     - Not observable. ``beat_line`` is loaded from the head summary whenever a warp is loaded,
+       before any read uses it, and otherwise drives only the staging address while ``ce`` is low.
+   * - 95 (control): ``|bank_write_valid`` stuck at 0 in ``ingest_busy``
+     - Caught by the busy window case of ``+test=registers``. A record keeps ``STATUS[0]`` set for
+       two edges, the mutant for one. With the term removed by hand the run fails with "STATUS.busy
+       read for 1 adjacent record takes, expected 2", and on the RTL it reads 2 of 16 and passes.
 
+The new ``corners`` case (held read and younger read at one position) does not catch survivor 16,
+which cannot arise, but it covers the same term for words that can be blocked. We made five more
+mutants of this term by hand, each for a word and predecessor that the case lays out. The
+previous bench missed one of them (word 3 of entry 23 waiting on read A of entry 15), and the new
+``corners`` run fails on all five, by a hang or by wrong data.
+
+Run M6 is the same draw with both new cases in the bench. It caught 26 of 30 (86.7%) and 19 of
+20 in control (95%), with survivor 95 caught by ``test=registers`` and the other five unchanged,
+and measured 99.8% of lines and 99.7% of branches. The twelve runs took 3.0 s of simulation
+there, against 2.2 s in M5, and the bench check alone passed 16 of 16 items. The new cases
+have not yet been run on the netlists (gatesim).

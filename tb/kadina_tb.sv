@@ -1505,6 +1505,81 @@ module kadina_tb;
     record_lane_mode = 0;
   endtask
 
+  // Lanes first to first + count - 1 take the given number of words off the held pair, up to four
+  // a lane, and the lanes left over stay idle.
+  function automatic void plan_filler(input int first, input int count, input int words);
+    int left;
+    int take;
+    left = words;
+    /*verilator unroll_disable*/
+    for (int lane = first; lane < first + count; lane++) begin
+      take = (left > 4) ? 4 : left;
+      if (take > 0)
+        plan_written(lane, take - 1, -1);
+      left -= take;
+    end
+    if (left != 0)
+      fail("bench could not place the filler words");
+  endfunction
+
+  // First position of line L that can take the older read in the given lane while the filler
+  // fits, or -1.
+  function automatic int held_position(input int lane, input int word, input int older_lane);
+    /*verilator unroll_disable*/
+    for (int position = word; position < 16; position++)
+      if (position - word <= 4 * lane && position <= 4 * older_lane && 15 - position <= 4 * (7 - older_lane))
+        return position;
+    return -1;
+  endfunction
+
+  // The older read is a one-word record at position p of line L in bank HOLD_BANK. The younger
+  // read is that of word k of lane j in the next beat, which lands at position p of line L+1 from
+  // the next bank, and no other word of it meets a held word. Both banks free at the same edge at
+  // the end of the stream, and the younger read must still wait a cycle for the older one, or both
+  // words reach one network output. Beat 0 fills line L, with the older record in lane j where
+  // the layout allows. Each warp takes two window rows, so three rounds put the pair in every row.
+  task automatic corner_held_successor();
+    int older_lane;
+    int candidate;
+    int position;
+    record_lane_mode = 2;
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < 8; lane++) begin
+      /*verilator unroll_disable*/
+      for (int word = 0; word < 4; word++) begin
+        older_lane = -1;
+        /*verilator unroll_disable*/
+        for (int distance = 0; distance < 8 && older_lane < 0; distance++) begin
+          /*verilator unroll_disable*/
+          for (int side = -1; side <= 1 && older_lane < 0; side += 2) begin
+            candidate = lane + side * distance;
+            if (candidate >= 0 && candidate < 8 && held_position(lane, word, candidate) >= 0)
+              older_lane = candidate;
+          end
+        end
+        if (older_lane < 0)
+          fail($sformatf("bench has no layout for lane %0d word %0d", lane, word));
+        position = held_position(lane, word, older_lane);
+
+        /*verilator unroll_disable*/
+        for (int round = 0; round < 3; round++) begin
+          clear_plan();
+          plan_filler(0, older_lane, position);
+          plan_written(older_lane, 0, HOLD_BANK);
+          plan_filler(older_lane + 1, 7 - older_lane, 15 - position);
+          plan_filler(8, lane, position - word);
+          plan_written(8 + lane, word, (word < 2) ? (HOLD_BANK + 1) % 8 : HOLD_BANK);
+          wait_records(500);
+          tick(4);
+          queue_hold(HOLD_RECORDS);
+          queue_warp(random_warp_id());
+          wait_idle(1000);
+        end
+      end
+    end
+    record_lane_mode = 0;
+  endtask
+
   // Four window rows and six lines, which brings a history and test warp pair (five rows, two
   // lines) back to the same row and line buffer.
   task automatic queue_realign();
@@ -1578,6 +1653,7 @@ module kadina_tb;
     corner_late_beats();
     corner_release_order();
     corner_position_chain();
+    corner_held_successor();
     corner_stale_cover();
   endtask
 
@@ -1592,6 +1668,50 @@ module kadina_tb;
         count++;
     return count;
   endfunction
+
+  // A lone record keeps STATUS.busy set from its take until its row leaves the bank write
+  // register, which is two edges. A read samples the bit at one core edge, so the take is swept
+  // over the edges after the request and exactly two adjacent takes must read busy.
+  bit sweep_queued = 1'b0;
+
+  task automatic check_record_busy();
+    int first;
+    int count;
+    int s;
+    first = -1;
+    count = 0;
+    /*verilator unroll_disable*/
+    for (int offset = 0; offset < 16; offset++) begin
+      s = free_slot();
+      if (s < 0)
+        fail("no free slot for the busy sweep");
+      sweep_queued = 1'b0;
+      @(negedge clk_reg);
+      fork
+        begin
+          tick(offset);
+          queue_record(s, 0);
+          slot_lock[s]--;
+          sweep_queued = 1'b1;
+        end
+      join_none
+      reg_access(1'b0, ADDR_STATUS, '0, 1'b1);
+      if (reg_result[STATUS_BUSY]) begin
+        if (first < 0)
+          first = offset;
+        else if (offset != first + count)
+          fail($sformatf("STATUS.busy read for takes at sweep offsets %0d and %0d, but not between", first, offset));
+        count++;
+      end
+      while (!sweep_queued)
+        tick(1);
+      wait_records(100);
+      tick(8);
+    end
+    $display("registers: STATUS.busy read for %0d of 16 record takes swept past the sample edge", count);
+    if (count != 2)
+      fail($sformatf("STATUS.busy read for %0d adjacent record takes, expected 2 (take to bank write)", count));
+  endtask
 
   task automatic run_registers();
     logic [31:0] value;
@@ -1656,6 +1776,9 @@ module kadina_tb;
     wait_idle(2000);
     reg_expect(ADDR_WARP_COUNT, expected_warp_count, '1);
     reg_expect(ADDR_ERROR_COUNT, expected_error_count, '1);
+
+    // STATUS.busy from a record take to its bank write
+    check_record_busy();
 
     // STATUS.busy while a drain beat waits
     drain_mode = 2;
