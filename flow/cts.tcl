@@ -162,6 +162,8 @@ foreach entry $macro_clocks {
     set best $root
     set best_cost inf
     foreach net [tree_nets $root] {
+        # A macro's own clock net is no candidate: a second macro behind its buffer came 160 ps late in run W6.
+        if {[string match macro_clock_* [$net getName]]} continue
         set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
         if {![llength $drivers]} continue
         set driver [lindex $drivers 0]

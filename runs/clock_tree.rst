@@ -208,3 +208,38 @@ worst endpoint (``staging_macro[1].u_staging_ram.macro/wd_in[84]``, -78.9 ps) wa
 that time. From this rate a full pass takes about 35 minutes and some 16,000 buffers, so hold
 repair without margin fits in the stage. With the 20 ps margin the earlier runs started from
 36,009 endpoints; whether the margin alone made them slow was not measured.
+
+Tree of the frozen RTL, run W6
+------------------------------
+
+Run W6 rebuilt the frozen RTL from synthesis on a new machine (synthesis, floorplan, grid,
+placement and scan with the flow of ``4ba9ad6``, eight threads). Placement gave the same figures
+as W5 (-33.7 ps, -5,397 ps before scan, -0.2 ps after it), so the stages repeat exactly. The
+tree was built without setup or hold repair (``REPAIR_SETUP=0 REPAIR_HOLD=0``, five minutes),
+because the run was to reach a routed layout and a whole sign-off run in one session.
+
+::
+
+    flop clock latency 499.7 ps mean, macro target 399.7 ps
+    slow setup_wns_ps -140.7 setup_tns_ps -40809.7 hold_wns_ps -105.0 hold_tns_ps -215140.0
+    fast setup_wns_ps 119.7  setup_tns_ps 0.0      hold_wns_ps -84.0  hold_tns_ps -240656.6
+
+The enable fixes of the frozen RTL took the worst setup path from -249 to -141 ps. It now runs
+from the core reset synchronizer (clocked at 520 ps) through a buffer tree of 35 and 32 loads
+to the enable of ``u_index_expander.expand_gate`` (clocked at 250 ps). Flops spread from 236 to
+564 ps, so the gated and free branches are still balanced only coarsely.
+
+Two macros came 160 ps late. ``buffer_bank[6]`` and ``buffer_bank[7]`` hung their clock buffers
+on the clock net of another macro's buffer, whose own arrival was close to the target, and so
+reached 559 ps against the 400 ps aimed at (hold skew -196 ps to the macro's write data flops).
+The macro search now skips the macros' own clock nets. Run C6 built the same tree with that
+change: every macro hangs on a tree net, the worst hold skew is between two flops
+(``u_record_ingest.bank_write_data[]`` at 557 ps against ``buffer_ram`` write data at 400 ps),
+and hold TNS at SS went from -215,140 to -206,261 ps.
+
+Run B6 was the W6 tree with the stage's full repair (setup with ``-repair_tns 100``, then hold
+with the 20 ps margin) at four threads beside the router. Setup repair started from
+-145.6 ps on 973 endpoints and had printed no further progress line after 33 minutes, when it
+was stopped to give the router its memory. Setup repair after the tree is therefore not yet
+practical at this size, and the reset synchronizer paths should be cut by placing the
+synchronizer's second stage on an early branch rather than by repair.
