@@ -27,6 +27,20 @@ step() {
 # TOOLS
 step tools bash -c 'for tool in verilator yosys openroad signoff python3 make; do command -v $tool || { echo "missing $tool"; exit 1; }; done'
 
+# FLOW THROUGH PLACEMENT, IN THE BACKGROUND
+# The flow and the function checks take about the same time, so they run side by side.
+flow_start=$SECONDS
+env PLACE_TIMING=0 PLACE_REPAIR=0 make place THREADS=8 >build/ci/flow-run.log 2>&1 &
+flow_pid=$!
+
+wait_flow() {
+    local status=0
+    wait "$flow_pid" || status=$?
+    cat build/ci/flow-run.log
+    echo "flow took $((SECONDS - flow_start)) s"
+    return "$status"
+}
+
 # MODELS AND UNITS
 step model python3 model/test_model.py
 step units make units
@@ -36,8 +50,8 @@ step xcheck make xcheck
 # FUNCTION
 step signoff-function signoff run signoff/kadina.toml --only lock,design,bench,coverage,mutants
 
-# FLOW THROUGH PLACEMENT
-step flow env PLACE_TIMING=0 PLACE_REPAIR=0 make place THREADS=8
+# PLACED DESIGN
+step flow wait_flow
 step early make early
 step floorplan make check-floorplan
 
