@@ -25,7 +25,12 @@ foreach lib $macro_libs {
 
 # DETAILED_ONLY starts again from the globally routed database, whose guides it keeps.
 set detailed_only [expr {[info exists ::env(DETAILED_ONLY)] && $::env(DETAILED_ONLY)}]
-if {$detailed_only} {
+# FILL_ONLY starts again from the detailed route, which is written before the fill.
+set fill_only [expr {[info exists ::env(FILL_ONLY)] && $::env(FILL_ONLY)}]
+if {$fill_only} {
+    set detailed_only 1
+    read_db $build_dir/route.odb
+} elseif {$detailed_only} {
     read_db $build_dir/grt.odb
 } else {
     read_db $build_dir/cts.odb
@@ -89,12 +94,15 @@ set iteration_args {}
 if {[info exists ::env(DROUTE_END_ITER)]} {
     set iteration_args [list -droute_end_iter $::env(DROUTE_END_ITER)]
 }
-detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1 {*}$iteration_args
-write_db $build_dir/route.odb
+if {!$fill_only} {
+    detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1 {*}$iteration_args
+    write_db $build_dir/route.odb
+}
 
 # FILL
 # Only the plain fillers go in after routing, because the decap cells carry M1 that can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold voltage needs its own fillers, or the gaps beside SLVT cells stop the fill (DPL-0050).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -112,16 +120,9 @@ if {[file exists $drc_report]} {
     set violations [regexp -all -line {^\s*violation type:} [read $stream]]
     close $stream
 }
-set wire_length 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL" && ![$net isSpecial]} {
-        set wire_length [expr {$wire_length + [$wire getLength]}]
-    }
-}
+# The router's log gives the wire length by layer.
 set stream [open $summary_file a]
 puts $stream "drc_violations $violations"
-puts $stream [format "wire_length_um %.0f" [expr {$wire_length / double([$block getDbUnitsPerMicron])}]]
 close $stream
 check_antennas -report_file $report_dir/antenna_route.txt
 

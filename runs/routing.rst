@@ -78,3 +78,48 @@ violations. ``DROUTE_END_ITER=1`` did not stop the router there. It went on into
 iterations, and the value that stops it after the first was not tried. When this was written no
 routed database existed yet, so the sign-off run of W4 in both modes has not been made. What was
 not checked: the kinds and places of the violations after the first iteration.
+
+Run W6
+------
+
+Run W6 routes the tree of the frozen RTL (``ae7cc16``, tree without timing repair, see the clock
+tree record) with ten threads and ``DROUTE_END_ITER=0``. Global routing took about ten minutes,
+again without overflow:
+
+::
+
+    M2   1779721   791139   44.45%   0
+    M3   2443263   856562   35.06%   0
+    M4   1876130   722981   38.54%   0
+    M5   2043149   349661   17.11%   0
+    M6   1519933   454851   29.93%   0
+    M7   1532815    89281    5.82%   0
+    Total wire length 2,229,405 um
+
+    global_route slow setup_wns_ps -187.1 setup_tns_ps -133135.4 hold_wns_ps -148.6 hold_tns_ps -230264.6
+    global_route fast setup_wns_ps 14.4   setup_tns_ps 0.0       hold_wns_ps -101.5 hold_tns_ps -255663.3
+
+``DROUTE_END_ITER=0`` stops the router after its first iteration, as a trial on a small design
+showed first. The iteration took 53 minutes. Memory reached 40.2 GB at 20% and 47.8 GB at the
+most, with no other large job beside it after the B6 repair was stopped, and the swap file
+took the excess. In W4 the same iteration took two hours at eight threads, with much of the
+router in swap. It ended with 82,370 violations and 1,895,320 um of detailed wire:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 82370.
+    M2 391076  M3 524408  M4 473780  M5 195089  M6 260178  M7 50786 (um)
+
+Most of the violations lie on M2, where the cells' pins are reached (28,197 of the 49,406 whose
+layer the report names, M3 10,327, M4 6,065). The report lists at most 10,000 of a kind, and
+shorts, end-of-line keep-outs and rechecks each reached that cap, followed by metal spacing
+(9,482) and end-of-line spacing (7,452). Further iterations were not run.
+
+The fill then stopped with ``DPL-0050`` (no fillers for SLVTN), because the SLVT cells that
+placement repair brings in need their own fillers. The fill now places the SLVT fillers too,
+and ``FILL_ONLY=1`` starts the stage again from the routed database. The second start placed
+1,398,934 fillers and wrote the database, DEF and netlist, and then stopped in the summary,
+where the wire length sum called a method that returns no number in this version of the tool.
+That sum is gone from the stage, since the router's log gives the wire length by layer. The
+extraction and timing reports at the end of the stage were therefore not run in W6, and the
+sign-off run extracts on its own.
