@@ -467,6 +467,14 @@ def trace_chains(netlist, library):
 
 
 # CHAIN REPORT
+# The flow writes each flop as a Tcl list word, braced where the name holds a '$' and with its
+# brackets escaped.
+def tcl_word(field):
+    if field.startswith("{") and field.endswith("}"):
+        field = field[1:-1]
+    return re.sub(r"\\(.)", r"\1", field)
+
+
 def read_report(path):
     entries = {}
     with open(path) as handle:
@@ -480,7 +488,7 @@ def read_report(path):
             if chain in entries:
                 raise Failure(f"{path}:{number}: chain {chain} listed twice")
             entries[chain] = {"clock": fields[1], "length": int(fields[2]), "parity": int(fields[3]),
-                              "flops": fields[4:]}
+                              "flops": [tcl_word(field) for field in fields[4:]]}
     return entries
 
 
@@ -495,10 +503,12 @@ def compare_report(chains, report):
         for key in ("clock", "length", "parity"):
             if entry[key] != chain[key]:
                 problems.append(f"chain {chain['chain']} {key} {chain[key]} in netlist, {entry[key]} in report")
-        if entry["flops"] != chain["flops"]:
-            pairs = zip(chain["flops"], entry["flops"])
-            stage = next((stage for stage, (traced, listed) in enumerate(pairs) if traced != listed),
-                         min(len(chain["flops"]), len(entry["flops"])))
+        # The netlist gives escaped identifiers with their leading backslash.
+        traced = [name[1:] if name.startswith("\\") else name for name in chain["flops"]]
+        if entry["flops"] != traced:
+            pairs = zip(traced, entry["flops"])
+            stage = next((stage for stage, (name, listed) in enumerate(pairs) if name != listed),
+                         min(len(traced), len(entry["flops"])))
             problems.append(f"chain {chain['chain']} flop order differs from report at stage {stage}")
     return problems
 
