@@ -80,10 +80,10 @@ check-ir:
 	$(PYTHON) scripts/check_ir_map.py --ir-dir $(IR_DIR) --nets VDD VSS --out build/checks/ir
 
 # BUMP MAP AS USED
-# The outline follows the first synthesis; rerun after the floorplan changes and commit both files.
-power-sources: $(FLOORPLAN_ODB)
-	$(PYTHON) scripts/bump_map.py --die $$(awk '/^die_um/ {print $$2, $$3}' $(FLOW_BUILD)/reports/floorplan.txt) \
-	    --csv signoff/bump_map.csv --toml signoff/power_sources.toml
+# The grid stage generates both files with its strap geometry; rerun after the floorplan or grid changes and commit them.
+power-sources: $(PDN_ODB)
+	cp $(FLOW_BUILD)/bump_map.csv signoff/bump_map.csv
+	cp $(FLOW_BUILD)/power_sources.toml signoff/power_sources.toml
 
 # WHOLE SIGN-OFF
 # Rebuilds every stage to GDS, runs the sign-off command, then the project's own checks.

@@ -194,6 +194,27 @@ if {$scan_flops == 0} {
         [expr {[llength $problems] ? [join $problems "; "] : "16 chains, lengths $lengths"}]
 }
 
+# BUMP MAP AS USED
+# Sign-off feeds the rails at the committed source points, so they must be those that the grid was built on.
+set problems {}
+foreach name {bump_map.csv power_sources.toml} {
+    set built $build_dir/$name
+    set committed signoff/$name
+    if {![file exists $built] || ![file exists $committed]} {
+        lappend problems "$name missing"
+        continue
+    }
+    set stream [open $built]
+    set built_text [read $stream]
+    close $stream
+    set stream [open $committed]
+    set committed_text [read $stream]
+    close $stream
+    if {$built_text ne $committed_text} { lappend problems "signoff/$name differs from the grid's, run make power-sources" }
+}
+verdict [expr {[llength $problems] ? "FAIL" : "PASS"}] bump_map \
+    [expr {[llength $problems] ? [join $problems "; "] : "committed bump map and sources match the grid"}]
+
 if {$failures} {
     puts "floorplan check: $failures failed"
     exit 1
