@@ -204,8 +204,13 @@ if {![info exists ::env(REPAIR_SETUP)] || $::env(REPAIR_SETUP)} {
     repair_timing -setup -repair_tns 100
 }
 # Hold repair stops at the default buffer cap (RSZ-0060), mostly on QN to SI shift paths, so the cap is raised.
+# HOLD_MARGIN and HOLD_ITERATIONS let a trial run bound the repair, which has taken over an hour here.
 if {![info exists ::env(REPAIR_HOLD)] || $::env(REPAIR_HOLD)} {
-    repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+    set hold_margin 20
+    if {[info exists ::env(HOLD_MARGIN)]} { set hold_margin $::env(HOLD_MARGIN) }
+    set hold_args {}
+    if {[info exists ::env(HOLD_ITERATIONS)]} { set hold_args [list -max_iterations $::env(HOLD_ITERATIONS)] }
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose {*}$hold_args
 }
 
 # DETAILED PLACEMENT

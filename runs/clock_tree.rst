@@ -243,3 +243,46 @@ with the 20 ps margin) at four threads beside the router. Setup repair started f
 was stopped to give the router its memory. Setup repair after the tree is therefore not yet
 practical at this size, and the reset synchronizer paths should be cut by placing the
 synchronizer's second stage on an early branch rather than by repair.
+
+Hold repair on the C6 tree, runs D6 and G6
+------------------------------------------
+
+Both runs built the C6 tree again and then ran only hold repair, at both corners with four
+threads, beside the sign-off run of W6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Margin
+     - Endpoints found
+     - Buffers
+     - Time
+     - Worst and total hold at SS after it (ps)
+   * - D6
+     - 20 ps
+     - 36,248
+     - 38,670 (+5.9% area)
+     - about 90 minutes
+     - -88.7 and -81,107 by the repair's own count
+   * - G6
+     - 0
+     - 13,973
+     - 14,568 (+2.2% area)
+     - about 25 minutes
+     - -85.6 and -75,438 (FF -67.1 and -96,523) in the stage report
+
+D6 ended with ``RSZ-0064`` (not every hold check repaired within the margin) and then stopped at
+``optimize_mirroring``, because its script had been edited while it ran and OpenROAD reads a
+script as it goes, so its database was not written. Flow scripts are no longer edited while a
+run uses them. The stage now takes ``HOLD_MARGIN`` and ``HOLD_ITERATIONS`` and prints the
+repair's progress, since without ``-verbose`` the repair printed nothing between its first line
+and its last.
+
+In both runs the worst endpoints are the index port's input register
+(``u_index_expander.stage0_slot[]``), clocked at about 534 ps against the flops' mean of 500 ps,
+which the repair left at -85 ps. Next come the scan inputs in ``u_staging_writer``. The margin
+of 20 ps costs more than two and a half times the buffers and more than three times the run time
+for 6 ps more worst slack, so the next full run repairs with a small margin, and the index port
+registers need their own look (a port budget against a late clock, which buffers on the port
+nets would have to cover).

@@ -299,6 +299,66 @@ each run is named by its commit.
      - 
      - utilization 0.482, 144,479 cells, 29,418 flops
      - Placement of the full design
+   * - M5, M6
+     - ``ae7cc16``
+     - ``signoff run --only lock,design,bench,coverage,mutants`` before and after the busy window and held-predecessor cases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - M5 26 of 30, 18 of 20; M6 26 of 30, 19 of 20 in control (verification note)
+   * - W6
+     - ``ae7cc16``, flow of ``4ba9ad6``
+     - every stage from synthesis on a new machine; tree without repair; global route; detailed route, first iteration only; fill, GDS; whole sign-off run
+     - -33.7 placed; -140.7 tree; -187.1 global route
+     - -5,397 placed; -40,810 tree; -133,135 global route
+     - -105.0 tree; -148.6 global route (FF -101.5)
+     - 0
+     - 82,370 after the first iteration (router's count)
+     - 47,622 cells and macros, 53%; 1,895,320 um detailed wire
+     - Clock tree of the full design, Routing of the full design, Whole sign-off run W6
+   * - C6
+     - ``ae7cc16``
+     - W6 scan database, tree without repair, macro clock search without the macros' own nets
+     - -140.7 tree
+     - -40,810 tree
+     - -105.0 tree (TNS -206,261)
+     - 
+     - 
+     - 
+     - Clock tree of the full design
+   * - B6
+     - ``ae7cc16``
+     - W6 scan database, tree with the stage's setup and hold repair; stopped after 33 minutes of setup repair
+     - -145.6 at the start of repair
+     - -11,636 (repair's own count)
+     - 
+     - 
+     - 
+     - 
+     - Clock tree of the full design
+   * - D6
+     - ``ae7cc16``
+     - C6 tree, hold repair alone with a 20 ps margin; database lost at the end of the stage
+     - 
+     - 
+     - -88.7 (TNS -81,107, repair's count), 38,670 buffers
+     - 
+     - 
+     - +5.9%
+     - Clock tree of the full design
+   * - G6
+     - ``ae7cc16``
+     - C6 tree, hold repair alone without margin
+     - -140.7 tree
+     - -40,651 tree
+     - -85.6 (FF -67.1), 14,568 buffers
+     - 
+     - 
+     - +2.2%
+     - Clock tree of the full design
 
 DRC has no sign-off figure yet because no run has finished detailed routing. The router's own
 count after its first iteration on W4 is 83,412. Runs W2 and W4 routed globally without overflow.
