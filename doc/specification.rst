@@ -497,8 +497,11 @@ picker, line format and drain, because the datapath is built around 16 words a c
 
 The outline at 48% starting utilization, placed on the bump grid with every bump pad over the
 core, is 420.4 by 220.4 um (92,656 um2, 46.2% starting utilization after the snap to the bump
-grid), with nine bump columns and five bump rows, the outermost 10.2 um inside every edge. The
-run records are in ``runs/``.
+grid), with nine bump columns and five bump rows. The rows lie 10.2 um inside the south and
+north edges. The columns are moved 1.5 um east of that, so that every pad covers whole M9 straps
+of its rail, and the outermost lie 11.7 um inside the west edge and 8.7 um inside the east edge.
+The grid stage writes the bump map and the power sources, and ``make power-sources`` copies them
+into ``signoff/``. The run records are in ``runs/``.
 
 RTL freeze
 ----------
