@@ -516,5 +516,8 @@ the 48% starting utilization of the first synthesis.
 A later RTL change needs a reason from a report, a review finding or a failing test. Two are
 known. ``drain_valid`` is masked by the core reset at the top, and that path missed setup by
 58 ps before repair after the tree in run W4. Two mutants of the new picker survive the chip
-bench (the predecessor select of ``blocked`` inverted, and a group tag stuck at 0), which calls
-for better tests rather than for an RTL change.
+bench (the predecessor select of ``blocked`` inverted, and a group tag stuck at 0). The
+verification note traces both: the first changes a case that cannot arise, and the second
+changes staging writes but no port behaviour. Neither calls for an RTL change. The whole run W6
+adds two more reports: the index port's input register misses hold after repair at the tree
+(runs D6 and G6), and idle power is 18.4% of sustained power against 15%.
