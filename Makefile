@@ -73,8 +73,11 @@ check-slvt:
 check-clock:
 	ODB=$(CHECK_ODB) SDC=constraints/func.sdc FLOW_BUILD=build/checks/clock $(OPENROAD) -no_init -exit scripts/check_clock.tcl
 
+# The slow-corner parasitics of the last sign-off run, which extracts the routed database.
+CHECK_SPEF ?= build/signoff/kadina/parasitics/SS.spef
+
 check-power:
-	$(PYTHON) scripts/check_power.py --odb $(CHECK_ODB) --netlist $(CHECK_NETLIST) --work build/checks/power
+	$(PYTHON) scripts/check_power.py --odb $(CHECK_ODB) --netlist $(CHECK_NETLIST) --spef $(CHECK_SPEF) --work build/checks/power
 
 check-ir:
 	$(PYTHON) scripts/check_ir_map.py --ir-dir $(IR_DIR) --nets VDD VSS --out build/checks/ir

@@ -496,11 +496,11 @@ picker, line format and drain, because the datapath is built around 16 words a c
 16. The corrected planned size is about 145,000 cells.
 
 The outline at 48% starting utilization, placed on the bump grid with every bump pad over the
-core, is 420.4 by 220.4 um (92,656 um2, 46.2% starting utilization after the snap to the bump
-grid), with nine bump columns and five bump rows. The rows lie 10.2 um inside the south and
-north edges. The columns are moved 1.5 um east of that, so that every pad covers whole M9 straps
-of its rail, and the outermost lie 11.7 um inside the west edge and 8.7 um inside the east edge.
-The grid stage writes the bump map and the power sources, and ``make power-sources`` copies them
+core, was 420.4 by 220.4 um (92,656 um2) for the first synthesis. The floorplan derives it from
+the synthesized cell area, so the frozen RTL gives 423.4 by 220.4 um (93,317 um2, 46.5% starting
+utilization after the snap to the bump grid). It has nine bump columns and five bump rows. The
+columns lie 11.7 um inside the west and east edges and the rows 10.2 um inside the south and
+north edges. The grid stage writes the bump map and the power sources, and ``make power-sources`` copies them
 into ``signoff/``. The run records are in ``runs/``.
 
 RTL freeze
@@ -510,8 +510,9 @@ The RTL is frozen at commit ``ae7cc16``. The changes that the runs of the full d
 are in it: clock gate enables taken from flops (drain, expander, staging wrapper, picker rows),
 the shorter pick loop of the bank picker, and the warp rate changes (``row_free``, the 12-entry
 summary FIFO, the release from the writer's flop). Its synthesis (run W5) gives 144,479 cells, of
-which 579 are buffers, and 29,418 flops. The outline stays 420.4 by 220.4 um (92,656 um2), from
-the 48% starting utilization of the first synthesis.
+which 579 are buffers, and 29,418 flops. Its outline, from the 48% starting utilization, is
+423.4 by 220.4 um (93,317 um2, runs W5 and W6). Earlier text gave the outline of the first
+synthesis (420.4 by 220.4 um) for it.
 
 A later RTL change needs a reason from a report, a review finding or a failing test. Two are
 known. ``drain_valid`` is masked by the core reset at the top, and that path missed setup by

@@ -319,6 +319,16 @@ each run is named by its commit.
      - 82,370 after the first iteration (router's count)
      - 47,622 cells and macros, 53%; 1,895,320 um detailed wire
      - Clock tree of the full design, Routing of the full design, Whole sign-off run W6
+   * - W6I
+     - ``ae7cc16``
+     - ``signoff run --only ir`` on the W6 database with the grid's own power sources
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Whole sign-off run W6; static drop 1.71% (11.98 mV)
    * - C6
      - ``ae7cc16``
      - W6 scan database, tree without repair, macro clock search without the macros' own nets

@@ -8,8 +8,8 @@ import zlib
 
 import numpy
 
-X_NAMES = ("x", "x_um", "xum", "x0", "x_0", "x1", "llx")
-Y_NAMES = ("y", "y_um", "yum", "y0", "y_0", "y1", "lly")
+X_NAMES = ("x location", "x", "x_um", "xum", "x0", "x_0", "x1", "llx")
+Y_NAMES = ("y location", "y", "y_um", "yum", "y0", "y_0", "y1", "lly")
 X_END_NAMES = ("x1", "x_1", "urx", "x_end")
 Y_END_NAMES = ("y1", "y_1", "ury", "y_end")
 VOLTAGE_NAMES = ("voltage", "voltage_v", "v", "volts", "volt", "vdd", "value")

@@ -16,12 +16,17 @@ view.set_config("text-visible", "false")
 
 # SIGNAL LAYERS ONLY
 # The power straps on M8 and M9 and the cells' own layers would hide the routing.
-shown = {"M2", "M3", "M4", "M5", "M6", "M7"}
+colours = {"M2": 0x1f77b4, "M3": 0x2ca02c, "M4": 0xd62728, "M5": 0x9467bd, "M6": 0xff7f0e, "M7": 0x17becf}
 iterator = view.begin_layers()
 while not iterator.at_end():
     properties = iterator.current()
     words = properties.name.split()
-    properties.visible = len(words) == 5 and words[3] in shown and words[4] == "drawing"
+    layer = words[3] if len(words) == 5 and words[4] == "drawing" else None
+    properties.visible = layer in colours
+    if layer in colours:
+        properties.fill_color = colours[layer]
+        properties.frame_color = colours[layer]
+        properties.dither_pattern = 0
     view.set_layer_properties(iterator, properties)
     iterator.next()
 
