@@ -4,8 +4,9 @@ Kadina is the hit-record compaction and scatter network of the GPU's ray-tracing
 hit records from the sort unit on two 256-bit record lanes, holds them in a record buffer of
 eight 256x128 SRAMs, and packs each warp's records contiguously into four 256x256 staging SRAMs
 through a 16-lane, 64-bit Benes network. The register file drains the staging SRAMs on a 512-bit
-port. The block is one flat ASAP7 level (`kadina`) at 1.0 GHz with twelve SRAM macros and about
-50,000 cells, and its power grid is fed from the real bumps.
+port. The block is one flat ASAP7 level (`kadina`) at 1.0 GHz with twelve SRAM macros, and its
+power grid is fed from the real bumps. It was planned at about 50,000 cells; at 16 lanes it has
+about 145,000 (see the specification, Size).
 
 ![Routed design](doc/images/routed.png)
 
@@ -51,10 +52,10 @@ whole run in one session.
 
 ## State
 
-The design is **not signed off**. The whole run W6 ended `SIGNOFF FAIL`: nine checks failed only on pending rows that no longer
-had a miss under them (now removed), and routing, drc, lvs, slack, clocks, electrical, ir and record
-stayed open. Every miss stands in
-`signoff/pending` with its figure.
+The design is **not signed off**. The whole run W6 ended `SIGNOFF FAIL`. Nine checks failed only
+on pending rows that no longer had a miss under them (now removed), and routing, drc, lvs, slack,
+clocks, electrical, ir and record stayed open. Every miss stands in `signoff/pending` with its
+figure.
 
 - RTL freeze is declared at commit `ae7cc16` (`doc/specification.rst`, RTL freeze). The outline
   is 423.4 by 220.4 um (93,317 um2), from the 48% starting utilization (runs W5 and W6). The
