@@ -123,3 +123,10 @@ where the wire length sum called a method that returns no number in this version
 That sum is gone from the stage, since the router's log gives the wire length by layer. The
 extraction and timing reports at the end of the stage were therefore not run in W6, and the
 sign-off run extracts on its own.
+
+The sign-off run of W6 judged this route afresh (whole sign-off run record). Its routing check
+found no open among 169,933 signal nets and nothing outside the die, 64,060 markers of the
+router's checker (27,714 end-of-line keep-outs, 8,092 shorts and 1,956 spacing markers on M2,
+3,783 spacing markers on M3) and 10,190 shorts in its own trace of wires, vias and pins. The
+first iteration thus leaves every net connected, and the open work is the router's repair
+iterations, which need the same memory as the first.
