@@ -286,3 +286,18 @@ of 20 ps costs more than two and a half times the buffers and more than three ti
 for 6 ps more worst slack, so the next full run repairs with a small margin, and the index port
 registers need their own look (a port budget against a late clock, which buffers on the port
 nets would have to cover).
+
+The index port's hold miss was read on the G6 database with placement parasitics (``report_checks
+-path_delay min -to u_index_expander.stage0_slot[26]/D``)::
+
+    277.3   clock network delay (propagated)   port budget, at the flops' latency
+      0.0   input external delay
+     19.6   hold27551/Y (BUFx2_ASAP7_75t_L)    the one buffer that repair added
+    351.3   clock network delay at the register's CLK
+    -67.2   slack (VIOLATED)
+
+The same path has 462 ps of setup slack. The register's branch of the tree comes 74 ps after the
+latency that the port budget assumes, and repair stopped after one buffer. The flow's list of
+barred cells holds every ``*xp*`` cell, the kit's hold buffers (``HB*xp67``) among them, so repair
+has only ``BUFx2`` at about 20 ps a stage. Two changes follow for the next tree: free the hold
+buffers for hold repair, and hang the port registers on an earlier branch.
