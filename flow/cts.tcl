@@ -206,6 +206,9 @@ if {![info exists ::env(REPAIR_SETUP)] || $::env(REPAIR_SETUP)} {
 # Hold repair stops at the default buffer cap (RSZ-0060), mostly on QN to SI shift paths, so the cap is raised.
 # HOLD_MARGIN and HOLD_ITERATIONS let a trial run bound the repair, which has taken over an hour here.
 if {![info exists ::env(REPAIR_HOLD)] || $::env(REPAIR_HOLD)} {
+    # The barred *xp* cells include the kit's hold buffers, without which repair strings BUFx2 at
+    # about 20 ps a stage.
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
     set hold_margin 20
     if {[info exists ::env(HOLD_MARGIN)]} { set hold_margin $::env(HOLD_MARGIN) }
     set hold_args {}

@@ -301,3 +301,29 @@ latency that the port budget assumes, and repair stopped after one buffer. The f
 barred cells holds every ``*xp*`` cell, the kit's hold buffers (``HB*xp67``) among them, so repair
 has only ``BUFx2`` at about 20 ps a stage. Two changes follow for the next tree: free the hold
 buffers for hold repair, and hang the port registers on an earlier branch.
+
+Run H6 repeated G6 (C6 tree, hold repair alone, no margin, four threads) with the hold buffers
+freed for the repair (``unset_dont_use`` on ``HB*xp67``), which the stage now does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Buffers
+     - Hold at SS (ps), worst and total
+     - Hold at FF (ps), worst and total
+     - Setup at SS (ps)
+   * - G6, ``BUFx2`` only
+     - 14,568 (+2.2%)
+     - -85.6, -75,438
+     - -67.1, -96,523
+     - -140.7
+   * - H6, hold buffers free
+     - 11,684 (+2.5%)
+     - -39.2, -7,390
+     - -42.3, -12,829
+     - -140.7
+
+The repair took about 30 minutes beside a CI run. The index port registers are no longer the
+worst endpoints. The worst is now a scan input in ``u_staging_writer`` (``buffer_data[3306]/SI``,
+-42.4 ps by the repair's count). Setup is untouched by the repair.

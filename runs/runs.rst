@@ -329,6 +329,16 @@ each run is named by its commit.
      - 
      - 
      - Whole sign-off run W6; static drop 1.71% (11.98 mV)
+   * - H6
+     - ``ae7cc16``
+     - C6 tree, hold repair alone without margin, hold buffers freed
+     - -140.7 tree
+     - -40,912 tree
+     - -39.2 (TNS -7,390; FF -42.3), 11,684 buffers
+     - 
+     - 
+     - +2.5%
+     - Clock tree of the full design
    * - C6
      - ``ae7cc16``
      - W6 scan database, tree without repair, macro clock search without the macros' own nets
