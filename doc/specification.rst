@@ -520,5 +520,6 @@ known. ``drain_valid`` is masked by the core reset at the top, and that path mis
 bench (the predecessor select of ``blocked`` inverted, and a group tag stuck at 0). The
 verification note traces both: the first changes a case that cannot arise, and the second
 changes staging writes but no port behaviour. Neither calls for an RTL change. The whole run W6
-adds two more reports: the index port's input register misses hold after repair at the tree
-(runs D6 and G6), and idle power is 18.4% of sustained power against 15%.
+adds two more reports: the index port's input register missed hold after repair at the tree
+(runs D6 and G6) until the repair could use the kit's hold buffers (run H6), and idle power is
+18.4% of sustained power against 15%.

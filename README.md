@@ -68,8 +68,9 @@ figure.
   constraints of both modes (sdc, constrained, exceptions and crossings pass in W6), placement,
   macros, the supply grid's connections, the SLVT share, and global routing without overflow.
 - Open: timing repair after the tree and a converged detailed route. Hold repair alone takes
-  about 25 minutes without margin and about 90 with the 20 ps margin, and leaves the index
-  port's input register at -85 ps (runs D6 and G6). Setup repair after the tree had not
+  about 25 to 30 minutes without margin and about 90 with the 20 ps margin. With the kit's hold
+  buffers freed it leaves -39.2 ps at SS and -42.3 ps at FF (run H6, against -85.6 and -67.1 ps
+  with BUFx2 alone in G6); no routed run has used it yet. Setup repair after the tree had not
   progressed after 33 minutes (B6). The router's first iteration takes 53 minutes at ten
   threads and up to 48 GB. Also open: DRC and LVS of a converged route, clock slew at the
   flops, and idle power (18.4%). The IR check of W6 stopped on power sources made for an earlier
