@@ -79,7 +79,8 @@ figure.
 - CI runs the flow with placement driven by wire length only and without setup repair, to save
   time; the physical runs use timing-driven placement, the stage's default. The flow now runs
   beside the function checks. `.ci/run` in a clean clone of `2333155` with `CI=true` and an empty
-  `HOME` passed all nine steps in 24 minutes 48 seconds, with the sign-off run of W6 beside it
+  `HOME` passed all nine steps in 24 minutes 48 seconds, and in a clean clone of `3ed623a`
+  (with the bump map check) in 23 minutes 39 seconds, with the sign-off run of W6 beside it
   (function checks 6 minutes, synthesis through placement 23 minutes, `signoff run --early`
   2 minutes). The landing CI of `4ba9ad6`, with the steps one after the other, took 3,896 s.
 
