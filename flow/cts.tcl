@@ -25,6 +25,14 @@ foreach lib $macro_libs {
 }
 
 read_db $build_dir/scan.odb
+
+# STAGE SETTINGS
+set clock_leaf_reach 30.0                ;# um from a leaf buffer beyond which its sinks get their own buffer
+set clock_leaf_diameter 25.0             ;# um, the extent of one such group
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
+set macro_clock_lead 100.0               ;# ps ahead of the flops' mean clock latency
+set early_clock_flops {u_reset_core.second_stage}
+set early_clock_lead 250.0
 read_constraints constraints/func.sdc
 set_parasitic_estimates
 set_dont_use $dont_use
@@ -61,7 +69,7 @@ foreach inst [$block getInsts] {
     if {$source eq ""} {
         error "[$inst getName]/clk has no driver"
     }
-    lappend macro_clocks [list $pin $source]
+    lappend macro_clocks [list $pin $source $macro_clock_lead]
     $pin disconnect
 }
 
@@ -108,6 +116,99 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets
 
+# LONG CLOCK LEAVES
+# Some leaf nets of the builder reach far beyond their buffer. In run W6 a BUFx12 at x = 44 um clocked
+# two flops at x = 176 um, and 534 flop clock pins came over the 60 ps slew limit at TT, all of them on
+# 98 nets that reach more than 30 um (only 13 of the 27,596 pins within 30 um of their buffer were
+# over). Sinks beyond the reach go, in groups of the cluster diameter (about four flops), to a buffer
+# at the group's centre, fed from the leaf buffer's own input so that they keep the leaf's depth. A
+# buffer hung on the leaf itself (run T7) put them 70 ps later still. Where a clock gate drives the
+# leaf, the group's buffer hangs on the gate's output. The small buffer keeps the clock power down.
+set leaf_splits {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
+        if {$distance > $clock_leaf_reach} {
+            lappend far [list $iterm $x $y $distance]
+        }
+    }
+    set far [lsort -real -decreasing -index 3 $far]
+    while {[llength $far]} {
+        lassign [lindex $far 0] seed seed_x seed_y
+        set group {}
+        set rest {}
+        foreach sink $far {
+            lassign $sink iterm x y
+            if {(abs($x - $seed_x) + abs($y - $seed_y)) / 1000.0 <= $clock_leaf_diameter} {
+                lappend group $sink
+            } else {
+                lappend rest $sink
+            }
+        }
+        lappend leaf_splits [list $net $group]
+        set far $rest
+    }
+}
+set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+set leaf_index 0
+set leaf_sinks 0
+foreach split $leaf_splits {
+    lassign $split net group
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $group {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    set master $leaf_master
+    set feed $net
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver_inst [$iterm getInst]
+        if {[string match BUF* [[$driver_inst getMaster] getName]]} {
+            set feed [[$driver_inst findITerm A] getNet]
+        }
+    }
+    set buffer [odb::dbInst_create $block $master clock_leaf_buffer_[incr leaf_index]]
+    $buffer setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set leaf_net [odb::dbNet_create $block clock_leaf_$leaf_index]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf_net
+    foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $leaf_net
+        incr leaf_sinks
+    }
+}
+puts "long clock leaves: $leaf_sinks sinks moved to $leaf_index buffers"
+
+# EARLY CLOCK PINS
+# The core reset synchronizer's second stage drives the clock gates' enables, and the gates are clocked
+# about 250 ps ahead of the flops: in run W6 that path missed setup by 134 ps at SS. The stage's clock
+# pin leaves its leaf and hangs, like the macros below, on the ungated branch nearest to an early target.
+foreach name $early_clock_flops {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "early clock flop $name not found"
+    }
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    lappend macro_clocks [list $pin [list port clk_core] $early_clock_lead]
+}
+
 # Each macro hangs on a buffer of its own, fed from the ungated branch of its clock that comes nearest
 # to the flops' mean latency less 100 ps and lies near the pin. The early clock covers most of the
 # macro's 50 ps input hold and the read paths gain the same time. The nearest leaf is no guide,
@@ -125,8 +226,8 @@ foreach inst [$block getInsts] {
     set latency_sum [expr {$latency_sum + $arrival}]
     incr latency_count
 }
-set macro_target [expr {$latency_sum / $latency_count - 100.0}]
-puts [format "flop clock latency %.1f ps mean, macro target %.1f ps" [expr {$latency_sum / $latency_count}] $macro_target]
+set flop_latency [expr {$latency_sum / $latency_count}]
+puts [format "flop clock latency %.1f ps mean, macro target %.1f ps" $flop_latency [expr {$flop_latency - $macro_clock_lead}]]
 
 proc tree_nets {net} {
     set nets [list $net]
@@ -152,7 +253,8 @@ proc tree_nets {net} {
 
 set macro_index 0
 foreach entry $macro_clocks {
-    lassign $entry pin source
+    lassign $entry pin source lead
+    set target [expr {$flop_latency - $lead}]
     lassign [$pin getAvgXY] found pin_x pin_y
     if {[lindex $source 0] eq "port"} {
         set root [[$block findBTerm [lindex $source 1]] getNet]
@@ -163,7 +265,7 @@ foreach entry $macro_clocks {
     set best_cost inf
     foreach net [tree_nets $root] {
         # A macro's own clock net is no candidate: a second macro behind its buffer came 160 ps late in run W6.
-        if {[string match macro_clock_* [$net getName]]} continue
+        if {[string match macro_clock_* [$net getName]] || [string match early_clock_* [$net getName]]} continue
         set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
         if {![llength $drivers]} continue
         set driver [lindex $drivers 0]
@@ -171,7 +273,7 @@ foreach entry $macro_clocks {
         set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
         if {$arrival eq "" || $arrival eq "INF"} continue
         # one picosecond of latency error weighs as much as two micrometres of wire
-        set cost [expr {abs($arrival - $macro_target) + 0.5 * (abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+        set cost [expr {abs($arrival - $target) + 0.5 * (abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
         if {$cost < $best_cost} {
             set best_cost $cost
             set best $net
@@ -179,15 +281,17 @@ foreach entry $macro_clocks {
     }
 
     set macro_name [[$pin getInst] getName]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] macro_clock_buffer_[incr macro_index]]
+    set kind [expr {[[[$pin getInst] getMaster] isBlock] ? "macro_clock" : "early_clock"}]
+    incr macro_index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] ${kind}_buffer_$macro_index]
     $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $best
-    set macro_net [odb::dbNet_create $block macro_clock_$macro_index]
+    set macro_net [odb::dbNet_create $block ${kind}_$macro_index]
     $macro_net setSigType CLOCK
     [$buffer findITerm Y] connect $macro_net
     $pin connect $macro_net
-    puts "$macro_name/clk through [$buffer getName] from [$best getName]"
+    puts [format "%s/%s through %s from %s (target %.1f ps)" $macro_name [[$pin getMTerm] getName] [$buffer getName] [$best getName] $target]
 }
 
 # TIMING REPAIR
@@ -201,7 +305,10 @@ repair_design
 # A database that misses setup by far (a trial run) skips setup repair with REPAIR_SETUP=0, because
 # repair then runs for hours with little gain.
 if {![info exists ::env(REPAIR_SETUP)] || $::env(REPAIR_SETUP)} {
-    repair_timing -setup -repair_tns 100
+    # SETUP_ARGS lets a trial run bound the repair.
+    set setup_args {-repair_tns 100}
+    if {[info exists ::env(SETUP_ARGS)]} { set setup_args $::env(SETUP_ARGS) }
+    repair_timing -setup -verbose {*}$setup_args
 }
 # Hold repair stops at the default buffer cap (RSZ-0060), mostly on QN to SI shift paths, so the cap is raised.
 # HOLD_MARGIN and HOLD_ITERATIONS let a trial run bound the repair, which has taken over an hour here.
@@ -209,7 +316,8 @@ if {![info exists ::env(REPAIR_HOLD)] || $::env(REPAIR_HOLD)} {
     # The barred *xp* cells include the kit's hold buffers, without which repair strings BUFx2 at
     # about 20 ps a stage.
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-    set hold_margin 20
+    # A margin of 20 ps took three times as long as none for 6 ps of worst slack (runs D6 and G6).
+    set hold_margin 5
     if {[info exists ::env(HOLD_MARGIN)]} { set hold_margin $::env(HOLD_MARGIN) }
     set hold_args {}
     if {[info exists ::env(HOLD_ITERATIONS)]} { set hold_args [list -max_iterations $::env(HOLD_ITERATIONS)] }
