@@ -7,6 +7,10 @@ KLAYOUT ?= klayout
 
 SCAN_SDC := constraints/func.sdc constraints/scan.sdc
 
+# The detailed router grew to 48 GB with the C library's allocator in run W6. The route stage takes
+# jemalloc where the machine has it. Whether the allocator changes the route was not compared.
+ROUTE_MALLOC ?= $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
+
 .PHONY: scan cts route gds
 
 scan: $(SCAN_ODB)
@@ -23,7 +27,7 @@ $(CTS_ODB): $(SCAN_ODB) flow/cts.tcl $(FLOW_COMMON) $(SCAN_SDC)
 
 # route.odb, final.def and final.v come with final.odb.
 $(FINAL_ODB): $(CTS_ODB) flow/route.tcl $(FLOW_COMMON) $(SCAN_SDC)
-	$(call run_stage,$(OPENROAD) -no_init -exit flow/route.tcl,route)
+	$(call run_stage,LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD) -no_init -exit flow/route.tcl,route)
 
 $(FINAL_GDS): $(FINAL_ODB) scripts/write_gds.py
 	$(call run_stage,$(KLAYOUT) -zz -r scripts/write_gds.py,gds)

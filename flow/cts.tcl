@@ -119,10 +119,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 # LONG CLOCK LEAVES
 # Some leaf nets of the builder reach far beyond their buffer. In run W6 a BUFx12 at x = 44 um clocked
 # two flops at x = 176 um, and 534 flop clock pins came over the 60 ps slew limit at TT, all of them on
-# 98 nets that reach more than 30 um (only 13 of the 27,596 pins within 30 um of their buffer were
+# 95 nets that reach more than 38 um (only 13 of the 27,347 pins within 30 um of their buffer were
 # over). Sinks beyond the reach go, in groups of the cluster diameter (about four flops), to a buffer
-# at the group's centre, fed from the leaf buffer's own input so that they keep the leaf's depth. A
-# buffer hung on the leaf itself (run T7) put them 70 ps later still. Where a clock gate drives the
+# at the group's centre, fed from the leaf buffer's own input so that they keep the leaf's depth. Hung
+# on the leaf itself (run T7), such buffers left setup TNS at -54,303 ps against -43,321. Where a clock gate drives the
 # leaf, the group's buffer hangs on the gate's output. The small buffer keeps the clock power down.
 set leaf_splits {}
 foreach net [$block getNets] {

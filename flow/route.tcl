@@ -52,6 +52,13 @@ proc corner_summary {stage file} {
     }
     close $stream
 }
+set m2_adjustment 0.35
+set grt_slew_margin 10                   ;# percent below the slew limit
+set grt_cap_margin 10
+# Hold repair on the global route's parasitics places about a buffer a second here (run T8), so its
+# buffers are capped at half a percent of the cells.
+set grt_hold_buffer_percent 0.5
+if {[info exists ::env(GRT_HOLD_BUFFER_PERCENT)]} { set grt_hold_buffer_percent $::env(GRT_HOLD_BUFFER_PERCENT) }
 set summary_file $report_dir/route.txt
 if {!$detailed_only} {
     file delete $summary_file
@@ -60,7 +67,12 @@ if {!$detailed_only} {
 # GLOBAL ROUTE
 if {!$detailed_only} {
     # A quarter of every layer is held back, as the platform does, and the tree keeps to M4 and above.
+    # M2 holds back more: after the detailed router's first iteration of run W6, 57% of its markers
+    # lay on M2, while global routing had filled M2 to only 44%, since it does not count the pin
+    # access that M2 carries. On the T8 tree, setup at SS on the global route was -177 ps with 0.25
+    # on every layer, -169 ps with 0.35 on M2, and -294 ps with 0.5 on M2 and 0.35 on M3.
     set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+    set_global_routing_layer_adjustment M2 $m2_adjustment
     # Pin access is left to the detailed router: called here as well, it ran twice (19 and 16 minutes in run W2).
 
     # ALLOW_CONGESTION lets a trial database route on with overflow, so that the stages after it can be tried.
@@ -77,8 +89,38 @@ if {!$detailed_only} {
 
     estimate_parasitics -global_routing
     corner_summary global_route $summary_file
+
+    # REPAIR ON THE GLOBAL ROUTE
+    # Routed wires run longer than the placement estimates: run W6 left routing with 161 pins over the
+    # 320 ps slew limit at SS, and its hold at SS went from -105 ps after the tree to -149 ps on the
+    # global route. Slew and capacitance are repaired again with a margin, and hold without one, on
+    # the global route's parasitics; the new and moved cells are then routed incrementally.
+    # GRT_REPAIR=0 leaves this out.
+    if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
+        set_dont_use $dont_use
+        global_route -start_incremental
+        repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+        unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+        if {$grt_hold_buffer_percent > 0} {
+            repair_timing -hold -hold_margin 0 -max_buffer_percent $grt_hold_buffer_percent -verbose
+        }
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $report_dir/congestion_incremental.rpt
+        estimate_parasitics -global_routing
+        corner_summary global_route_repaired $summary_file
+    }
+    set grt_report $report_dir/grt_timing.txt
+    tee -file $grt_report {report_checks -corner slow -path_delay max -group_path_count 10 -format end}
+    tee -append -file $grt_report {report_checks -corner slow -path_delay min -group_path_count 10 -format end}
+    tee -append -file $grt_report {report_checks -corner fast -path_delay min -group_path_count 10 -format end}
+    tee -append -file $grt_report {report_checks -corner slow -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1}
     # The globally routed database lets a detailed route be tried again without the global route.
     write_db $build_dir/grt.odb
+    # GRT_ONLY=1 ends a trial run here, where ideas are judged before the detailed route.
+    if {[info exists ::env(GRT_ONLY)] && $::env(GRT_ONLY)} {
+        stage_time global_route $start
+        exit
+    }
 }
 
 # ANTENNAS

@@ -327,3 +327,76 @@ freed for the repair (``unset_dont_use`` on ``HB*xp67``), which the stage now do
 The repair took about 30 minutes beside a CI run. The index port registers are no longer the
 worst endpoints. The worst is now a scan input in ``u_staging_writer`` (``buffer_data[3306]/SI``,
 -42.4 ps by the repair's count). Setup is untouched by the repair.
+
+Long clock leaves and the reset synchronizer, runs T7 and T8
+------------------------------------------------------------
+
+Sign-off of W6 counted 534 flop clock pins over the 60 ps slew limit at TT. Read on the W6
+database with sign-off's TT parasitics, all of them lie on 95 leaf nets that reach more than
+38 um from their buffer: a ``BUFx12`` at x = 44 um clocked ``u_index_expander.stage1_total[0]``
+and ``[2]`` at x = 170 and 176 um (185 ps), and the line buffers' ``group_q`` flops of word 7
+sat 110 um from their leaf buffers (130 ps). Of the 27,347 flop clock pins within 30 um of their buffer, 13
+were over. The clock tree stage now moves every sink more than 30 um from its leaf buffer, in
+groups of 25 um, to a ``BUFx4`` at the group's centre.
+
+The worst setup path of W6 after the tree ran from the core reset synchronizer's second stage,
+clocked with the flops at about 520 ps, to clock gate enables clocked at about 250 ps. That
+stage's clock pin now hangs, as the macros' do, on the ungated branch nearest to 250 ps ahead of
+the flops' mean latency.
+
+Both runs built the tree on the scan database of W6 without timing repair (four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Long leaves
+     - Setup at SS (ps), worst and total
+     - Hold at SS (ps)
+     - Flop clock pins over 60 ps at TT, placement estimates
+   * - W6
+     - as built
+     - -140.7, -40,810
+     - -105.0
+     - 448 of 29,418, worst 184 ps
+   * - T7
+     - 2,094 sinks on 540 buffers hung on the leaf net itself
+     - -100.7, -54,303
+     - -147.8
+     - not read
+   * - T8
+     - 2,094 sinks on 540 buffers fed from the leaf buffer's input
+     - -84.9, -43,321
+     - -134.8
+     - 0, worst 37.6 ps
+
+In T7 the moved flops hang one buffer deeper than their leaf, and setup TNS and hold were worse
+than in T8, where they are fed from the leaf buffer's input and keep its depth (latest flop
+630 ps in T7, 618 ps in T8). The reset
+synchronizer's second stage is clocked at 153 ps in both, and its paths left the list of worst
+setup paths; the worst are now the drain's data register behind ``drain_ready`` (-84.9 ps) and
+the pick loop. The worst hold endpoint is the index port register again (-134.8 ps), which the
+hold buffers repair (run H6).
+
+Repair on the T8 tree, runs A8 and B8
+-------------------------------------
+
+Both runs built the T8 tree again and repaired it, four threads each, side by side. A8 repaired
+hold alone with the new default margin of 5 ps. B8 first repaired setup with a bounded call
+(``SETUP_ARGS="-repair_tns 0 -max_passes 20"``) and then hold as A8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Repair
+     - Setup at SS (ps), worst and total
+     - Hold at SS (ps), worst and total
+     - Hold at FF (ps), worst and total
+     - Time
+   * - A8
+     - hold, 15,595 buffers (+2.9% area)
+     - -85.5, -43,676
+     - -69.0, -17,703
+     - -56.0, -20,141
+     - 40 minutes

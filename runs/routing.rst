@@ -130,3 +130,42 @@ router's checker (27,714 end-of-line keep-outs, 8,092 shorts and 1,956 spacing m
 3,783 spacing markers on M3) and 10,190 shorts in its own trace of wires, vias and pins. The
 first iteration thus leaves every net connected, and the open work is the router's repair
 iterations, which need the same memory as the first.
+
+Global route settings on the T8 tree
+------------------------------------
+
+Three global routes of the T8 tree (clock tree without repair, four threads) compared the layer
+adjustments before the next detailed route. Each read its setup at SS from the global route's
+parasitics (``estimate_parasitics -global_routing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Held back
+     - Overflow
+     - Setup at SS (ps), worst and total
+   * - g2
+     - 0.25 on every layer, as in W6
+     - 0
+     - -177.1, -85,490
+   * - g3
+     - 0.35 on M2, 0.25 above
+     - 0
+     - -168.8, -90,046
+   * - g1
+     - 0.5 on M2, 0.35 on M3, 0.25 above
+     - 0 (M2 filled to 49.8% of its reduced capacity, M3 39.7%)
+     - -293.8, -135,777
+
+With 0.5 on M2 and 0.35 on M3, global routing moved a quarter of the M2 demand to M4 to M6, and
+the pick loop (``u_bank_picker.pending[]`` to ``in_dest[]``) lost about 120 ps to the longer
+routes. 0.35 on M2 alone costs no setup within the probes' spread, and the route stage now
+holds back that much of M2. In every probe the worst path is the pick loop, whose nets at
+10 to 20 fF make it wire-bound; at the placement estimates of T8 it missed by about 80 ps.
+
+The route stage now also repairs on the global route's parasitics before the detailed route:
+slew and capacitance with a 10% margin (W6 left routing with 161 pins over the slew limit at SS),
+and hold without margin, its buffers capped at 0.5% of the cells because the repair places
+about one buffer a second there (the T8 trial placed 460 in eight minutes before it was
+stopped). New and moved cells are routed incrementally.
