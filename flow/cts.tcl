@@ -33,6 +33,7 @@ set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set macro_clock_lead 100.0               ;# ps ahead of the flops' mean clock latency
 set early_clock_flops {u_reset_core.second_stage}
 set early_clock_lead 250.0
+set gate_balance_limit 30.0              ;# ps between a gate's flops and the mean of all flops
 read_constraints constraints/func.sdc
 set_parasitic_estimates
 set_dont_use $dont_use
@@ -251,6 +252,83 @@ proc tree_nets {net} {
     return $nets
 }
 
+# LATE GATED BRANCHES
+# The builder balances a gated branch against the others only coarsely. On the A8 tree the index
+# port registers behind u_index_expander.stage0_gate came 125 ps after the flops' mean, behind six
+# of the builder's delay buffers, and missed hold against their port budget by 70 ps (115 ps on
+# the global route). A core clock gate whose flops' mean latency lies more than the limit after
+# the mean of all flops moves up its own chain of buffers to the net whose arrival makes up the
+# difference, and buffers left without a load go. Hung on a buffer of its own on the nearest
+# branch elsewhere (run T9), the gates came later still, behind long wires.
+set gate_moves 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sum 0.0
+    set count 0
+    foreach net [tree_nets [[$inst findITerm GCLK] getNet]] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+            if {![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} continue
+            set arrival [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+            if {$arrival eq "" || $arrival eq "INF"} continue
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    if {!$count} continue
+    set excess [expr {$sum / $count - $flop_latency}]
+    if {$excess <= $gate_balance_limit} continue
+    set pin [$inst findITerm CLK]
+    set gate_arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    set target [expr {$gate_arrival - $excess}]
+    # the gate's own chain of buffers up to the clock port or another gate
+    set chain {}
+    set net [$pin getNet]
+    set on_core 0
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "clk_core"} { set on_core 1 }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL"} break
+        set driver_inst [$driver getInst]
+        if {![string match BUF* [[$driver_inst getMaster] getName]]} break
+        lappend chain [list $net [get_property [get_pins [$driver_inst getName]/Y] arrival_max_rise]]
+        set net [[$driver_inst findITerm A] getNet]
+    }
+    # The mean is that of the core clock's flops, so only gates on the core clock's own tree move.
+    if {!$on_core || ![llength $chain]} continue
+    set best [lindex $chain 0 0]
+    set best_error inf
+    foreach entry $chain {
+        lassign $entry net arrival
+        if {abs($arrival - $target) < $best_error} {
+            set best_error [expr {abs($arrival - $target)}]
+            set best $net
+        }
+    }
+    set old_net [$pin getNet]
+    if {$best eq $old_net} continue
+    puts [format "%s: flops %.1f ps after the mean, gate moved from %.1f ps to %s" \
+        [$inst getName] $excess $gate_arrival [$best getName]]
+    $pin disconnect
+    $pin connect $best
+    # buffers that fed nothing but this gate go with it
+    while {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
+        set driver_inst [[lindex [$old_net getITerms] 0] getInst]
+        if {![string match BUF* [[$driver_inst getMaster] getName]]} break
+        set upstream [[$driver_inst findITerm A] getNet]
+        odb::dbInst_destroy $driver_inst
+        odb::dbNet_destroy $old_net
+        set old_net $upstream
+    }
+    incr gate_moves
+}
+puts "late gated branches moved: $gate_moves"
+
 set macro_index 0
 foreach entry $macro_clocks {
     lassign $entry pin source lead
@@ -265,7 +343,7 @@ foreach entry $macro_clocks {
     set best_cost inf
     foreach net [tree_nets $root] {
         # A macro's own clock net is no candidate: a second macro behind its buffer came 160 ps late in run W6.
-        if {[string match macro_clock_* [$net getName]] || [string match early_clock_* [$net getName]]} continue
+        if {[regexp {^(macro|early)_clock_} [$net getName]]} continue
         set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
         if {![llength $drivers]} continue
         set driver [lindex $drivers 0]
@@ -305,8 +383,9 @@ repair_design
 # A database that misses setup by far (a trial run) skips setup repair with REPAIR_SETUP=0, because
 # repair then runs for hours with little gain.
 if {![info exists ::env(REPAIR_SETUP)] || $::env(REPAIR_SETUP)} {
-    # SETUP_ARGS lets a trial run bound the repair.
-    set setup_args {-repair_tns 100}
+    # Repair of the worst endpoint alone ended on its own in 30 minutes (run B8, -85.7 to -32.4 ps),
+    # where -repair_tns 100 had shown no progress after 33 minutes (run B6). SETUP_ARGS replaces it.
+    set setup_args {-repair_tns 0 -max_passes 20}
     if {[info exists ::env(SETUP_ARGS)]} { set setup_args $::env(SETUP_ARGS) }
     repair_timing -setup -verbose {*}$setup_args
 }

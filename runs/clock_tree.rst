@@ -400,3 +400,62 @@ hold alone with the new default margin of 5 ps. B8 first repaired setup with a b
      - -69.0, -17,703
      - -56.0, -20,141
      - 40 minutes
+   * - B8
+     - setup (4,087 cells resized, 3,908 of them to SLVT, one buffer), then hold as A8
+     - -32.1, -2,982
+     - -69.0, -17,704
+     - -56.0, -20,131
+     - 30 minutes of setup repair, 41 of hold
+
+The bounded setup repair took setup at SS from -85.7 ps on 928 endpoints to -32.4 ps on 332,
+mostly by swapping cells to SLVT on the pick loop and the drain data path, and it ended on its
+own. Setup repair after the tree is therefore practical when it works on the worst endpoint
+alone (``-repair_tns 0``); run B6, with ``-repair_tns 100``, had shown no progress after
+33 minutes. The bounded call is now the stage's default.
+
+In both runs hold repair left the index port registers (``u_index_expander.stage0_slot[]``,
+``stage0_size[]``, ``stage0_active[]``) at about -69 ps, and spent its last 4,700 iterations
+(about 12 minutes) without lowering TNS. Read on the A8 database, the register's clock arrives
+at 559 ps, behind six of the builder's delay buffers (``delaybuf_100`` to ``_105``) ahead of
+``u_index_expander.stage0_gate``, while the port budget is referenced to a pin at 434 ps; one
+``HB4xp67`` on the port net gives 52 ps, and setup on the same path has 419 ps to spare. On the
+global route of the A8 tree (probe g4, 0.35 on M2) hold reads -115.3 ps at SS (TNS -28,241 ps)
+and -109.8 ps at FF (TNS -42,982 ps), led by scan inputs of ``u_index_expander.stage1_warp[]``
+and the same index port registers, and setup -226.2 ps.
+
+Late gated branches, runs T9 and T10
+------------------------------------
+
+From the A8 reading, the clock tree stage now moves a core clock gate whose flops come more than
+30 ps after the mean of all flops. T9 hung each such gate on a buffer of its own, on the ungated
+branch nearest to the arrival that makes up the difference (as the macros are hung). The chosen
+nets often lay tens of micrometres away, and the index port registers came later, not earlier
+(hold at SS -178.2 ps). T10 moves each gate up its own chain of buffers instead, to the net whose
+arrival makes up the difference, and removes the buffers that are left without a load. It moved
+52 gates. Both runs built the tree on the scan database of W6 without timing repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS (ps), worst and total
+     - Hold at SS (ps), worst and total
+     - Hold at FF (ps), worst and total
+   * - T8
+     - -84.9, -43,321
+     - -134.8, -238,765
+     - -93.4, -262,822
+   * - T9
+     - -85.1, -38,501
+     - -178.2, -214,733
+     - -107.9, -243,504
+   * - T10
+     - -81.9, -40,699
+     - -118.8, -202,068
+     - -92.3, -237,068
+
+In T10 the index port registers are no longer among the worst hold endpoints; the worst are the
+scan inputs of ``u_index_expander.stage1_warp[]`` (-118.8 ps), whose flops are the latest of
+the tree (618 ps). T9 also moved the two gates of the register clock against the core clock's
+mean; T10 moves only gates on the core clock's tree. The route of run R8 started from the B8
+tree, before this change.
