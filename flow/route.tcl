@@ -53,15 +53,25 @@ proc corner_summary {stage file} {
     close $stream
 }
 set m2_adjustment 0.35
-set grt_slew_margin 10                   ;# percent below the slew limit
-set grt_cap_margin 10
-# Hold repair on the global route's parasitics places about a buffer a second here (run T8), so its
-# buffers are capped at half a percent of the cells.
-set grt_hold_buffer_percent 0.5
-if {[info exists ::env(GRT_HOLD_BUFFER_PERCENT)]} { set grt_hold_buffer_percent $::env(GRT_HOLD_BUFFER_PERCENT) }
+set route_slew_margin 20                 ;# percent below the slew limit
+set route_cap_margin 20
 set summary_file $report_dir/route.txt
 if {!$detailed_only} {
     file delete $summary_file
+}
+
+# REPAIR BEFORE THE GLOBAL ROUTE
+# Routed wires run longer than the placement estimates, and run W6 left routing with 161 pins over
+# the 320 ps slew limit at SS (worst 380 ps). Slew and capacitance are repaired again here with a
+# margin. Run R8 repaired on the global route's parasitics instead, in the router's incremental
+# mode, and the global router stopped in the first repair step (GRT-0228, an edge usage of 65535).
+# PRE_ROUTE_REPAIR=0 leaves this out.
+if {!$detailed_only && (![info exists ::env(PRE_ROUTE_REPAIR)] || $::env(PRE_ROUTE_REPAIR))} {
+    set_dont_use $dont_use
+    estimate_parasitics -placement
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+    detailed_placement
+    global_connect
 }
 
 # GLOBAL ROUTE
@@ -90,25 +100,6 @@ if {!$detailed_only} {
     estimate_parasitics -global_routing
     corner_summary global_route $summary_file
 
-    # REPAIR ON THE GLOBAL ROUTE
-    # Routed wires run longer than the placement estimates: run W6 left routing with 161 pins over the
-    # 320 ps slew limit at SS, and its hold at SS went from -105 ps after the tree to -149 ps on the
-    # global route. Slew and capacitance are repaired again with a margin, and hold without one, on
-    # the global route's parasitics; the new and moved cells are then routed incrementally.
-    # GRT_REPAIR=0 leaves this out.
-    if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
-        set_dont_use $dont_use
-        global_route -start_incremental
-        repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
-        unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-        if {$grt_hold_buffer_percent > 0} {
-            repair_timing -hold -hold_margin 0 -max_buffer_percent $grt_hold_buffer_percent -verbose
-        }
-        detailed_placement
-        global_route -end_incremental -congestion_report_file $report_dir/congestion_incremental.rpt
-        estimate_parasitics -global_routing
-        corner_summary global_route_repaired $summary_file
-    }
     set grt_report $report_dir/grt_timing.txt
     tee -file $grt_report {report_checks -corner slow -path_delay max -group_path_count 10 -format end}
     tee -append -file $grt_report {report_checks -corner slow -path_delay min -group_path_count 10 -format end}

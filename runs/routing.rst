@@ -164,8 +164,11 @@ routes. 0.35 on M2 alone costs no setup within the probes' spread, and the route
 holds back that much of M2. In every probe the worst path is the pick loop, whose nets at
 10 to 20 fF make it wire-bound; at the placement estimates of T8 it missed by about 80 ps.
 
-The route stage now also repairs on the global route's parasitics before the detailed route:
-slew and capacitance with a 10% margin (W6 left routing with 161 pins over the slew limit at SS),
-and hold without margin, its buffers capped at 0.5% of the cells because the repair places
-about one buffer a second there (the T8 trial placed 460 in eight minutes before it was
-stopped). New and moved cells are routed incrementally.
+Run R8 routed the B8 tree with these settings (14 threads). Its global route had no overflow,
+2,273,816 um of wire, and read setup at SS -191.7 ps (TNS -54,643 ps) against -32.1 ps after the
+tree, hold at SS -95.9 ps and at FF -90.6 ps. The stage then repaired slew, capacitance and hold
+on the global route's parasitics in the router's incremental mode, and the global router stopped
+in the first repair step with ``GRT-0228`` (an edge usage of 65,535 against a limit of 3,300).
+A trial of the same repair on the T8 tree had run. The stage now repairs slew and capacitance
+before the global route instead, on placement estimates with a 20% margin, and leaves hold as
+the tree's repair left it. Run R9 is R8 again with that change.
