@@ -432,6 +432,26 @@ synchronizer asserts), the flush of the request level through the core synchroni
 ``clk_core`` edges), the two-stage reset synchronizer release, and the longest pipeline that
 a reset clears, which needs only one edge because every valid flag has a synchronous reset.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built by the flow's clock tree stage, with BUFx4 to BUFx12 on M4 to M7 and its wire
+resistance taken from M5. Around the builder the stage does the following, each for a cause read
+in a run record:
+
+- Buffers that placement put on clock nets are removed before the tree is built, so that the
+  flops behind them get a tree.
+- The macros' clock pins leave the tree while it is built and then hang, each through a buffer of
+  its own, on the ungated branch nearest to 100 ps ahead of the flops' mean latency.
+- Sinks more than 30 um from their leaf buffer move, in groups of 25 um, to a BUFx4 fed from the
+  leaf buffer's input, which keeps the flops' clock pins under the 60 ps slew limit at TT.
+- A core clock gate whose flops come more than 30 ps after the flops' mean moves up its own chain
+  of buffers by the difference.
+- The core reset synchronizer's second stage is clocked about 250 ps ahead of the flops' mean,
+  because it drives clock gate enables, which are clocked ahead of their flops.
+- Setup is repaired on the worst endpoint, then hold on both corners with a 5 ps margin and the
+  kit's hold buffers.
+
 Floorplan
 ---------
 

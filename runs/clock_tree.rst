@@ -395,13 +395,13 @@ hold alone with the new default margin of 5 ps. B8 first repaired setup with a b
      - Hold at FF (ps), worst and total
      - Time
    * - A8
-     - hold, 15,595 buffers (+2.9% area)
+     - hold, 15,595 buffers (+3.3% area)
      - -85.5, -43,676
      - -69.0, -17,703
      - -56.0, -20,141
      - 40 minutes
    * - B8
-     - setup (4,087 cells resized, 3,908 of them to SLVT, one buffer), then hold as A8
+     - setup (4,087 cells resized, 3,908 of them to SLVT, one buffer), then hold as A8 (+3.3% area, as A8)
      - -32.1, -2,982
      - -69.0, -17,704
      - -56.0, -20,131

@@ -172,3 +172,60 @@ in the first repair step with ``GRT-0228`` (an edge usage of 65,535 against a li
 A trial of the same repair on the T8 tree had run. The stage now repairs slew and capacitance
 before the global route instead, on placement estimates with a 20% margin, and leaves hold as
 the tree's repair left it. Run R9 is R8 again with that change.
+
+Run R9: the detailed router's first two iterations
+--------------------------------------------------
+
+R9 routed the B8 tree with slew repaired before the global route (31 nets, 61 buffers), 14
+threads and jemalloc. The global route had no overflow and read setup at SS -167.5 ps (TNS
+-63,544 ps), hold at SS -110.9 ps and at FF -91.8 ps. The router's first iteration took 42
+minutes (53 at ten threads in W6) and ended with 75,449 violations (82,370 in W6); memory stood
+at 20 GB for most of it, against 40 GB in W6, but still peaked at 45.7 GB:
+
+::
+
+    Viol/Layer     M2     M3     M4
+    eolKeepOut  25047   2605   3361
+    Recheck      7610   4775   1966
+    Short        5843   1505   2034
+    EOL          4883    759    664
+    Metal Spc    1699   4221   2247
+
+The second iteration had reached 20% after 12 minutes with 62,385 violations left. At that rate
+the route would not have ended in the session, so R9 was stopped and run R10 took its global
+route through the first iteration alone, as W6 did, to reach the sign-off timing checks.
+
+Where the M2 markers stand
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's report of W6 names 21,194 M2 markers of the kinds above (end-of-line keep-outs,
+end-of-line spacing and shorts) with their boxes. Matched to the cells under them in W6's DEF by
+``scripts/route_markers_by_cell.py`` (which stops on a report without M2 markers), a few
+multi-input cells carry far more than their share (cells counted with the tap cells, without
+fillers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Share of the M2 markers
+     - Share of the cells
+   * - ``AO221x2``
+     - 25.3%
+     - 2.3%
+   * - ``AO32x1``
+     - 11.7%
+     - 2.0%
+   * - ``AO21x1``
+     - 12.8%
+     - 8.9%
+   * - ``SDFHx1``
+     - 12.4%
+     - 16.3%
+   * - ``OA211x2``
+     - 3.5%
+     - 0.8%
+
+Their pins sit close together on M1 and are reached through M2. The next route should keep the
+router's first iteration on its own database and try placement padding on these cells (or bar
+``AO221x2`` and ``AO32x1`` in synthesis), judged by the first iteration's M2 count.

@@ -379,6 +379,76 @@ each run is named by its commit.
      - 
      - +2.2%
      - Clock tree of the full design
+   * - T8
+     - ``ae7cc16``
+     - W6 scan database, tree with long leaves split and the reset synchronizer clocked early, no repair
+     - -84.9 tree
+     - -43,321 tree
+     - -134.8 (FF -93.4)
+     - 
+     - 
+     - 
+     - Clock tree of the full design
+   * - A8
+     - ``ae7cc16``
+     - T8 tree, hold repair with a 5 ps margin
+     - -85.5 tree
+     - -43,676 tree
+     - -69.0 (FF -56.0), 15,595 buffers
+     - 
+     - 
+     - +3.3%
+     - Clock tree of the full design
+   * - B8
+     - ``ae7cc16``
+     - T8 tree, setup repair on the worst endpoint, then hold as A8
+     - -32.1 tree
+     - -2,982 tree
+     - -69.0 (FF -56.0)
+     - 
+     - 
+     - +3.3%
+     - Clock tree of the full design
+   * - T10
+     - ``ae7cc16``
+     - T8 with late gated branches moved up their buffer chains, no repair
+     - -81.9 tree
+     - -40,699 tree
+     - -118.8 (FF -92.3)
+     - 
+     - 
+     - 
+     - Clock tree of the full design
+   * - g1 to g4
+     - ``ae7cc16``
+     - global route probes of the T8 and A8 trees (layer adjustments)
+     - -168.8 to -293.8 global route
+     - 
+     - A8 tree: -115.3 (FF -109.8) global route
+     - 0
+     - 
+     - 
+     - Routing of the full design
+   * - R8
+     - ``ae7cc16``
+     - B8 tree, global route; stopped in the incremental repair (``GRT-0228``)
+     - -191.7 global route
+     - -54,643 global route
+     - -95.9 (FF -90.6)
+     - 0
+     - 
+     - 
+     - Routing of the full design
+   * - R9
+     - ``ae7cc16``
+     - B8 tree, slew repair before the global route, detailed route
+     - -167.5 global route
+     - -63,544 global route
+     - -110.9 (FF -91.8) global route
+     - 0
+     - see the routing record
+     - 
+     - Routing of the full design
 
 DRC has no sign-off figure yet because no run has finished detailed routing. The router's own
 count after its first iteration on W4 is 83,412. Runs W2 and W4 routed globally without overflow.
