@@ -459,3 +459,30 @@ scan inputs of ``u_index_expander.stage1_warp[]`` (-118.8 ps), whose flops are t
 the tree (618 ps). T9 also moved the two gates of the register clock against the core clock's
 mean; T10 moves only gates on the core clock's tree. The route of run R8 started from the B8
 tree, before this change.
+
+Run C10 built the tree with the whole stage of ``8993297`` (late gated branches moved, setup
+repair on the worst endpoint, hold repair with the 5 ps margin; two threads) on the scan
+database of W6. It is what ``make cts`` now gives, and no route has used it yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS (ps), worst and total
+     - Hold at SS (ps), worst and total
+     - Hold at FF (ps), worst and total
+     - Area
+   * - B8
+     - -32.1, -2,982
+     - -69.0, -17,704
+     - -56.0, -20,131
+     - 49,275 um2
+   * - C10
+     - -34.9, -3,350
+     - -48.5, -14,100
+     - -54.9, -17,057
+     - 49,272 um2
+
+Hold repair again ended with ``RSZ-0064``. The worst hold endpoints are now the scan inputs of
+``u_index_expander.stage1_warp[]`` (-54.4 ps by the repair's count), whose flops are the tree's
+latest.
