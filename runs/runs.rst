@@ -449,6 +449,16 @@ each run is named by its commit.
      - see the routing record
      - 
      - Routing of the full design
+   * - R10
+     - ``ae7cc16``
+     - R9's global route, router's first iteration, fill, GDS; sign-off slack, clocks, electrical and power only
+     - -174.1 extracted
+     - -77,379 extracted
+     - -107.8 (FF -102.6) extracted
+     - 0
+     - 75,449 (router, first iteration)
+     - 49,284
+     - Sign-off checks of run R10
 
 DRC has no sign-off figure yet because no run has finished detailed routing. The router's own
 count after its first iteration on W4 is 83,412. Runs W2 and W4 routed globally without overflow.

@@ -10,23 +10,26 @@ about 145,000 (see the specification, Size).
 
 ![Routed design](doc/images/routed.png)
 
-The routed layout of run W6 (the frozen RTL of commit `ae7cc16`, 423.4 x 220.4 um), drawn from its
-GDS by `scripts/gds_picture.py` with the signal layers M2 to M7 only: M2 blue, M3 green, M4 red,
-M5 purple, M6 orange, M7 cyan. The wide regular stripes are the power grid's M6 and M7 straps.
-The twelve macros stand along the north edge, and the dense M6 band below them carries the
-record and staging words between the macros and the logic. The router stopped after its first
-iteration, so this layout still holds 82,370 of the router's violations.
+The routed layout of run R10 (the frozen RTL of commit `ae7cc16`, flow of `eaccc7f`, 423.4 x
+220.4 um), drawn from its GDS by `scripts/gds_picture.py` with the signal layers M2 to M7 only:
+M2 blue, M3 green, M4 red, M5 purple, M6 orange, M7 cyan. The wide regular stripes are the power
+grid's M6 and M7 straps. The twelve macros stand along the north edge, and the dense M6 band
+below them carries the record and staging words between the macros and the logic. The router
+stopped after its first iteration, so this layout still holds 75,449 of the router's
+violations.
 
 ## Targets and results
 
-Figures name their run (see `runs/runs.rst`). The RTL is frozen at commit `ae7cc16`. Run W6 is the
-first whole sign-off run on a routed layout, in both modes (`runs/signoff_w6.rst`). It judged a
-tree without timing repair and a detailed route stopped after its first iteration, to reach a
-whole run in one session.
+Figures name their run (see `runs/runs.rst`). The RTL is frozen at commit `ae7cc16`. Run W6 is
+the last whole sign-off run, in both modes (`runs/signoff_w6.rst`), on a tree without timing
+repair. Run R10 is the routed layout of the repaired tree B8 (setup repair on the worst endpoint,
+hold repair with the kit's hold buffers, long clock leaves split, the reset synchronizer clocked
+early), judged by sign-off's timing, clock, electrical and power checks alone
+(`runs/signoff_r10.rst`). Both routes stopped after the router's first iteration.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| Warp rate, `+test=throughput` | at most 10 cycles a warp | 9.95 | W6 (bench in the whole run) | met |
+| Warp rate, `+test=throughput` | at most 10 cycles a warp | 9.95 | W6 (bench in the whole run); CI of `9f384c4` | met |
 | Endless stream, `+test=stream` | shown beside the target | 17.81 cycles a warp | W6 | lane-bound, see specification |
 | Sustained one warp every 10 cycles, `+test=sustained` | passes | passes | W6 | met |
 | Index beat to first staging word | at most 17 cycles | 16 | `make latency` on W6 | met |
@@ -38,51 +41,54 @@ whole run in one session.
 | Outline | 2:1 at 48% starting utilization | 423.4 x 220.4 um (93,317 um2), 46.5% after the snap to the bump grid | W6 floorplan | met |
 | Placed setup at SS, 1.0 ns, scan flops in | WNS no worse than -50 ps | -0.2 ps after scan stitching, -33.7 ps placed before it | W5, W6 | met |
 | Equivalence, routed netlist to synthesized netlist and RTL | proved | pass; 7 of 91,185 RTL compare points by 20,000 random cycles | W6 | met |
-| Scan shift through every chain | intact | pass, 16 chains, 83 to 1,956 flops, 29,412 flops | `make check-scan` on W6 | met |
-| SLVT share | at most 28% | 1.13% | `make check-slvt` on W6 | met |
-| Global routing | no overflow | 0 overflow, 2,229,405 um | W6 | met |
-| Setup and hold, both modes, extracted | no miss | setup SS -169.5 ps (1,570 endpoints); hold SS -146.4 ps, FF -100.7 ps (14,632 endpoints) | W6, no repair after the tree | open |
-| Clock tree | slew at most 60 ps at TT | flops 383 to 564 ps (`make check-clock`); 534 flop clock pins over 60 ps, worst 185 ps | W6 | open |
-| Slew and capacitance | Liberty and SDC limits | 161 pins over 320 ps at SS, one output over its capacitance | W6 | open |
-| Detailed routing, DRC, LVS | clean | no open net; 64,060 rule markers and 10,190 shorts after the router's first iteration; DRC 18 of 21 rules fail on the drawn windows; LVS 5,163 shorts | W6 | open |
-| Idle power against sustained power | at most 15% | 18.4% (6.98 mW against 38.02 mW) | `make check-power` on W6 with sign-off's SS parasitics | open |
+| Scan shift through every chain | intact | pass, 16 chains, 83 to 1,956 flops, 29,412 flops | `make check-scan` on R10 | met |
+| SLVT share | at most 28% | 3.10% | `make check-slvt` on R10 | met |
+| Global routing | no overflow | 0 overflow, 2,304,375 um | R9 (R10 routes its global route) | met |
+| Setup and hold after the tree, placement estimates | no miss | setup SS -32.1 ps; hold SS -69.0 ps, FF -56.0 ps (B8); with the stage of `8993297`, setup -34.9 ps, hold SS -48.5 ps, FF -54.9 ps (C10) | B8, C10 | open |
+| Setup and hold, both modes, extracted | no miss | setup SS -174.1 ps (1,366 endpoints), TT -19.5 ps; hold SS -107.8 ps (1,221 endpoints), FF -102.6 ps (3,245) | R10 (W6: setup -169.5 ps on 1,570; hold SS -146.4 ps on 8,505, FF -100.7 ps on 14,632) | open |
+| Clock tree | slew at most 60 ps at TT | R10_CLOCKS; `clk_core` insertion 254 to 622 ps at SS on placement estimates, the earliest being the reset synchronizer's stage clocked early on purpose (`make check-clock`) | R10 (W6: 534 pins over 60 ps) | R10_CLOCKS_STATE |
+| Slew and capacitance | Liberty and SDC limits | 190 pins over 320 ps at SS (worst 429 ps), 58 at TT, 84 at FF; 4 outputs over their capacitance | R10 (W6: 161, 74 and 88 pins, one output) | open |
+| Detailed routing, DRC, LVS | clean | first iteration: 75,449 router violations (R9, R10; W6 82,370); second iteration at 62,385 after 20% (R9, stopped); sign-off of W6: 64,060 rule markers and 10,190 shorts, DRC 18 of 21 rules fail, LVS 5,163 shorts | R9, R10, W6 | open |
+| Idle power against sustained power | at most 15% | R10_POWER | `make check-power` on R10 with its SS parasitics (W6: 18.4%) | open |
 | IR drop, both rails fed only at their bumps | at most 5% | 1.71% (11.98 mV); maps by `make check-ir` | W6I (`signoff run --only ir` on W6 with the grid's sources) | met |
-| Floorplan, pin sides, bump map as used | as planned | pass | `make check-floorplan` on W6 | met |
-| `signoff run --early` on the placed database | passes | pass (PARTIAL) | CI of `2333155` | met |
+| Floorplan, pin sides, bump map as used | as planned | pass | `make check-floorplan` in CI of `9f384c4` | met |
+| `signoff run --early` on the placed database | passes | pass (PARTIAL) | CI of `9f384c4` | met |
 
 ## State
 
-The design is **not signed off**. The whole run W6 ended `SIGNOFF FAIL`. Nine checks failed only
-on pending rows that no longer had a miss under them (now removed), and routing, drc, lvs, slack,
-clocks, electrical, ir and record stayed open. Every miss stands in `signoff/pending` with its
-figure.
+The design is **not signed off**. The last whole run, W6, ended `SIGNOFF FAIL` with routing, drc,
+lvs, slack, clocks, electrical, ir (on stale power sources; W6I passes) and record open. Every
+miss stands in `signoff/pending` with its figure.
 
 - RTL freeze is declared at commit `ae7cc16` (`doc/specification.rst`, RTL freeze). The outline
-  is 423.4 by 220.4 um (93,317 um2), from the 48% starting utilization (runs W5 and W6). The
-  outline given before, 420.4 by 220.4 um, was that of the first synthesis.
+  is 423.4 by 220.4 um (93,317 um2), from the 48% starting utilization (runs W5 and W6).
   A later RTL change needs a reason from a report, a review finding or a failing test.
 - Closed: the full RTL at 16 lanes with every unit and macro, its bench on RTL and on the
   synthesized and routed netlists, coverage and mutants, the warp rate (9.95 cycles a warp), the
   reference and cycle models, the latency probe, the four-state reset check, the size bar,
   equivalence of the routed netlist, scan shift through all 16 chains of the routed netlist, the
   constraints of both modes (sdc, constrained, exceptions and crossings pass in W6), placement,
-  macros, the supply grid's connections, the SLVT share, and global routing without overflow.
-- Open: timing repair after the tree and a converged detailed route. Hold repair alone takes
-  about 25 to 30 minutes without margin and about 90 with the 20 ps margin. With the kit's hold
-  buffers freed it leaves -39.2 ps at SS and -42.3 ps at FF (run H6, against -85.6 and -67.1 ps
-  with BUFx2 alone in G6); no routed run has used it yet. Setup repair after the tree had not
-  progressed after 33 minutes (B6). The router's first iteration takes 53 minutes at ten
-  threads and up to 48 GB. Also open: DRC and LVS of a converged route, clock slew at the
-  flops, and idle power (18.4%). The IR check of W6 stopped on power sources made for an earlier
-  outline; with the grid's own file it passes (W6I).
+  macros, the supply grid's connections and static drop, the SLVT share, and global routing
+  without overflow.
+- The clock tree stage now repairs setup on the worst endpoint (B8: -85.7 to -32.1 ps at SS in
+  30 minutes) and hold with the kit's hold buffers, splits leaf nets that reach more than 30 um
+  (flop clock pins over 60 ps at TT on placement estimates: 448 in W6, none in T8), clocks the
+  core reset synchronizer 250 ps early, and moves late clock gates up their own buffer chains
+  (C10). R10 was routed from B8, before the last two of these changes.
+- Open: a converged detailed route. The router's first iteration takes 37 to 42 minutes at
+  14 threads and peaks at 45.7 GB; the second had cleared a sixth of the violations after
+  12 minutes at 20% of its work (R9). Most markers lie on M2 at a few multi-input cells
+  (`AO221x2` carries 25.3% of them at 2.3% of the cells), which placement padding or a
+  synthesis bar should relieve. Setup after the route misses on the pick loop, which the
+  placement estimates under-read by about 140 ps; the index port registers and the
+  `stage1_warp` scan inputs miss hold. Idle power and the DRC and LVS of a converged route are
+  also open.
 - Kadina is one flat level, so there is no flat timing across a hierarchy to write.
 - CI runs the flow with placement driven by wire length only and without setup repair, to save
-  time; the physical runs use timing-driven placement, the stage's default. The flow now runs
-  beside the function checks. `.ci/run` in a clean clone of `2333155` with `CI=true` and an empty
-  `HOME` passed all nine steps in 24 minutes 48 seconds, and in a clean clone of `3ed623a`
-  (with the bump map check) in 23 minutes 39 seconds, with the sign-off run of W6 beside it
-  (function checks 6 minutes, synthesis through placement 23 minutes, `signoff run --early`
-  2 minutes). The landing CI of `4ba9ad6`, with the steps one after the other, took 3,896 s.
+  time; the physical runs use timing-driven placement, the stage's default. The flow runs beside the function checks. `.ci/run` in a clean clone of `9f384c4`
+  with `CI=true` and an empty `HOME` passed all nine steps in 26 minutes 37 seconds, beside the
+  sign-off checks of R10 (function checks 9 minutes; the flow through placement, which runs
+  beside them, ended 16 minutes after them).
 
 ## Documents
 
@@ -112,6 +118,7 @@ OpenROAD, KLayout and Python 3 with NumPy, and the ASAP7 platform in `$FLOW_HOME
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make signoff` | every stage to GDS, the whole sign-off run, then the own checks (latency, four-state, scan shift, SLVT share, clock, idle power, IR maps) |
 | `make check-scan` | scan shift simulation through every chain of `build/flow/final.v` |
-| `make check-power` | idle against sustained standard-cell power on the final database, with the last sign-off run's slow-corner parasitics |
+| `make check-power` | idle against sustained standard-cell power on the final database, with the last sign-off run's slow-corner parasitics (`CHECK_SPEF=` another run's) |
+| `scripts/route_markers_by_cell.py` | the detailed router's M2 markers by the cell under them |
 
 `build/` is a link to a folder under `/var/cache`, made by hand; CI starts without it.
