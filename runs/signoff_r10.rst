@@ -109,3 +109,36 @@ and the routed layout still has more pins over the limit than W6 at SS. The plac
 miss these nets' routed length, as they miss the pick loop's. The clock gates' ``SE`` pins hang
 on the scan enable tree that the scan stage builds in clusters of twelve, and repair leaves
 that tree's long nets alone in every corner.
+
+Clocks
+------
+
+The split of long clock leaves holds at sign-off: at TT no flop clock pin is over 60 ps, the
+worst being 39.1 ps (``u_staging_writer.buffer_data[3258]``), against 534 pins up to 185 ps in
+W6. Port skew now fails in mode ``func``: 215.9 ps at SS against 50 ps (133 of 1,277 port
+registers over), 161.8 ps at TT (111) and 131.2 ps at FF (1). The worst is the core reset
+synchronizer's second stage, which counts as a port register and which the tree stage now clocks
+about 250 ps ahead of the flops' mean on purpose (at 254 ps against a mean of 470 ps at SS).
+W6 passed port skew at 45.8 ps. Which other registers are over the bar was not read in this
+session. The early clock for the synchronizer therefore needs either a listed
+``[[timing.offset]]`` case with its reason or a smaller lead; neither is made yet.
+
+Power
+-----
+
+The power check passes its four items. Sign-off's power at TT with the macros' own figures is
+137.9 mW (W6 136.3 mW), an estimate as in W6.
+
+The project's idle power check (``make check-power CHECK_SPEF=build/signoff_r10/parasitics/SS.spef``)
+built its bench and ran both activities, then stopped in OpenROAD's ``read_vcd`` on the idle
+activity (``check_power.tcl`` line 25, ``stoll``), so it fails on R10. The cause was not found in
+the session; the W6 figure (18.4%) stays the last measured one.
+
+Own checks
+----------
+
+``make check-slvt``: pass, 3.10% of 186,076 cells. ``make check-clock``: pass, ``clk_core``
+insertion 253.9 to 621.9 ps at SS on placement estimates, ``clk_reg`` 127.1 to 162.8 ps,
+utilization 54%, 4,638 of the builder's ``clkbuf`` buffers (the 540 leaf buffers and the
+builder's delay buffers are not in that count). ``make check-scan``: pass on R10's netlist,
+16 chains, 29,412 flops, 3,932 bits in 2,084 cycles.

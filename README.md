@@ -46,10 +46,10 @@ early), judged by sign-off's timing, clock, electrical and power checks alone
 | Global routing | no overflow | 0 overflow, 2,304,375 um | R9 (R10 routes its global route) | met |
 | Setup and hold after the tree, placement estimates | no miss | setup SS -32.1 ps; hold SS -69.0 ps, FF -56.0 ps (B8); with the stage of `8993297`, setup -34.9 ps, hold SS -48.5 ps, FF -54.9 ps (C10) | B8, C10 | open |
 | Setup and hold, both modes, extracted | no miss | setup SS -174.1 ps (1,366 endpoints), TT -19.5 ps; hold SS -107.8 ps (1,221 endpoints), FF -102.6 ps (3,245) | R10 (W6: setup -169.5 ps on 1,570; hold SS -146.4 ps on 8,505, FF -100.7 ps on 14,632) | open |
-| Clock tree | slew at most 60 ps at TT | R10_CLOCKS; `clk_core` insertion 254 to 622 ps at SS on placement estimates, the earliest being the reset synchronizer's stage clocked early on purpose (`make check-clock`) | R10 (W6: 534 pins over 60 ps) | R10_CLOCKS_STATE |
+| Clock tree | slew at most 60 ps at TT | no flop clock pin over 60 ps at TT, worst 39.1 ps; port skew 215.9 ps at SS against 50 ps (133 of 1,277 port registers), led by the reset synchronizer's early stage; `clk_core` insertion 254 to 622 ps at SS on placement estimates, the earliest being the reset synchronizer's stage clocked early on purpose (`make check-clock`) | R10 (W6: 534 pins over 60 ps; port skew 45.8 ps) | slew met, port skew open |
 | Slew and capacitance | Liberty and SDC limits | 190 pins over 320 ps at SS (worst 429 ps), 58 at TT, 84 at FF; 4 outputs over their capacitance | R10 (W6: 161, 74 and 88 pins, one output) | open |
 | Detailed routing, DRC, LVS | clean | first iteration: 75,449 router violations (R9, R10; W6 82,370); second iteration at 62,385 after 20% (R9, stopped); sign-off of W6: 64,060 rule markers and 10,190 shorts, DRC 18 of 21 rules fail, LVS 5,163 shorts | R9, R10, W6 | open |
-| Idle power against sustained power | at most 15% | R10_POWER | `make check-power` on R10 with its SS parasitics (W6: 18.4%) | open |
+| Idle power against sustained power | at most 15% | 18.4% (6.98 mW against 38.02 mW) on W6; on R10 the check stopped in OpenROAD's `read_vcd` and so fails | `make check-power` on W6; R10 | open |
 | IR drop, both rails fed only at their bumps | at most 5% | 1.71% (11.98 mV); maps by `make check-ir` | W6I (`signoff run --only ir` on W6 with the grid's sources) | met |
 | Floorplan, pin sides, bump map as used | as planned | pass | `make check-floorplan` in CI of `9f384c4` | met |
 | `signoff run --early` on the placed database | passes | pass (PARTIAL) | CI of `9f384c4` | met |
@@ -57,7 +57,9 @@ early), judged by sign-off's timing, clock, electrical and power checks alone
 ## State
 
 The design is **not signed off**. The last whole run, W6, ended `SIGNOFF FAIL` with routing, drc,
-lvs, slack, clocks, electrical, ir (on stale power sources; W6I passes) and record open. Every
+lvs, slack, clocks, electrical, ir (on stale power sources; W6I passes) and record open. The
+checks of R10 (`--only slack,clocks,electrical,power`) ended `SIGNOFF PARTIAL`: power passes,
+slack, clocks and electrical are open. Every
 miss stands in `signoff/pending` with its figure.
 
 - RTL freeze is declared at commit `ae7cc16` (`doc/specification.rst`, RTL freeze). The outline
@@ -74,7 +76,9 @@ miss stands in `signoff/pending` with its figure.
   30 minutes) and hold with the kit's hold buffers, splits leaf nets that reach more than 30 um
   (flop clock pins over 60 ps at TT on placement estimates: 448 in W6, none in T8), clocks the
   core reset synchronizer 250 ps early, and moves late clock gates up their own buffer chains
-  (C10). R10 was routed from B8, before the last two of these changes.
+  (C10). R10 was routed from B8, before the last two of these changes. In R10 the flop clock
+  slew passes (worst 39.1 ps) and hold misses on 1,221 endpoints at SS against 8,505 in W6, but
+  the port skew check now fails (215.9 ps at SS), led by the early reset synchronizer stage.
 - Open: a converged detailed route. The router's first iteration takes 37 to 42 minutes at
   14 threads and peaks at 45.7 GB; the second had cleared a sixth of the violations after
   12 minutes at 20% of its work (R9). Most markers lie on M2 at a few multi-input cells
