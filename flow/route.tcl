@@ -53,6 +53,8 @@ proc corner_summary {stage file} {
     close $stream
 }
 set m2_adjustment 0.35
+set padded_master_pattern {^(AO221x2|AO32x1|OA211x2)_ASAP7_75t_}
+set padding_sites 1
 set route_slew_margin 20                 ;# percent below the slew limit
 set route_cap_margin 20
 set summary_file $report_dir/route.txt
@@ -70,6 +72,29 @@ if {!$detailed_only && (![info exists ::env(PRE_ROUTE_REPAIR)] || $::env(PRE_ROU
     set_dont_use $dont_use
     estimate_parasitics -placement
     repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+}
+
+# PLACEMENT PADDING
+# After the detailed router's first iteration of run W6, AO221x2 carried 25.3% of the M2 markers at
+# 2.3% of the cells, AO32x1 11.7% at 2.0% and OA211x2 3.5% at 0.8%: their pins sit close together on
+# M1 and are all reached through M2. These cells get one free site on either side before the global
+# route. PAD_CELLS=0 leaves this out.
+if {!$detailed_only && (![info exists ::env(PAD_CELLS)] || $::env(PAD_CELLS))} {
+    set padded_masters {}
+    foreach master [[ord::get_db] getLibs] {
+        foreach cell [$master getMasters] {
+            if {[regexp $padded_master_pattern [$cell getName]]} {
+                lappend padded_masters [$cell getName]
+            }
+        }
+    }
+    if {[llength $padded_masters] == 0} {
+        error "no master matches $padded_master_pattern"
+    }
+    set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
+    puts "placement padding of $padding_sites sites on [llength $padded_masters] masters: $padded_masters"
+}
+if {!$detailed_only} {
     detailed_placement
     global_connect
 }

@@ -229,3 +229,79 @@ fillers):
 Their pins sit close together on M1 and are reached through M2. The next route should keep the
 router's first iteration on its own database and try placement padding on these cells (or bar
 ``AO221x2`` and ``AO32x1`` in synthesis), judged by the first iteration's M2 count.
+
+Run R11: starting the router again on a detailed route
+------------------------------------------------------
+
+R11 started the detailed router on R10's detailed route (14 threads), so that its repair could go
+on from a route that an earlier run had stopped. The router read the existing wires, redid pin
+access (4 minutes 15 seconds) and track assignment, and began its first iteration from the
+route: at 10% of the work it counted no violation, and its memory had reached 33 GB. It then
+stopped with ``DRT-1231`` (pin ``u_staging_writer.buffer_data[5506]`` D without an access point)
+on a net that nothing had changed. The route stage has no mode for this, since each further
+start would stop on the next such pin; a route is continued by a new run of the repair
+iterations from the global route.
+
+Run R12: the C10 tree with the M2-heavy cells padded
+----------------------------------------------------
+
+R12 routed the C10 tree (the whole clock tree stage of ``8993297``) with the route stage of this
+record: slew and capacitance repaired on placement estimates (61 buffers on 31 nets), one free
+site on either side of ``AO221x2``, ``AO32x1`` and ``OA211x2`` (both threshold voltages) in
+detailed placement (499 um of displacement in all, 16.7 um at most), global route, and the
+detailed router capped at its third iteration (``DROUTE_END_ITER=2``), 14 threads, jemalloc.
+
+Global routing ended without overflow at 2,314,290 um. The detailed router:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Time
+     - Violations at its end
+     - M2 end-of-line keep-outs
+   * - first
+     - 41 min
+     - 76,034
+     - 24,942
+   * - second
+     - 54 min
+     - 14,764
+     - 5,622
+   * - third
+     - 37 min
+     - 12,226
+     - 4,749
+
+Memory peaked at 47.8 GB in each iteration (the swap file took the excess) and fell to 4 GB
+between them. The whole route took 2 hours 13 minutes, with 1,945,852 um of detailed wire.
+
+The padding did not lower the first iteration's count (76,034 against 75,449 in R9 without it),
+so the M2 markers of the first iteration do not come from abutting multi-input cells; this was
+not traced further. The second iteration, which R9 stopped at 20%, removes four fifths of them,
+so the route converges; the third removed a further 17%. The remaining iterations of the router
+(up to 64, with the later ones working only where markers are left) were not run, for time.
+
+Timing at the global route (``estimate_parasitics -global_routing``) and after extraction in the
+stage:
+
+::
+
+    global_route slow setup_wns_ps -234.8 setup_tns_ps -91954.3 hold_wns_ps -123.4 hold_tns_ps -8137.8
+    global_route fast setup_wns_ps 65.4   setup_tns_ps 0.0      hold_wns_ps -113.9 hold_tns_ps -44784.5
+    route        slow setup_wns_ps -229.9 setup_tns_ps -89855.6 hold_wns_ps -123.4 hold_tns_ps -7099.4
+    route        fast setup_wns_ps 40.9   setup_tns_ps 0.0      hold_wns_ps -114.6 hold_tns_ps -44790.7
+
+After the tree, on placement estimates, the same netlist read -34.9 ps. The worst path is again
+the pick loop, ``u_bank_picker.pending[22]`` to ``in_dest[62]``, at the global route:
+
+- the launch clock arrives 132 ps after the capture clock (598 ps against 466 ps). The
+  picker's control clock passes a level-two buffer
+  (``clkbuf_2_0_0_u_bank_picker.control_clk``, 22 loads, 82.5 fF, 102 ps of slew), and the leaf
+  buffer behind it adds 142 ps, most of it the wire to it. The tree was balanced on estimated
+  wires, and this net's route runs far longer than the estimate;
+- the data path itself takes 1,056 ps, with two placement buffers driving 20 to 27 fF at up to
+  138 ps of slew.
+
+Both parts need repair on routed wire loads: the tree's long branch nets before the route, and
+setup on the global route's parasitics.

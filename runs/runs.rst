@@ -459,6 +459,26 @@ each run is named by its commit.
      - 75,449 (router, first iteration)
      - 49,284
      - Sign-off checks of run R10
+   * - R11
+     - ``ae7cc16``
+     - detailed router started again on R10's detailed route: stopped with ``DRT-1231`` at 10% of its first iteration
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Routing of the full design
+   * - R12
+     - ``ae7cc16``
+     - C10 tree, slew repair, padding of three multi-input cells, global route, the router's first three iterations, fill, GDS
+     - -229.9 (stage extraction; -234.8 at global route)
+     - -89,856
+     - -123.4 (FF -114.6)
+     - 0
+     - 12,226 (router, third iteration; 76,034 after the first)
+     - 49,280
+     - Routing of the full design
 
 DRC has no sign-off figure yet because no run has finished detailed routing. The router's own
 count after its first iteration on W4 is 83,412. Runs W2 and W4 routed globally without overflow.
