@@ -233,6 +233,11 @@ def cut_vcd(source_path, target_path, start_ps, end_ps):
                 last = max(stamp - start_ps, 0)
                 target.write(f"#{last}\n")
                 continue
+            # The bench's real-valued variables (window and period figures) carry no activity of the
+            # design, and OpenROAD's read_vcd stopped on their changes with 'stoll' once the routed
+            # netlist of run R10 was loaded, so the copy leaves them out.
+            if line[0] in "rR":
+                continue
             if line[0] in "xXzZ" or (line[0] in "bB" and re.search(r"[xXzZ]", line.split()[0])):
                 unknown += 1
             target.write(line)
