@@ -472,13 +472,13 @@ each run is named by its commit.
    * - R12
      - ``ae7cc16``
      - C10 tree, slew repair, padding of three multi-input cells, global route, the router's first three iterations, fill, GDS
-     - -229.9 (stage extraction; -234.8 at global route)
+     - -229.9 extracted (sign-off and stage; -234.8 at global route)
      - -89,856
      - -123.4 (FF -114.6)
      - 0
-     - 12,226 (router, third iteration; 76,034 after the first)
+     - 12,226 (router, third iteration; 76,034 after the first); sign-off: 11,418 markers, 1,051 shorts
      - 49,280
-     - Routing of the full design
+     - Routing of the full design; sign-off checks of run R12
 
 DRC has no sign-off figure yet because no run has finished detailed routing. The router's own
 count after its first iteration on W4 is 83,412. Runs W2 and W4 routed globally without overflow.

@@ -10,13 +10,13 @@ about 145,000 (see the specification, Size).
 
 ![Routed design](doc/images/routed.png)
 
-The routed layout of run R10 (the frozen RTL of commit `ae7cc16`, flow of `eaccc7f`, 423.4 x
-220.4 um), drawn from its GDS by `scripts/gds_picture.py` with the signal layers M2 to M7 only:
-M2 blue, M3 green, M4 red, M5 purple, M6 orange, M7 cyan. The wide regular stripes are the power
-grid's M6 and M7 straps. The twelve macros stand along the north edge, and the dense M6 band
-below them carries the record and staging words between the macros and the logic. The router
-stopped after its first iteration, so this layout still holds 75,449 of the router's
-violations.
+The routed layout of run R12 (the frozen RTL of commit `ae7cc16`, clock tree C10, route stage of
+`35f440c`, 423.4 x 220.4 um), drawn from its GDS by `scripts/gds_picture.py` with the signal
+layers M2 to M7 only: M2 blue, M3 green, M4 red, M5 purple, M6 orange, M7 cyan. The wide regular
+stripes are the power grid's M6 and M7 straps. The twelve macros stand along the north edge, and
+the dense M6 band below them carries the record and staging words between the macros and the
+logic. The router was capped at its third iteration, so this layout still holds 12,226 of the
+router's violations.
 
 ## Targets and results
 
@@ -25,7 +25,9 @@ the last whole sign-off run, in both modes (`runs/signoff_w6.rst`), on a tree wi
 repair. Run R10 is the routed layout of the repaired tree B8 (setup repair on the worst endpoint,
 hold repair with the kit's hold buffers, long clock leaves split, the reset synchronizer clocked
 early), judged by sign-off's timing, clock, electrical and power checks alone
-(`runs/signoff_r10.rst`). Both routes stopped after the router's first iteration.
+(`runs/signoff_r10.rst`); both stopped after the router's first iteration. Run R12 routes the
+tree C10 (the whole clock tree stage of `8993297`) through the router's first three iterations
+and is judged by sign-off's slack, electrical and routing checks alone (`runs/signoff_r12.rst`).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -45,11 +47,11 @@ early), judged by sign-off's timing, clock, electrical and power checks alone
 | SLVT share | at most 28% | 3.10% | `make check-slvt` on R10 | met |
 | Global routing | no overflow | 0 overflow, 2,304,375 um | R9 (R10 routes its global route) | met |
 | Setup and hold after the tree, placement estimates | no miss | setup SS -32.1 ps; hold SS -69.0 ps, FF -56.0 ps (B8); with the stage of `8993297`, setup -34.9 ps, hold SS -48.5 ps, FF -54.9 ps (C10) | B8, C10 | open |
-| Setup and hold, both modes, extracted | no miss | setup SS -174.1 ps (1,366 endpoints), TT -19.5 ps; hold SS -107.8 ps (1,221 endpoints), FF -102.6 ps (3,245) | R10 (W6: setup -169.5 ps on 1,570; hold SS -146.4 ps on 8,505, FF -100.7 ps on 14,632) | open |
-| Clock tree | slew at most 60 ps at TT | no flop clock pin over 60 ps at TT, worst 39.1 ps; port skew 215.9 ps at SS against 50 ps (133 of 1,277 port registers), led by the reset synchronizer's early stage; `clk_core` insertion 254 to 622 ps at SS on placement estimates, the earliest being the reset synchronizer's stage clocked early on purpose (`make check-clock`) | R10 (W6: 534 pins over 60 ps; port skew 45.8 ps) | slew met, port skew open |
-| Slew and capacitance | Liberty and SDC limits | 190 pins over 320 ps at SS (worst 429 ps), 58 at TT, 84 at FF; 4 outputs over their capacitance | R10 (W6: 161, 74 and 88 pins, one output) | open |
-| Detailed routing, DRC, LVS | clean | first iteration: 75,449 router violations (R9, R10; W6 82,370); second iteration at 62,385 after 20% (R9, stopped); sign-off of W6: 64,060 rule markers and 10,190 shorts, DRC 18 of 21 rules fail, LVS 5,163 shorts | R9, R10, W6 | open |
-| Idle power against sustained power | at most 15% | 18.4% (6.98 mW against 38.02 mW) on W6; on R10 the check stopped in OpenROAD's `read_vcd` and so fails | `make check-power` on W6; R10 | open |
+| Setup and hold, both modes, extracted | no miss | setup SS -229.9 ps (1,225 endpoints), met at TT (+13.4 ps) and FF; hold SS -123.4 ps (1,086 endpoints), TT -119.1 ps (2,053), FF -114.6 ps (3,268) | R12 (R10: setup SS -174.1 ps, TT -19.5 ps; hold SS -107.8 ps) | open |
+| Clock tree | slew at most 60 ps at TT | no flop clock pin over 60 ps at TT, worst 39.1 ps; port skew 215.9 ps at SS against 50 ps (133 of 1,277 port registers), led by the reset synchronizer's early stage, which the sign-off configuration now lists as a register clocked apart (the clocks check has not been run since); `clk_core` insertion 254 to 622 ps at SS on placement estimates, the earliest being the reset synchronizer's stage clocked early on purpose (`make check-clock`) | R10 (W6: 534 pins over 60 ps; port skew 45.8 ps) | slew met, port skew open |
+| Slew and capacitance | Liberty and SDC limits | 259 pins over 320 ps at SS (worst 487 ps), 128 at TT, 143 at FF; 4 outputs over their capacitance; 7 ports without a buffer | R12 (R10: 190, 58 and 84 pins) | open |
+| Detailed routing, DRC, LVS | clean | router capped at its third iteration: 76,034, 14,764 and 12,226 violations after iterations one to three; sign-off's routing check: 11,418 rule markers and 1,051 shorts, no open; DRC and LVS not run on R12 (W6: DRC 18 of 21 rules fail, LVS 5,163 shorts) | R12, W6 | open |
+| Idle power against sustained power | at most 15% | 19.3% (7.63 mW against 39.50 mW; clock network 3.95 mW of the idle figure) | `make check-power` on R10 with sign-off's SS parasitics of R10 (W6: 18.4%) | open |
 | IR drop, both rails fed only at their bumps | at most 5% | 1.71% (11.98 mV); maps by `make check-ir` | W6I (`signoff run --only ir` on W6 with the grid's sources) | met |
 | Floorplan, pin sides, bump map as used | as planned | pass | `make check-floorplan` in CI of `9f384c4` | met |
 | `signoff run --early` on the placed database | passes | pass (PARTIAL) | CI of `9f384c4` | met |
@@ -58,9 +60,9 @@ early), judged by sign-off's timing, clock, electrical and power checks alone
 
 The design is **not signed off**. The last whole run, W6, ended `SIGNOFF FAIL` with routing, drc,
 lvs, slack, clocks, electrical, ir (on stale power sources; W6I passes) and record open. The
-checks of R10 (`--only slack,clocks,electrical,power`) ended `SIGNOFF PARTIAL`: power passes,
-slack, clocks and electrical are open. Every
-miss stands in `signoff/pending` with its figure.
+checks of R10 (`--only slack,clocks,electrical,power`) ended `SIGNOFF PARTIAL` with power
+passing; those of R12 (`--only slack,electrical` and `--only routing`) ended `SIGNOFF PARTIAL`
+with all three open. Every miss stands in `signoff/pending` with its figure.
 
 - RTL freeze is declared at commit `ae7cc16` (`doc/specification.rst`, RTL freeze). The outline
   is 423.4 by 220.4 um (93,317 um2), from the 48% starting utilization (runs W5 and W6).
@@ -79,20 +81,25 @@ miss stands in `signoff/pending` with its figure.
   (C10). R10 was routed from B8, before the last two of these changes. In R10 the flop clock
   slew passes (worst 39.1 ps) and hold misses on 1,221 endpoints at SS against 8,505 in W6, but
   the port skew check now fails (215.9 ps at SS), led by the early reset synchronizer stage.
-- Open: a converged detailed route. The router's first iteration takes 37 to 42 minutes at
-  14 threads and peaks at 45.7 GB; the second had cleared a sixth of the violations after
-  12 minutes at 20% of its work (R9). Most markers lie on M2 at a few multi-input cells
-  (`AO221x2` carries 25.3% of them at 2.3% of the cells), which placement padding or a
-  synthesis bar should relieve. Setup after the route misses on the pick loop, which the
-  placement estimates under-read by about 140 ps; the index port registers and the
-  `stage1_warp` scan inputs miss hold. Idle power and the DRC and LVS of a converged route are
-  also open.
+- The route is converging: in R12 the router's second iteration removed four fifths of the first
+  iteration's 76,034 violations, and the third left 12,226 (2 hours 13 minutes at 14 threads,
+  47.8 GB at the most). Padding the multi-input cells that carry most M2 markers did not lower
+  the first iteration's count. The router cannot be restarted on a detailed route (R11 stopped
+  with `DRT-1231`), so a converged route takes one run of the router through its remaining
+  iterations, whose length was not measured.
+- Open: a converged detailed route, with DRC and LVS on it. Setup at SS after the route misses
+  by 230 ps on the pick loop (R12), where, at the global route, the picker's gated clock reaches the
+  launching registers 132 ps after the capturing ones over a branch net whose route runs far longer than
+  the tree builder's estimate; setup repair on the global route's parasitics is not in the flow
+  yet. Hold misses on the `stage1_warp` scan inputs, slew on 259 pins, seven ports without a
+  buffer, the port skew of the early reset stage (listed now, not yet checked again) and idle
+  power (19.3%) are open too.
 - Kadina is one flat level, so there is no flat timing across a hierarchy to write.
 - CI runs the flow with placement driven by wire length only and without setup repair, to save
-  time; the physical runs use timing-driven placement, the stage's default. The flow runs beside the function checks. `.ci/run` in a clean clone of `9f384c4`
-  with `CI=true` and an empty `HOME` passed all nine steps in 26 minutes 37 seconds, beside the
-  sign-off checks of R10 (function checks 9 minutes; the flow through placement, which runs
-  beside them, ended 16 minutes after them).
+  time; the physical runs use timing-driven placement, the stage's default. The flow runs beside the function checks. `.ci/run` in a clean clone of `f9e3d07`
+  with `CI=true` and an empty `HOME` passed all nine steps in 26 minutes 16 seconds, beside the
+  sign-off checks of R12 (function checks 9 minutes; the flow through placement, which runs
+  beside them, ended 15 minutes after them).
 
 ## Documents
 
