@@ -448,7 +448,10 @@ in a run record:
 - A core clock gate whose flops come more than 30 ps after the flops' mean moves up its own chain
   of buffers by the difference.
 - The core reset synchronizer's second stage is clocked about 250 ps ahead of the flops' mean,
-  because it drives clock gate enables, which are clocked ahead of their flops.
+  because it drives clock gate enables, which are clocked ahead of their flops. Its only port
+  path is the asynchronous assertion from ``rst_core_n``, bounded by a maximum delay that ignores
+  clock latency, so the sign-off configuration lists it as a register clocked apart and the port
+  skew limit does not apply to it.
 - Setup is repaired on the worst endpoint, then hold on both corners with a 5 ps margin and the
   kit's hold buffers.
 

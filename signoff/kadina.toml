@@ -35,7 +35,7 @@ reason = "scan flops are swapped in and stitched into sixteen chains after globa
 # CLOCK OFFSETS
 [[timing.offset]]
 name = ["u_reset_core.second_stage"]
-reason = "the output stage of the core reset synchronizer is clocked about 250 ps ahead of the core registers, so that the release it drives reaches every core register within one period; its only port path is the asynchronous assertion from rst_core_n, which the constraints bound by a maximum delay that ignores clock latency, so its clock arrival takes nothing from a port budget"
+reason = "the output stage of the core reset synchronizer is clocked about 250 ps ahead of the core registers, because it drives clock gate enables, which are clocked ahead of their registers; its only port path is the asynchronous assertion from rst_core_n, which the constraints bound by a maximum delay that ignores clock latency, so its clock arrival takes nothing from a port budget"
 
 # CROSSINGS
 [[crossing]]
