@@ -1,6 +1,8 @@
 # BACKEND CHECKPOINTS
 SCAN_ODB := $(FLOW_BUILD)/scan.odb
 CTS_ODB := $(FLOW_BUILD)/cts.odb
+ROUTED_ODB := $(FLOW_BUILD)/routed.odb
+ECO_ODB := $(FLOW_BUILD)/eco.odb
 FINAL_ODB := $(FLOW_BUILD)/final.odb
 FINAL_GDS := $(FLOW_BUILD)/final.gds
 KLAYOUT ?= klayout
@@ -11,11 +13,12 @@ SCAN_SDC := constraints/func.sdc constraints/scan.sdc
 # jemalloc where the machine has it. Whether the allocator changes the route was not compared.
 ROUTE_MALLOC ?= $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 
-.PHONY: scan cts route gds
+.PHONY: scan cts route eco gds
 
 scan: $(SCAN_ODB)
 cts: $(CTS_ODB)
-route: $(FINAL_ODB)
+route: $(ROUTED_ODB)
+eco: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
 # STAGES
@@ -25,9 +28,17 @@ $(SCAN_ODB): $(PLACED_ODB) flow/scan.tcl $(FLOW_COMMON) $(SCAN_SDC)
 $(CTS_ODB): $(SCAN_ODB) flow/cts.tcl $(FLOW_COMMON) $(SCAN_SDC)
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/cts.tcl,cts)
 
-# route.odb, final.def and final.v come with final.odb.
-$(FINAL_ODB): $(CTS_ODB) flow/route.tcl $(FLOW_COMMON) $(SCAN_SDC)
+# grt.odb, route.odb (before the fill), routed.def, routed.v and routed.spef come with routed.odb.
+$(ROUTED_ODB): $(CTS_ODB) flow/route.tcl $(FLOW_COMMON) $(SCAN_SDC)
 	$(call run_stage,LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD) -no_init -exit flow/route.tcl,route)
+
+# The ECO repairs the routed database on its extracted wires, and the ECO route routes what it
+# touched; final.def, final.v and final.spef come with final.odb.
+$(ECO_ODB): $(ROUTED_ODB) flow/eco.tcl $(FLOW_COMMON) $(SCAN_SDC)
+	$(call run_stage,$(OPENROAD) -no_init -exit flow/eco.tcl,eco)
+
+$(FINAL_ODB): $(ECO_ODB) flow/eco_route.tcl $(FLOW_COMMON) $(SCAN_SDC)
+	$(call run_stage,LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD) -no_init -exit flow/eco_route.tcl,eco_route)
 
 $(FINAL_GDS): $(FINAL_ODB) scripts/write_gds.py
 	$(call run_stage,$(KLAYOUT) -zz -r scripts/write_gds.py,gds)

@@ -52,7 +52,6 @@ proc corner_summary {stage file} {
     }
     close $stream
 }
-set m2_adjustment 0.35
 set padded_master_pattern {^(AO221x2|AO32x1|OA211x2)_ASAP7_75t_}
 set padding_sites 1
 set route_slew_margin 20                 ;# percent below the slew limit
@@ -106,7 +105,7 @@ if {!$detailed_only} {
     # lay on M2, while global routing had filled M2 to only 44%, since it does not count the pin
     # access that M2 carries. On the T8 tree, setup at SS on the global route was -177 ps with 0.25
     # on every layer, -169 ps with 0.35 on M2, and -294 ps with 0.5 on M2 and 0.35 on M3.
-    set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+    set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
     set_global_routing_layer_adjustment M2 $m2_adjustment
     # Pin access is left to the detailed router: called here as well, it ran twice (19 and 16 minutes in run W2).
 
@@ -167,9 +166,10 @@ global_connect
 check_placement -verbose
 
 # The router patches are lost once parasitics are extracted, so both views are written first.
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+# The ECO stage starts from route.odb and the extracted parasitics, and writes the final views.
+write_db $build_dir/routed.odb
+write_def $build_dir/routed.def
+write_verilog $build_dir/routed.v
 
 # REPORTS
 set violations 0
@@ -186,9 +186,9 @@ check_antennas -report_file $report_dir/antenna_route.txt
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef -corner slow $build_dir/final.spef
-read_spef -corner fast $build_dir/final.spef
+write_spef $build_dir/routed.spef
+read_spef -corner slow $build_dir/routed.spef
+read_spef -corner fast $build_dir/routed.spef
 corner_summary route $summary_file
 
 set timing_report $report_dir/route_timing.txt

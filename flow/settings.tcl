@@ -112,3 +112,8 @@ set placed_utilization {0.44 0.62}
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set clock_wire_layer M5
+
+# ROUTING
+# Share of each layer that global routing holds back, and of M2 (see the route stage).
+set layer_adjustment 0.25
+set m2_adjustment 0.35

@@ -305,3 +305,67 @@ the pick loop, ``u_bank_picker.pending[22]`` to ``in_dest[62]``, at the global r
 
 Both parts need repair on routed wire loads: the tree's long branch nets before the route, and
 setup on the global route's parasitics.
+
+Run D1: the detailed router without an iteration cap
+----------------------------------------------------
+
+D1 starts the router again on R12's global route (``DETAILED_ONLY=1``, same database, 14 threads,
+jemalloc) with no cap on its iterations, so that the route converges in one run. Its first
+three iterations repeat R12's counts exactly (76,034, 14,764 and 12,226 violations after
+iterations one to three), as a run at a fixed thread count should.
+
+ECO stage on the routed database
+--------------------------------
+
+The route stage now writes its filled database as ``routed.odb`` (with ``routed.def``,
+``routed.v`` and ``routed.spef``), and two stages follow it:
+
+- ``flow/eco.tcl`` reads ``route.odb`` (before the fill) with the parasitics that the route stage
+  extracted, buffers every port that meets logic directly, and repairs slew and capacitance
+  (10% margin), setup (200 repair steps at most) and hold (5 ps margin, the kit's hold buffers).
+  Cells that did not change, or changed only their threshold voltage (same layout and pins), are
+  locked while detailed placement legalizes the rest. Each net whose pins changed, or which
+  reaches a cell that was added, resized or moved, loses its wires. It writes ``eco.odb``.
+- ``flow/eco_route.tcl`` routes globally the nets without wires, routes in detail, fills, and
+  writes ``final.odb``, ``final.def``, ``final.v`` and ``final.spef``. Where the router stops on
+  a pin without access point (``DRT-1231``), that pin's net loses its wires too and the router
+  starts again, at most five times.
+
+Two trials ran the ECO on R12's route with one thread, beside D1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup at SS (ps), worst and total
+     - Hold at SS and FF (ps)
+   * - R12 as extracted
+     - -229.9, -89,856
+     - -123.4, -114.6
+   * - slew and capacitance repair (118 nets, 107 buffers)
+     - -229.9, -105,722
+     - -123.4, -114.6
+   * - setup repair, trial E2 (2,223 threshold voltage swaps, 62 cells sized up)
+     - -111.8, -71,655
+     - -123.4, -114.6
+   * - hold repair, trial E2 (1,636 hold buffers)
+     - -111.8, -71,600
+     - +6.9, +5.0
+
+The repair reads the extracted wires of every net it leaves alone; the nets that it makes or
+changes have no parasitics until they are routed, and the tool then falls back on wire load
+models (``EST-0027``), so these figures are optimistic for the new nets and hold for the rest.
+
+- Trial E1 repaired setup without a step bound. The worst slack stopped at -148.9 ps after about
+  150 steps and the next 300 steps only lowered the total, in 30 minutes; a second start with a
+  bound of 160 steps reached -118.4 ps. The stage now stops at 200 steps.
+- With a hold margin of 10 ps, E1 inserted 8,215 hold buffers for 8,546 endpoints, and 21,840
+  nets lost their wires. E2 with 5 ps needed 1,636 buffers for 4,621 endpoints and 14,205 nets
+  (counting the threshold voltage swaps as changed cells; the stage no longer does).
+- E1 opened and closed the repair with ``global_route -start_incremental`` and
+  ``-end_incremental``, and the process ended without a message in ``-end_incremental``, as the
+  global router had stopped in run R8 in the same mode (``GRT-0228``). In E2, a plain
+  ``global_route`` on the repaired database routed only the 14,201 nets without wires
+  (226,348 um, no overflow, 4 minutes 32 seconds), and the ECO route stage does that now.
+
+The detailed route of the ECO has not been run yet: it needs the memory that D1 takes.

@@ -9,7 +9,10 @@ Run R12 is the C10 clock tree routed through the detailed router's first three i
 - ``signoff run signoff/kadina.toml --only slack,electrical`` (six jobs, 33 minutes);
 - ``signoff run signoff/kadina.toml --only routing`` (eight jobs, 36 minutes).
 
-The clocks, power, drc, lvs and the other checks were not run on R12.
+A third partial run, ``signoff run signoff/kadina.toml --only clocks`` (one job, 1 hour 43
+minutes), judged the same database later, the first clocks check since the reset synchronizer's
+second stage was listed as a register clocked apart. It also ended ``SIGNOFF PARTIAL``. The
+power, drc, lvs and the other checks were not run on R12.
 
 Routing
 -------
@@ -68,3 +71,35 @@ table). The last item failed in R10 too, where the R10 record left it out. The f
 buffering step: the other ports gained a buffer from slew and timing repair, and these seven
 drive or are driven by an AND2, a NOR2, an inverter or the reset synchronizers' pins directly
 (C10's database read for five of them).
+
+Clocks
+------
+
+13 of 16 items pass. The clock slew at TT passes (worst 49.9 ps at
+``u_bank_picker.entry[20].depend[2]``, none of 29,418 pins over 60 ps), as does the port skew of
+``clk_reg`` (11.6 ps at SS against 250 ps). The port skew of ``clk_core`` fails at every corner,
+now by a few picoseconds and on a few registers (R10: 215.9 ps at SS on 133 registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Port skew of ``clk_core`` (limit 50 ps)
+     - Registers over
+     - Worst register
+   * - SS
+     - 61.2 ps
+     - 8 of 1,276
+     - ``u_record_ingest.lane1_valid`` (527.1 ps against a mean of 465.8 ps)
+   * - TT
+     - 54.0 ps
+     - 2 of 1,276
+     - ``u_bank_picker.owned[3]``
+   * - FF
+     - 52.8 ps
+     - 2 of 1,276
+     - ``u_bank_picker.owned[3]``
+
+The check notes that one listed register is not held to the mean arrival: the reset
+synchronizer's second stage, which the sign-off configuration lists as clocked apart, no longer
+leads the list.
