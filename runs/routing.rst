@@ -311,8 +311,43 @@ Run D1: the detailed router without an iteration cap
 
 D1 starts the router again on R12's global route (``DETAILED_ONLY=1``, same database, 14 threads,
 jemalloc) with no cap on its iterations, so that the route converges in one run. Its first
-three iterations repeat R12's counts exactly (76,034, 14,764 and 12,226 violations after
-iterations one to three), as a run at a fixed thread count should.
+three iterations repeat R12's counts exactly, as a run at a fixed thread count should, and the
+router then converged in its eighth iteration, with no violation left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Time
+     - Violations at its end
+   * - first
+     - 48 min
+     - 76,034
+   * - second
+     - 64 min
+     - 14,764
+   * - third
+     - 43 min
+     - 12,226
+   * - fourth
+     - 25 min
+     - 342
+   * - fifth
+     - 5 min
+     - 8
+   * - sixth to eighth
+     - 4 min
+     - 1, 1, 0
+
+The whole detailed route took 3 hours 10 minutes with 1,946,456 um of wire (M2 346,289, M3
+523,975, M4 502,358, M5 225,360, M6 293,218, M7 55,254 um), and memory peaked at 45.6 GB. The
+first three iterations ran beside trial E1 and the clocks check of R12 (one core each), which
+made them slower than in R12. From the fourth iteration on, the router works only where markers
+are left: the 12,226 violations of the third iteration, which R12 stopped at, were 25 minutes
+from a clean route.
+
+After extraction in the stage, timing is that of R12: setup at SS -230.2 ps (TNS -88,701 ps),
+hold at SS -125.1 ps and at FF -116.3 ps, setup at FF +54.0 ps.
 
 ECO stage on the routed database
 --------------------------------
@@ -368,4 +403,28 @@ models (``EST-0027``), so these figures are optimistic for the new nets and hold
   ``global_route`` on the repaired database routed only the 14,201 nets without wires
   (226,348 um, no overflow, 4 minutes 32 seconds), and the ECO route stage does that now.
 
-The detailed route of the ECO has not been run yet: it needs the memory that D1 takes.
+Run D1E: the ECO stage on D1
+----------------------------
+
+D1E ran the ECO stage of ``1c0f2af`` on D1's route, the repair with two threads and its route
+with eight, jemalloc:
+
+::
+
+    before         slow setup_wns_ps -230.2 setup_tns_ps -88700.6  hold_wns_ps -125.1 hold_tns_ps -7120.0
+    before         fast setup_wns_ps 54.0   setup_tns_ps 0.0       hold_wns_ps -116.3 hold_tns_ps -44862.6
+    repair_design  slow setup_wns_ps -230.2 setup_tns_ps -104552.2 hold_wns_ps -125.1 hold_tns_ps -7131.3
+    repair_setup   slow setup_wns_ps -112.1 setup_tns_ps -66158.5  hold_wns_ps -125.1 hold_tns_ps -7131.3
+    repair_hold    slow setup_wns_ps -112.0 setup_tns_ps -66148.1  hold_wns_ps 7.0    hold_tns_ps 0.0
+    repair_hold    fast setup_wns_ps 64.3   setup_tns_ps 0.0       hold_wns_ps 5.0    hold_tns_ps 0.0
+
+The repair buffered 14 ports (the seven that sign-off named, and seven more whose nets also met a
+cell other than a buffer), inserted 108 buffers on 120 nets for slew and capacitance, swapped
+2,582 cells to SLVT, sized up 68, cloned 3, and inserted 4,358 hold buffers for 4,616 endpoints,
+in 26 minutes. 4,545 cells were new, resized or moved, and 9,101 nets were left to route, 4,614
+of them losing their wires. The worst setup endpoint after the repair is in the picker
+(``u_bank_picker.blocked[26]``), 1,438 endpoints still miss at SS, and the repair does not move
+the picker's late launch clock.
+
+The detailed route of the ECO took 48 GB with eight threads in its first iteration, and had not
+ended when this record was written; its timing, electrical and layout checks are not known.

@@ -1,8 +1,9 @@
 Runs
 ====
 
-Every run below was made on this machine with four or eight threads. WNS and TNS are setup at
-the slow corner (SS, 0.63 V, 100 C) with estimated wires, hold at the same corner. The RTL of
+Every run below was made on this machine, with four or eight threads up to the clock tree and
+the thread count that its record names after it. WNS and TNS are setup at the slow corner (SS,
+0.63 V, 100 C), with estimated wires unless the row says otherwise, and hold at the same corner. The RTL of
 each run is named by its commit.
 
 .. list-table::
@@ -479,6 +480,46 @@ each run is named by its commit.
      - 12,226 (router, third iteration; 76,034 after the first); sign-off: 11,418 markers, 1,051 shorts
      - 49,280
      - Routing of the full design; sign-off checks of run R12
+   * - E1
+     - ``ae7cc16``
+     - ECO trial on R12's route, one thread: port buffers, slew, setup (unbounded, then 160 steps) and hold repair (10 ps margin); stopped in the incremental global route
+     - -117.9 before routing the touched nets
+     - -72,589
+     - +13.6 (FF +10.0) before routing
+     - 
+     - 
+     - 
+     - Routing of the full design, ECO stage
+   * - E2
+     - ``ae7cc16``
+     - ECO trial on R12's route, one thread: as E1 with 200 setup steps and a 5 ps hold margin, then global route of the 14,201 nets without wires
+     - -111.8 before routing the touched nets
+     - -71,600
+     - +6.9 (FF +5.0) before routing
+     - 0
+     - 
+     - 
+     - Routing of the full design, ECO stage
+   * - D1
+     - ``ae7cc16``
+     - R12's global route, the detailed router without a cap: converged in its eighth iteration, fill, GDS
+     - -230.2 extracted in the stage
+     - -88,701
+     - -125.1 (FF -116.3)
+     - 0
+     - 0 (router); sign-off's routing, drc and lvs checks pass
+     - 
+     - Routing of the full design; sign-off layout checks of run D1
+   * - D1E
+     - ``ae7cc16``
+     - ECO stage of ``1c0f2af`` on D1's route (two threads, route with eight); its detailed route had not ended at this record
+     - -112.0 before routing the touched nets
+     - -66,148
+     - +7.0 (FF +5.0) before routing
+     - 
+     - 
+     - 
+     - Routing of the full design, run D1E
 
 DRC has no sign-off figure yet because no run has finished detailed routing. The router's own
 count after its first iteration on W4 is 83,412. Runs W2 and W4 routed globally without overflow.

@@ -10,24 +10,25 @@ about 145,000 (see the specification, Size).
 
 ![Routed design](doc/images/routed.png)
 
-The routed layout of run R12 (the frozen RTL of commit `ae7cc16`, clock tree C10, route stage of
-`35f440c`, 423.4 x 220.4 um), drawn from its GDS by `scripts/gds_picture.py` with the signal
-layers M2 to M7 only: M2 blue, M3 green, M4 red, M5 purple, M6 orange, M7 cyan. The wide regular
-stripes are the power grid's M6 and M7 straps. The twelve macros stand along the north edge, and
-the dense M6 band below them carries the record and staging words between the macros and the
-logic. The router was capped at its third iteration, so this layout still holds 12,226 of the
-router's violations.
+The routed layout of run D1 (the frozen RTL of commit `ae7cc16`, clock tree C10, route stage of
+`2c2ed96` through the router's convergence, 423.4 x 220.4 um), drawn from its GDS by
+`scripts/gds_picture.py` with the signal layers M2 to M7 only: M2 blue, M3 green, M4 red, M5
+purple, M6 orange, M7 cyan. The wide regular stripes are the power grid's M6 and M7 straps. The
+twelve macros stand along the north edge, and the dense M6 band below them carries the record and
+staging words between the macros and the logic. The router ended with no violation.
 
 ## Targets and results
 
 Figures name their run (see `runs/runs.rst`). The RTL is frozen at commit `ae7cc16`. Run W6 is
 the last whole sign-off run, in both modes (`runs/signoff_w6.rst`), on a tree without timing
-repair. Run R10 is the routed layout of the repaired tree B8 (setup repair on the worst endpoint,
-hold repair with the kit's hold buffers, long clock leaves split, the reset synchronizer clocked
-early), judged by sign-off's timing, clock, electrical and power checks alone
-(`runs/signoff_r10.rst`); both stopped after the router's first iteration. Run R12 routes the
-tree C10 (the whole clock tree stage of `8993297`) through the router's first three iterations
-and is judged by sign-off's slack, electrical and routing checks alone (`runs/signoff_r12.rst`).
+repair. Run R10 is the routed layout of the repaired tree B8, judged by sign-off's timing, clock,
+electrical and power checks (`runs/signoff_r10.rst`). Run R12 routes the tree C10 (the whole
+clock tree stage of `8993297`) through the router's first three iterations and is judged by
+sign-off's slack, electrical, routing and clocks checks (`runs/signoff_r12.rst`). Run D1 takes
+R12's global route through the router to a route without violations, judged by sign-off's
+routing, drc and lvs checks (`runs/signoff_d1.rst`); its netlist and timing are R12's.
+Trials E1 and E2 ran the new ECO stage on R12's route up to the global route of the touched nets
+(`runs/routing.rst`).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -47,10 +48,10 @@ and is judged by sign-off's slack, electrical and routing checks alone (`runs/si
 | SLVT share | at most 28% | 3.10% | `make check-slvt` on R10 | met |
 | Global routing | no overflow | 0 overflow, 2,304,375 um | R9 (R10 routes its global route) | met |
 | Setup and hold after the tree, placement estimates | no miss | setup SS -32.1 ps; hold SS -69.0 ps, FF -56.0 ps (B8); with the stage of `8993297`, setup -34.9 ps, hold SS -48.5 ps, FF -54.9 ps (C10) | B8, C10 | open |
-| Setup and hold, both modes, extracted | no miss | setup SS -229.9 ps (1,225 endpoints), met at TT (+13.4 ps) and FF; hold SS -123.4 ps (1,086 endpoints), TT -119.1 ps (2,053), FF -114.6 ps (3,268) | R12 (R10: setup SS -174.1 ps, TT -19.5 ps; hold SS -107.8 ps) | open |
-| Clock tree | slew at most 60 ps at TT | no flop clock pin over 60 ps at TT, worst 39.1 ps; port skew 215.9 ps at SS against 50 ps (133 of 1,277 port registers), led by the reset synchronizer's early stage, which the sign-off configuration now lists as a register clocked apart (the clocks check has not been run since); `clk_core` insertion 254 to 622 ps at SS on placement estimates, the earliest being the reset synchronizer's stage clocked early on purpose (`make check-clock`) | R10 (W6: 534 pins over 60 ps; port skew 45.8 ps) | slew met, port skew open |
-| Slew and capacitance | Liberty and SDC limits | 259 pins over 320 ps at SS (worst 487 ps), 128 at TT, 143 at FF; 4 outputs over their capacitance; 7 ports without a buffer | R12 (R10: 190, 58 and 84 pins) | open |
-| Detailed routing, DRC, LVS | clean | router capped at its third iteration: 76,034, 14,764 and 12,226 violations after iterations one to three; sign-off's routing check: 11,418 rule markers and 1,051 shorts, no open; DRC and LVS not run on R12 (W6: DRC 18 of 21 rules fail, LVS 5,163 shorts) | R12, W6 | open |
+| Setup and hold, both modes, extracted | no miss | setup SS -229.9 ps (1,225 endpoints), met at TT (+13.4 ps) and FF; hold SS -123.4 ps (1,086 endpoints), TT -119.1 ps (2,053), FF -114.6 ps (3,268) | R12 (R10: setup SS -174.1 ps, TT -19.5 ps; hold SS -107.8 ps); D1 reads the same in the route stage (-230.2 ps, hold -125.1 ps). The ECO stage's repair on D1's extraction reached setup SS -112.0 ps and hold +7.0 ps (SS) and +5.0 ps (FF) before routing the touched nets, an estimate without wires on the new nets (D1E, not finished) | open |
+| Clock tree | slew at most 60 ps at TT; port skew at most 50 ps | no flop clock pin over 60 ps at TT, worst 49.9 ps; port skew of `clk_core` 61.2 ps at SS (8 of 1,276 port registers over), 54.0 ps at TT (2), 52.8 ps at FF (2); `clk_reg` 11.6 ps against 250 ps; the reset synchronizer's second stage, clocked early on purpose, is listed as clocked apart | R12 (R10: port skew 215.9 ps at SS on 133 registers) | slew met, port skew open |
+| Slew and capacitance | Liberty and SDC limits | 259 pins over 320 ps at SS (worst 487 ps), 128 at TT, 143 at FF; 4 outputs over their capacitance; 7 ports without a buffer | R12 (R10: 190, 58 and 84 pins); the ECO stage buffers the ports and repairs slew and capacitance on the extracted wires (D1E, not finished) | open |
+| Detailed routing, DRC, LVS | clean | router converged in its eighth iteration (76,034, 14,764, 12,226, 342, 8, 1, 1, 0 violations; 3 hours 10 minutes at 14 threads, 1,946,456 um); sign-off's routing, drc and lvs checks pass every item (no marker, short or open; drc on its default sample of 198 of 989 windows) | D1 (route stage, before the ECO stage); the ECO route of the same design (D1E) was not finished at this commit | met on D1; open for the ECO's route |
 | Idle power against sustained power | at most 15% | 19.3% (7.63 mW against 39.50 mW; clock network 3.95 mW of the idle figure) | `make check-power` on R10 with sign-off's SS parasitics of R10 (W6: 18.4%) | open |
 | IR drop, both rails fed only at their bumps | at most 5% | 1.71% (11.98 mV); maps by `make check-ir` | W6I (`signoff run --only ir` on W6 with the grid's sources) | met |
 | Floorplan, pin sides, bump map as used | as planned | pass | `make check-floorplan` in CI of `9f384c4` | met |
@@ -61,8 +62,10 @@ and is judged by sign-off's slack, electrical and routing checks alone (`runs/si
 The design is **not signed off**. The last whole run, W6, ended `SIGNOFF FAIL` with routing, drc,
 lvs, slack, clocks, electrical, ir (on stale power sources; W6I passes) and record open. The
 checks of R10 (`--only slack,clocks,electrical,power`) ended `SIGNOFF PARTIAL` with power
-passing; those of R12 (`--only slack,electrical` and `--only routing`) ended `SIGNOFF PARTIAL`
-with all three open. Every miss stands in `signoff/pending` with its figure.
+passing; those of R12 (`--only slack,electrical`, `--only routing` and `--only clocks`) ended
+`SIGNOFF PARTIAL` with all four open. The layout checks of D1 (`--only routing,drc,lvs`) ended
+`SIGNOFF FAIL` only on their pending rows, under which nothing failed: every item of the three
+checks passed. Every miss stands in `signoff/pending` with its figure.
 
 - RTL freeze is declared at commit `ae7cc16` (`doc/specification.rst`, RTL freeze). The outline
   is 423.4 by 220.4 um (93,317 um2), from the 48% starting utilization (runs W5 and W6).
@@ -72,34 +75,30 @@ with all three open. Every miss stands in `signoff/pending` with its figure.
   reference and cycle models, the latency probe, the four-state reset check, the size bar,
   equivalence of the routed netlist, scan shift through all 16 chains of the routed netlist, the
   constraints of both modes (sdc, constrained, exceptions and crossings pass in W6), placement,
-  macros, the supply grid's connections and static drop, the SLVT share, and global routing
-  without overflow.
-- The clock tree stage now repairs setup on the worst endpoint (B8: -85.7 to -32.1 ps at SS in
-  30 minutes) and hold with the kit's hold buffers, splits leaf nets that reach more than 30 um
-  (flop clock pins over 60 ps at TT on placement estimates: 448 in W6, none in T8), clocks the
-  core reset synchronizer 250 ps early, and moves late clock gates up their own buffer chains
-  (C10). R10 was routed from B8, before the last two of these changes. In R10 the flop clock
-  slew passes (worst 39.1 ps) and hold misses on 1,221 endpoints at SS against 8,505 in W6, but
-  the port skew check now fails (215.9 ps at SS), led by the early reset synchronizer stage.
-- The route is converging: in R12 the router's second iteration removed four fifths of the first
-  iteration's 76,034 violations, and the third left 12,226 (2 hours 13 minutes at 14 threads,
-  47.8 GB at the most). Padding the multi-input cells that carry most M2 markers did not lower
-  the first iteration's count. The router cannot be restarted on a detailed route (R11 stopped
-  with `DRT-1231`), so a converged route takes one run of the router through its remaining
-  iterations, whose length was not measured.
-- Open: a converged detailed route, with DRC and LVS on it. Setup at SS after the route misses
-  by 230 ps on the pick loop (R12), where, at the global route, the picker's gated clock reaches the
-  launching registers 132 ps after the capturing ones over a branch net whose route runs far longer than
-  the tree builder's estimate; setup repair on the global route's parasitics is not in the flow
-  yet. Hold misses on the `stage1_warp` scan inputs, slew on 259 pins, seven ports without a
-  buffer, the port skew of the early reset stage (listed now, not yet checked again) and idle
-  power (19.3%) are open too.
+  macros, the supply grid's connections and static drop, the SLVT share, global routing
+  without overflow, and a detailed route without violations that passes sign-off's routing, drc
+  and lvs checks (D1).
+- The route converges: D1 ran the router on R12's global route without a cap, and from the
+  fourth iteration on the router worked only where markers were left (12,226 to 342 in 25
+  minutes, then 8, 1, 1 and 0).
+- The flow now ends with an ECO on the routed database (`flow/eco.tcl`, `flow/eco_route.tcl`):
+  a buffer on each port that meets logic directly, slew, capacitance, setup and hold repair on
+  the extracted wires, and a new route of the touched nets only. On D1 its repair brought setup
+  at SS from -230.2 to -112.0 ps (2,582 threshold voltage swaps, 68 cells sized up) and hold
+  from -125.1 to +7.0 ps (4,358 hold buffers), read before the touched nets were routed; 9,101
+  nets were routed again. That detailed route (run D1E) had not ended at this commit, so its
+  slack, electrical and layout checks are not known. The incremental global route ended the
+  process in trial E1, and a plain global route of the nets without wires replaces it.
+- Open: setup at SS (-230 ps on the pick loop after the route; -112 ps estimated after the ECO's
+  repair, which does not move the picker's late launch clock), hold and slew until the ECO's route
+  is checked, the port skew of `clk_core` (61.2 ps at SS against 50 ps, on 8 registers) and idle
+  power (19.3%).
 - Kadina is one flat level, so there is no flat timing across a hierarchy to write.
 - CI runs the flow with placement driven by wire length only and without setup repair, to save
-  time; the physical runs use timing-driven placement, the stage's default. The flow runs beside the function checks. `.ci/run` in a clean clone of `f9e3d07`
-  with `CI=true` and an empty `HOME` passed all nine steps in 26 minutes 16 seconds, beside the
-  sign-off checks of R12 (function checks 9 minutes; the flow through placement, which runs
-  beside them, ended 15 minutes after them).
+  time; the physical runs use timing-driven placement, the stage's default. The flow runs beside
+  the function checks. `.ci/run` in a clean clone of `1c0f2af` with `CI=true` and an empty
+  `HOME` passed all nine steps in 29 minutes 25 seconds, beside the sign-off checks of D1 and the
+  ECO's repair (function checks 10 minutes; the flow through placement 17 minutes beside them).
 
 ## Documents
 
@@ -128,6 +127,7 @@ OpenROAD, KLayout and Python 3 with NumPy, and the ASAP7 platform in `$FLOW_HOME
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make signoff` | every stage to GDS, the whole sign-off run, then the own checks (latency, four-state, scan shift, SLVT share, clock, idle power, IR maps) |
+| `make route`, `make eco` | the clock tree and the route to `routed.odb`, then the ECO repair and its route to `final.odb` |
 | `make check-scan` | scan shift simulation through every chain of `build/flow/final.v` |
 | `make check-power` | idle against sustained standard-cell power on the final database, with the last sign-off run's slow-corner parasitics (`CHECK_SPEF=` another run's) |
 | `scripts/route_markers_by_cell.py` | the detailed router's M2 markers by the cell under them |
