@@ -27,8 +27,10 @@ clock tree stage of `8993297`) through the router's first three iterations and i
 sign-off's slack, electrical, routing and clocks checks (`runs/signoff_r12.rst`). Run D1 takes
 R12's global route through the router to a route without violations, judged by sign-off's
 routing, drc and lvs checks (`runs/signoff_d1.rst`); its netlist and timing are R12's.
-Trials E1 and E2 ran the new ECO stage on R12's route up to the global route of the touched nets
-(`runs/routing.rst`).
+Trials E1 and E2 ran the new ECO stage on R12's route up to the global route of the touched nets,
+which E1's incremental mode did not survive and E2's plain global route finished
+(`runs/routing.rst`). Run D1E, the ECO stage on D1, had not finished its detailed route at this
+commit.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
