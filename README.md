@@ -98,9 +98,10 @@ checks passed. Every miss stands in `signoff/pending` with its figure.
 - Kadina is one flat level, so there is no flat timing across a hierarchy to write.
 - CI runs the flow with placement driven by wire length only and without setup repair, to save
   time; the physical runs use timing-driven placement, the stage's default. The flow runs beside
-  the function checks. `.ci/run` in a clean clone of `1c0f2af` with `CI=true` and an empty
-  `HOME` passed all nine steps in 29 minutes 25 seconds, beside the sign-off checks of D1 and the
-  ECO's repair (function checks 10 minutes; the flow through placement 17 minutes beside them).
+  the function checks. `.ci/run` in a clean clone of `9bc2015` with `CI=true` and an empty
+  `HOME` passed all nine steps in 27 minutes 38 seconds, beside the ECO's detailed route of run
+  D1E (function checks 10 minutes; the flow through placement 16 minutes beside them). The
+  commits after it change only documents.
 
 ## Documents
 
