@@ -325,7 +325,8 @@ def run_bench(binary, work, name, plusargs):
 def start_power(odb, sdc, spef, vcd, work, name):
     # The two reports run side by side on half the threads each.
     environment = dict(os.environ, ODB=str(odb), SDC=str(sdc), SPEF=str(spef or ""), VCD=str(vcd), SCOPE=SCOPE,
-                       FLOW_BUILD=str(work / "flow"), THREADS=str(THREADS // 2))
+                       FLOW_BUILD=str(work / "flow"), THREADS=str(THREADS // 2),
+                       INSTANCES=str(work / f"{name}_instances.txt") if name == "idle" else "")
     with (work / f"{name}_power.log").open("w") as handle:
         return subprocess.Popen(["openroad", "-no_init", "-threads", str(THREADS // 2), "-exit",
                                  str(ROOT / "scripts/check_power.tcl")],
@@ -377,6 +378,50 @@ def read_power(process, vcd, work, name):
         busy = " ".join(port for port, density in traffic.items() if density > 0)
         raise RuntimeError(f"idle activity in {vcd} shows traffic on {busy}")
     return rows
+
+
+# IDLE BREAKDOWN
+# The idle figure is split by where it goes: the clock tree by the net each buffer serves (the
+# builder names its buffers clkbuf_<level>_..._<root>), the tree's balancing delay buffers, the
+# leaf and macro clock buffers of the tree stage, and every other cell by its unit.
+INSTANCE_ROW = re.compile(r"^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$")
+TREE_GROUPS = ((re.compile(r"^clkbuf_\d+_\d+(?:_\d+|__leaf)_(.*)$"), "clock tree of {}"),
+               (re.compile(r"^clkbuf_\d+_(?:\d+__f_)?(.*)$"), "clock tree of {}"),
+               (re.compile(r"^clkbuf_leaf_\d+_(.*)$"), "clock tree of {}"),
+               (re.compile(r"^delaybuf_\d+_(.*)$"), "balancing delay buffers on {}"),
+               (re.compile(r"^(clock_leaf|macro_clock|early_clock)_buffer_\d+$"), "{} buffers"),
+               (re.compile(r"^(clkload)\d+$"), "{} cells of the tree"))
+
+
+def idle_breakdown(path):
+    dynamic = {}
+    leakage = {}
+    rows = 0
+    for line in path.read_text().splitlines():
+        fields = INSTANCE_ROW.match(line)
+        if not fields:
+            continue
+        try:
+            internal, switching, leak = (float(fields.group(index)) for index in (1, 2, 3))
+        except ValueError:
+            continue
+        name = fields.group(5).replace("\\", "")
+        rows += 1
+        if name.endswith(".macro"):
+            continue
+        group = None
+        for pattern, label in TREE_GROUPS:
+            match = pattern.match(name)
+            if match:
+                group = label.format(re.sub(r"\[\d+\]", "[*]", match.group(1)))
+                break
+        if group is None:
+            group = f"cells of {name.split('.')[0]}" if name.startswith("u_") else "cells at the top level"
+        dynamic[group] = dynamic.get(group, 0.0) + internal + switching
+        leakage[group] = leakage.get(group, 0.0) + leak
+    if rows == 0:
+        raise RuntimeError(f"no instance rows in {path}")
+    return dynamic, leakage
 
 
 def main():
@@ -438,6 +483,16 @@ def main():
         print(f"{name:10} {1000 * rows.get('Sequential', 0):11.3f} {1000 * rows.get('Combinational', 0):14.3f} "
               f"{1000 * rows.get('Clock', 0):9.3f} {1000 * rows['standard']:10.3f} {rows['annotated']:9.1f}%")
     print("power in mW")
+
+    try:
+        dynamic, leakage = idle_breakdown(work / "idle_instances.txt")
+    except (RuntimeError, OSError) as error:
+        print(f"POWER FAIL {error}")
+        return 1
+    print(f"idle: dynamic {1000 * sum(dynamic.values()):.3f} mW, leakage {1000 * sum(leakage.values()):.3f} mW; "
+          f"largest dynamic shares:")
+    for group, value in sorted(dynamic.items(), key=lambda item: -item[1])[:10]:
+        print(f"  {1000 * value:7.3f} mW  {group}")
 
     tree = power["idle"]["tree"]
     slew = max(rows["slew"] for rows in power.values())

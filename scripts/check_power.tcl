@@ -37,3 +37,10 @@ puts "worst_clock_slew_ps $worst_slew"
 
 # POWER
 report_power -digits 4
+
+# IDLE BREAKDOWN
+# Each cell's power goes to a file when asked, for the breakdown by clock root and unit.
+if {[info exists ::env(INSTANCES)] && $::env(INSTANCES) ne ""} {
+    report_power -instances [get_cells *] -digits 7 > $::env(INSTANCES)
+    puts "instance_report $::env(INSTANCES)"
+}
