@@ -426,5 +426,45 @@ of them losing their wires. The worst setup endpoint after the repair is in the 
 (``u_bank_picker.blocked[26]``), 1,438 endpoints still miss at SS, and the repair does not move
 the picker's late launch clock.
 
-The detailed route of the ECO took 48 GB with eight threads in its first iteration, and had not
-ended when this record was written; its timing, electrical and layout checks are not known.
+The detailed route of the ECO runs with eight threads. Its first start was ended with the
+session at 80% of the first iteration. It was started again from the saved ``eco.odb`` the next
+day, and its counts repeated the first start's exactly (14,245 violations at 80%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Time
+     - Violations at its end
+   * - global route of the 9,097 nets without wires
+     - 3 min
+     - no overflow, 96,518 um
+   * - first
+     - 70 min
+     - 17,734
+   * - second
+     - 71 min
+     - 2,569
+   * - third
+     - stopped at its start
+     - ``DRT-1231``
+
+The router keeps the wires of the untouched nets (1,975,089 um after the second iteration,
+against D1's 1,946,456 um), but each of its first iterations still visits the whole die and
+takes as long as an iteration of the full route; memory peaked at 47.8 GB. Of the 2,569
+violations left after the second, 581 are M1 spacing markers (595 after the first; D1 had 600,
+312 and 270 after its first three iterations and cleared them in the later ones).
+
+At the start of the third iteration the router stopped on a pin without an access point
+(``DRT-1231``, the D pin of ``buffer_bank[7].u_buffer_ram.macro_wdata[125]``), as R11 had
+stopped when started again on a routed database. The stage's retry then removed that net's wires
+and started the router over from ``eco.odb``, so the first two iterations (2 hours 22 minutes)
+were lost: the router writes nothing to the database before it ends. The retry can therefore
+cost a whole ECO route for each stop. The second start had not ended when this record was
+written, and the timing, electrical and layout checks of D1E are not known.
+
+What follows from D1E for the flow: a repair after the detailed route costs a second detailed
+route of the whole die (two hours and more at eight threads), and a stop of the router in a later
+iteration loses it. Setup and hold repair on the global route's parasitics, followed by a plain
+global route again (the incremental mode stopped the global router in R8 and ended the process in
+E1) and then the one detailed route, would avoid both; that order has not been run.

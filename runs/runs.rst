@@ -512,17 +512,18 @@ each run is named by its commit.
      - Routing of the full design; sign-off layout checks of run D1
    * - D1E
      - ``ae7cc16``
-     - ECO stage of ``1c0f2af`` on D1's route (two threads, route with eight); its detailed route had not ended at this record
+     - ECO stage of ``1c0f2af`` on D1's route (two threads, route with eight): global route of 9,097 nets, detailed route stopped by ``DRT-1231`` at the start of its third iteration and started over by the stage's retry; not ended at this record
      - -112.0 before routing the touched nets
      - -66,148
      - +7.0 (FF +5.0) before routing
-     - 
-     - 
+     - 0
+     - 17,734 and 2,569 (router, first two iterations)
      - 
      - Routing of the full design, run D1E
 
-DRC has no sign-off figure yet because no run has finished detailed routing. The router's own
-count after its first iteration on W4 is 83,412. Runs W2 and W4 routed globally without overflow.
+The first detailed route to converge is D1's, and sign-off's drc check passed on it (on its
+default sample of windows). Before D1, the DRC column holds the router's own counts; its count
+after its first iteration on W4 was 83,412. Runs W2 and W4 routed globally without overflow.
 
 A clean CI run on ``e2ab219`` stopped in synthesis, where ABC's ``buffer -c`` failed with "node
 has no fanout" on the bank picker. The ABC script no longer runs that pass (``7bcbc6a``), because
