@@ -29,12 +29,12 @@ $(CTS_ODB): $(SCAN_ODB) flow/cts.tcl $(FLOW_COMMON) $(SCAN_SDC)
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/cts.tcl,cts)
 
 # grt.odb, route.odb (before the fill), routed.def, routed.v and routed.spef come with routed.odb.
-$(ROUTED_ODB): $(CTS_ODB) flow/route.tcl $(FLOW_COMMON) $(SCAN_SDC)
+$(ROUTED_ODB): $(CTS_ODB) flow/route.tcl flow/repair.tcl $(FLOW_COMMON) $(SCAN_SDC)
 	$(call run_stage,LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD) -no_init -exit flow/route.tcl,route)
 
 # The ECO repairs the routed database on its extracted wires, and the ECO route routes what it
 # touched; final.def, final.v and final.spef come with final.odb.
-$(ECO_ODB): $(ROUTED_ODB) flow/eco.tcl $(FLOW_COMMON) $(SCAN_SDC)
+$(ECO_ODB): $(ROUTED_ODB) flow/eco.tcl flow/repair.tcl $(FLOW_COMMON) $(SCAN_SDC)
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/eco.tcl,eco)
 
 $(FINAL_ODB): $(ECO_ODB) flow/eco_route.tcl $(FLOW_COMMON) $(SCAN_SDC)

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/repair.tcl
 set start [clock seconds]
 set_thread_count $threads
 
@@ -129,6 +130,43 @@ if {!$detailed_only} {
     tee -append -file $grt_report {report_checks -corner slow -path_delay min -group_path_count 10 -format end}
     tee -append -file $grt_report {report_checks -corner fast -path_delay min -group_path_count 10 -format end}
     tee -append -file $grt_report {report_checks -corner slow -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1}
+
+    # REPAIR ON THE GLOBAL ROUTE
+    # GRT_REPAIR=1 repairs here what the ECO stage repairs after the detailed route: port buffers,
+    # slew and capacitance, setup and hold, on the global route's parasitics. In run D1E the ECO's
+    # route took as long as a whole detailed route and lost two iterations to a stop of the router
+    # (DRT-1231); repaired here, the design is routed in detail once. The incremental global route
+    # stopped the router in R8 and ended the process in E1, so every net is routed globally again.
+    # Nets that the repair made or changed have no global route until then and are estimated from
+    # placement.
+    if {[info exists ::env(GRT_REPAIR)] && $::env(GRT_REPAIR)} {
+        lassign [snapshot $block] nets_before insts_before
+        set port_buffers [buffer_ports $block]
+        set_dont_use $dont_use
+        repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+        corner_summary grt_repair_design $summary_file
+        repair_timing -setup -verbose -repair_tns 0 -max_iterations 200
+        corner_summary grt_repair_setup $summary_file
+        unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+        repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose
+        corner_summary grt_repair_hold $summary_file
+        place_changed_cells $block $insts_before
+        global_connect
+        write_db $build_dir/grt_repair.odb
+        unset -nocomplain overflow
+        tee -variable grt_log "global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion_repaired.rpt -verbose $congestion_args"
+        regexp -line {^Total\s.*\s(\d+)\s*$} $grt_log -> overflow
+        set stream [open $summary_file a]
+        puts $stream "grt_repair_port_buffers $port_buffers"
+        puts $stream "global_route_repaired_overflow [expr {[info exists overflow] ? $overflow : "unknown"}]"
+        close $stream
+        estimate_parasitics -global_routing
+        corner_summary global_route_repaired $summary_file
+        tee -append -file $grt_report {report_checks -corner slow -path_delay max -group_path_count 10 -format end}
+        tee -append -file $grt_report {report_checks -corner fast -path_delay min -group_path_count 10 -format end}
+        tee -append -file $grt_report {report_checks -corner slow -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1}
+    }
+
     # The globally routed database lets a detailed route be tried again without the global route.
     write_db $build_dir/grt.odb
     # GRT_ONLY=1 ends a trial run here, where ideas are judged before the detailed route.

@@ -468,3 +468,42 @@ route of the whole die (two hours and more at eight threads), and a stop of the 
 iteration loses it. Setup and hold repair on the global route's parasitics, followed by a plain
 global route again (the incremental mode stopped the global router in R8 and ended the process in
 E1) and then the one detailed route, would avoid both; that order has not been run.
+
+Trial G1: repair on the global route
+------------------------------------
+
+The route stage can now repair on the global route (``GRT_REPAIR=1``): after the global route it
+buffers the ports, repairs slew and capacitance, setup (200 steps) and hold (5 ps margin, the
+kit's hold buffers) on the global route's parasitics, as the ECO stage does on extracted wires,
+legalizes the new and resized cells with the others locked, writes ``grt_repair.odb`` and routes
+every net globally again. The procedures that both stages use are in ``flow/repair.tcl``; the
+ECO stage's code moved there unchanged, and the ECO stage was not run again after the move.
+
+G1 ran the route stage of this commit on the C10 tree (R12's ``cts.odb``) with ``GRT_ONLY=1``,
+four threads, beside D1E's second start. Its first global route repeated R12's exactly:
+
+::
+
+    global_route      slow setup_wns_ps -234.8 setup_tns_ps -91954.3  hold_wns_ps -123.4 hold_tns_ps -8137.8
+    global_route      fast setup_wns_ps 65.4   setup_tns_ps 0.0       hold_wns_ps -113.9 hold_tns_ps -44784.5
+    grt_repair_design slow setup_wns_ps -234.8 setup_tns_ps -109276.2 hold_wns_ps -123.4 hold_tns_ps -8222.8
+    grt_repair_setup  slow setup_wns_ps -184.1 setup_tns_ps -96803.1  hold_wns_ps -123.4 hold_tns_ps -8222.8
+
+- Slew and capacitance: 282 buffers on 154 nets and 6 cells resized (the ECO on D1's extraction
+  found 119 slew and 17 capacitance misses, here 154 and 14).
+- Setup: the same 200 steps, with 3,263 threshold voltage swaps and 45 cells sized up, reached
+  -184.1 ps (1,295 endpoints), against -112.1 ps for the ECO's repair on D1's extraction. The
+  worst endpoint is again in the picker (``u_bank_picker.blocked[87]``). Why the repair stops
+  higher on the global route's parasitics was not traced.
+- Hold: the repair started from 4,560 endpoints (-123.4 ps, TNS -44,900 ps). Its worst slack
+  stopped at -46.2 ps on a scan input (``u_index_expander.stage1_warp[1]``, SI) from the first
+  few hundred steps on, and its total fell to -417 ps by step 3,000 (2,748 buffers) and to
+  -249.8 ps by step 4,000 (3,551 buffers). Over the next 500 steps it added 421 more buffers
+  without moving either figure, so the trial was stopped by hand at step 4,500, after 58 minutes
+  of hold repair, before the legalization and the second global route. The ECO's repair on D1's
+  extracted wires had reached +5.0 ps at FF with 4,358 buffers. Why the repair on the global
+  route cannot fix that scan input was not traced.
+
+G1 does not support the repair on the global route as it stands: setup stops 72 ps short of the
+ECO's figure and hold does not converge. The option stays off by default, and the flow keeps the
+ECO stage after the detailed route.

@@ -520,6 +520,16 @@ each run is named by its commit.
      - 17,734 and 2,569 (router, first two iterations)
      - 
      - Routing of the full design, run D1E
+   * - G1
+     - ``ae7cc16``
+     - trial of the route stage with ``GRT_REPAIR=1`` on the C10 tree, four threads, to end at the second global route: port buffers, slew, setup and hold repair on the global route's parasitics; stopped by hand in the hold repair
+     - -184.1 after setup repair on the global route (-234.8 before)
+     - -96,803
+     - -46.2 (TNS -249.8) when stopped by hand in the hold repair, which no longer converged
+     - 0 (first global route)
+     - 
+     - 
+     - Routing of the full design, trial G1
 
 The first detailed route to converge is D1's, and sign-off's drc check passed on it (on its
 default sample of windows). Before D1, the DRC column holds the router's own counts; its count

@@ -29,7 +29,8 @@ R12's global route through the router to a route without violations, judged by s
 routing, drc and lvs checks (`runs/signoff_d1.rst`); its netlist and timing are R12's.
 Trials E1 and E2 ran the new ECO stage on R12's route up to the global route of the touched nets,
 which E1's incremental mode did not survive and E2's plain global route finished
-(`runs/routing.rst`). Run D1E, the ECO stage on D1, routed the touched nets globally and ran the
+(`runs/routing.rst`). Trial G1 ran the route stage's new repair on the global route, up to the global route.
+Run D1E, the ECO stage on D1, routed the touched nets globally and ran the
 detailed router through two iterations (17,734 and 2,569 violations); the router then stopped on
 a pin without access point (`DRT-1231`) at the start of its third, and the stage's retry started
 it over. That second start had not ended at this commit.
@@ -96,7 +97,11 @@ checks passed. Every miss stands in `signoff/pending` with its figure.
   It had not ended at this commit, so its slack, electrical and layout checks are not known.
   The incremental global route ended the process in trial E1, and a plain global route of the
   nets without wires replaces it. Setup and hold repair on the global route, before a single
-  detailed route, would avoid the second route; it has not been run.
+  detailed route, would avoid the second route. The route stage now offers it (`GRT_REPAIR=1`,
+  off by default), and trial G1 ran it up to the global route: its setup repair stopped at
+  -184.1 ps, against -112.1 ps for the same repair on D1's extracted wires, and its hold repair
+  stopped converging at -46.2 ps on a scan input and was stopped by hand (`runs/routing.rst`,
+  trial G1). The option stays off, and the ECO stage after the detailed route stays in the flow.
 - Open: setup at SS (-230 ps on the pick loop after the route; -112 ps estimated after the ECO's
   repair, which does not move the picker's late launch clock; the loop's data path alone takes
   1,054 ps at SS in D1), hold and slew until the ECO's route is checked, the port skew of
@@ -140,7 +145,7 @@ OpenROAD, KLayout and Python 3 with NumPy, and the ASAP7 platform in `$FLOW_HOME
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make signoff` | every stage to GDS, the whole sign-off run, then the own checks (latency, four-state, scan shift, SLVT share, clock, idle power, IR maps) |
-| `make route`, `make eco` | the clock tree and the route to `routed.odb`, then the ECO repair and its route to `final.odb` |
+| `make route`, `make eco` | the clock tree and the route to `routed.odb` (`GRT_REPAIR=1` repairs setup and hold on the global route first), then the ECO repair and its route to `final.odb` |
 | `make check-scan` | scan shift simulation through every chain of `build/flow/final.v` |
 | `make check-power` | idle against sustained standard-cell power on the final database, with the last sign-off run's slow-corner parasitics (`CHECK_SPEF=` another run's) |
 | `scripts/route_markers_by_cell.py` | the detailed router's M2 markers by the cell under them |
