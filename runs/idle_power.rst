@@ -12,9 +12,11 @@ cell row.
 Breakdown of R10
 ----------------
 
-The breakdown code ran on R10's routed database, the slow-corner parasitics of R10's sign-off
-checks and the idle activity that the R10 check had simulated (the same three inputs as the
-19.3% figure), in OpenROAD with one thread:
+The per-cell report (the ``report_power -instances`` command that the check now issues) was
+made in OpenROAD with one thread from R10's routed database, the slow-corner parasitics of R10's
+sign-off checks and the idle activity that the R10 check had simulated (the same three inputs as
+the 19.3% figure), and grouped by the check's breakdown code. The whole check has not run again
+with the breakdown in it:
 
 .. list-table::
    :header-rows: 1

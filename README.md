@@ -29,11 +29,12 @@ R12's global route through the router to a route without violations, judged by s
 routing, drc and lvs checks (`runs/signoff_d1.rst`); its netlist and timing are R12's.
 Trials E1 and E2 ran the new ECO stage on R12's route up to the global route of the touched nets,
 which E1's incremental mode did not survive and E2's plain global route finished
-(`runs/routing.rst`). Trial G1 ran the route stage's new repair on the global route, up to the global route.
-Run D1E, the ECO stage on D1, routed the touched nets globally and ran the
-detailed router through two iterations (17,734 and 2,569 violations); the router then stopped on
-a pin without access point (`DRT-1231`) at the start of its third, and the stage's retry started
-it over. That second start had not ended at this commit.
+(`runs/routing.rst`). Run D1E, the ECO stage on D1, routed the touched nets globally and ran
+the detailed router through two iterations (17,734 and 2,569 violations); the router then stopped
+on a pin without access point (`DRT-1231`) at the start of its third, and the stage's retry
+started it over. That second start had not ended at this commit. Trial G1 tried the repair on
+the global route instead, and was stopped by hand when its hold repair no longer converged.
+`runs/idle_power.rst` splits R10's idle power by clock root and unit.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -147,7 +148,7 @@ OpenROAD, KLayout and Python 3 with NumPy, and the ASAP7 platform in `$FLOW_HOME
 | `make signoff` | every stage to GDS, the whole sign-off run, then the own checks (latency, four-state, scan shift, SLVT share, clock, idle power, IR maps) |
 | `make route`, `make eco` | the clock tree and the route to `routed.odb` (`GRT_REPAIR=1` repairs setup and hold on the global route first), then the ECO repair and its route to `final.odb` |
 | `make check-scan` | scan shift simulation through every chain of `build/flow/final.v` |
-| `make check-power` | idle against sustained standard-cell power on the final database, with the last sign-off run's slow-corner parasitics (`CHECK_SPEF=` another run's) |
+| `make check-power` | idle against sustained standard-cell power on the final database, with the last sign-off run's slow-corner parasitics (`CHECK_SPEF=` another run's), and the largest shares of the idle figure by clock root and unit |
 | `scripts/route_markers_by_cell.py` | the detailed router's M2 markers by the cell under them |
 
 `build/` is a link to a folder under `/var/cache`, made by hand; CI starts without it.
