@@ -15,8 +15,10 @@ Breakdown of R10
 The per-cell report (the ``report_power -instances`` command that the check now issues) was
 made in OpenROAD with one thread from R10's routed database, the slow-corner parasitics of R10's
 sign-off checks and the idle activity that the R10 check had simulated (the same three inputs as
-the 19.3% figure), and grouped by the check's breakdown code. The whole check has not run again
-with the breakdown in it:
+the 19.3% figure), and grouped by the check's breakdown code. The whole check then ran again on
+the same three inputs (``scripts/check_power.py`` with ``--idle-vcd`` and ``--sustained-vcd``,
+so without a new simulation) and printed the same 19.3% and the same shares, in 221 s of power
+analysis:
 
 .. list-table::
    :header-rows: 1
