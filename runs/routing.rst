@@ -460,8 +460,17 @@ At the start of the third iteration the router stopped on a pin without an acces
 stopped when started again on a routed database. The stage's retry then removed that net's wires
 and started the router over from ``eco.odb``, so the first two iterations (2 hours 22 minutes)
 were lost: the router writes nothing to the database before it ends. The retry can therefore
-cost a whole ECO route for each stop. The second start had not ended when this record was
-written, and the timing, electrical and layout checks of D1E are not known.
+cost a whole ECO route for each stop.
+
+The second start went the same way: 20,303 violations after the first iteration and 5,132 after
+the second, then at 20% of the third the router stopped on two more pins without an access point
+(the SI pin of ``u_staging_writer.line_buffer[4].word[9].group_q[0]`` and the D pin of
+``u_staging_writer.buffer_data[8091]``), 4 hours 40 minutes after the first start began. The
+retry would have started the router a third time, and D1E was stopped by hand there. Both starts
+stopped at the third iteration, each time on flop pins other than the last, so removing one net's
+wires per stop does not converge. Why the router finds these pins without access only in its
+third iteration on a database with kept wires was not traced. D1E has no routed result, and its
+timing, electrical and layout checks were not run.
 
 What follows from D1E for the flow: a repair after the detailed route costs a second detailed
 route of the whole die (two hours and more at eight threads), and a stop of the router in a later

@@ -512,12 +512,12 @@ each run is named by its commit.
      - Routing of the full design; sign-off layout checks of run D1
    * - D1E
      - ``ae7cc16``
-     - ECO stage of ``1c0f2af`` on D1's route (two threads, route with eight): global route of 9,097 nets, detailed route stopped by ``DRT-1231`` at the start of its third iteration and started over by the stage's retry; not ended at this record
+     - ECO stage of ``1c0f2af`` on D1's route (two threads, route with eight): global route of 9,097 nets, detailed route stopped by ``DRT-1231`` in its third iteration in both starts (17,734 and 2,569, then 20,303 and 5,132 violations after the first two), stopped by hand; no routed result
      - -112.0 before routing the touched nets
      - -66,148
      - +7.0 (FF +5.0) before routing
      - 0
-     - 17,734 and 2,569 (router, first two iterations)
+     - 5,132 (router, second start, second iteration)
      - 
      - Routing of the full design, run D1E
    * - G1

@@ -31,8 +31,9 @@ Trials E1 and E2 ran the new ECO stage on R12's route up to the global route of 
 which E1's incremental mode did not survive and E2's plain global route finished
 (`runs/routing.rst`). Run D1E, the ECO stage on D1, routed the touched nets globally and ran
 the detailed router through two iterations (17,734 and 2,569 violations); the router then stopped
-on a pin without access point (`DRT-1231`) at the start of its third, and the stage's retry
-started it over. That second start had not ended at this commit. Trial G1 tried the repair on
+on a pin without access point (`DRT-1231`) in its third, and the stage's retry started it over.
+The second start stopped the same way in its third iteration (20,303 and 5,132 violations before
+it) on two other pins, and D1E was stopped by hand without a routed result. Trial G1 tried the repair on
 the global route instead, and was stopped by hand when its hold repair no longer converged.
 `runs/idle_power.rst` splits R10's idle power by clock root and unit.
 
@@ -54,10 +55,10 @@ the global route instead, and was stopped by hand when its hold repair no longer
 | SLVT share | at most 28% | 3.10% | `make check-slvt` on R10 | met |
 | Global routing | no overflow | 0 overflow, 2,304,375 um | R9 (R10 routes its global route) | met |
 | Setup and hold after the tree, placement estimates | no miss | setup SS -32.1 ps; hold SS -69.0 ps, FF -56.0 ps (B8); with the stage of `8993297`, setup -34.9 ps, hold SS -48.5 ps, FF -54.9 ps (C10) | B8, C10 | open |
-| Setup and hold, both modes, extracted | no miss | setup SS -229.9 ps (1,225 endpoints), met at TT (+13.4 ps) and FF; hold SS -123.4 ps (1,086 endpoints), TT -119.1 ps (2,053), FF -114.6 ps (3,268) | R12 (R10: setup SS -174.1 ps, TT -19.5 ps; hold SS -107.8 ps); D1 reads the same in the route stage (-230.2 ps, hold -125.1 ps). The ECO stage's repair on D1's extraction reached setup SS -112.0 ps and hold +7.0 ps (SS) and +5.0 ps (FF) before routing the touched nets, an estimate without wires on the new nets (D1E, route not ended) | open |
+| Setup and hold, both modes, extracted | no miss | setup SS -229.9 ps (1,225 endpoints), met at TT (+13.4 ps) and FF; hold SS -123.4 ps (1,086 endpoints), TT -119.1 ps (2,053), FF -114.6 ps (3,268) | R12 (R10: setup SS -174.1 ps, TT -19.5 ps; hold SS -107.8 ps); D1 reads the same in the route stage (-230.2 ps, hold -125.1 ps). The ECO stage's repair on D1's extraction reached setup SS -112.0 ps and hold +7.0 ps (SS) and +5.0 ps (FF) before routing the touched nets, an estimate without wires on the new nets (D1E, whose route stopped twice on `DRT-1231`) | open |
 | Clock tree | slew at most 60 ps at TT; port skew at most 50 ps | no flop clock pin over 60 ps at TT, worst 49.9 ps; port skew of `clk_core` 61.2 ps at SS (8 of 1,276 port registers over), 54.0 ps at TT (2), 52.8 ps at FF (2); `clk_reg` 11.6 ps against 250 ps; the reset synchronizer's second stage, clocked early on purpose, is listed as clocked apart | R12 (R10: port skew 215.9 ps at SS on 133 registers) | slew met, port skew open |
-| Slew and capacitance | Liberty and SDC limits | 259 pins over 320 ps at SS (worst 487 ps), 128 at TT, 143 at FF; 4 outputs over their capacitance; 7 ports without a buffer | R12 (R10: 190, 58 and 84 pins); the ECO stage buffers the ports and repairs slew and capacitance on the extracted wires (D1E, route not ended) | open |
-| Detailed routing, DRC, LVS | clean | router converged in its eighth iteration (76,034, 14,764, 12,226, 342, 8, 1, 1, 0 violations; 3 hours 10 minutes at 14 threads, 1,946,456 um); sign-off's routing, drc and lvs checks pass every item (no marker, short or open; drc on its default sample of 198 of 989 windows) | D1 (route stage, before the ECO stage); the ECO route of the same design (D1E) stopped on `DRT-1231` in its third iteration, was started over and had not ended at this commit | met on D1; open for the ECO's route |
+| Slew and capacitance | Liberty and SDC limits | 259 pins over 320 ps at SS (worst 487 ps), 128 at TT, 143 at FF; 4 outputs over their capacitance; 7 ports without a buffer | R12 (R10: 190, 58 and 84 pins); the ECO stage buffers the ports and repairs slew and capacitance on the extracted wires (D1E, never routed) | open |
+| Detailed routing, DRC, LVS | clean | router converged in its eighth iteration (76,034, 14,764, 12,226, 342, 8, 1, 1, 0 violations; 3 hours 10 minutes at 14 threads, 1,946,456 um); sign-off's routing, drc and lvs checks pass every item (no marker, short or open; drc on its default sample of 198 of 989 windows) | D1 (route stage, before the ECO stage); the ECO route of the same design (D1E) stopped on `DRT-1231` in its third iteration in both starts, without a result | met on D1; open for the ECO's route |
 | Idle power against sustained power | at most 15% | 19.3% (7.63 mW against 39.50 mW; leakage 3.45 mW; the picker's entry clocks of its open row 1.02 mW and their registers 0.59 mW; the tree's delay buffers on `clk_core` 0.91 mW) | `make check-power` on R10 with sign-off's SS parasitics of R10 (W6: 18.4%); split by cell in `runs/idle_power.rst` | open |
 | IR drop, both rails fed only at their bumps | at most 5% | 1.71% (11.98 mV); maps by `make check-ir` | W6I (`signoff run --only ir` on W6 with the grid's sources) | met |
 | Floorplan, pin sides, bump map as used | as planned | pass | `make check-floorplan` in CI of `9f384c4` | met |
@@ -93,9 +94,11 @@ checks passed. Every miss stands in `signoff/pending` with its figure.
   at SS from -230.2 to -112.0 ps (2,582 threshold voltage swaps, 68 cells sized up) and hold
   from -125.1 to +7.0 ps (4,358 hold buffers), read before the touched nets were routed; 9,101
   nets were routed again. That detailed route (run D1E) keeps the other nets' wires but still
-  takes an hour and more for each of its first iterations; it stopped on `DRT-1231` at the start
-  of its third iteration, and the stage's retry started the router over and lost the first two.
-  It had not ended at this commit, so its slack, electrical and layout checks are not known.
+  takes an hour and more for each of its first iterations; it stopped on `DRT-1231` in its third
+  iteration, the stage's retry started the router over and lost the first two, and the second
+  start stopped in its third iteration on two other pins. D1E was stopped by hand without a
+  routed result, so the ECO's slack, electrical and layout figures after routing are not known,
+  and the flow's last stage has no finished run.
   The incremental global route ended the process in trial E1, and a plain global route of the
   nets without wires replaces it. Setup and hold repair on the global route, before a single
   detailed route, would avoid the second route. The route stage now offers it (`GRT_REPAIR=1`,
@@ -113,11 +116,10 @@ checks passed. Every miss stands in `signoff/pending` with its figure.
 - Kadina is one flat level, so there is no flat timing across a hierarchy to write.
 - CI runs the flow with placement driven by wire length only and without setup repair, to save
   time; the physical runs use timing-driven placement, the stage's default. The flow runs beside
-  the function checks. `.ci/run` in a clean clone of `03edc6a` with `CI=true` and an empty
-  `HOME` passed all nine steps in 29 minutes 42 seconds, beside the ECO's detailed route of run
+  the function checks. `.ci/run` in a clean clone of `4f99d02` with `CI=true` and an empty
+  `HOME` passed all nine steps in 27 minutes 50 seconds, beside the ECO's detailed route of run
   D1E (the function checks took 10 minutes, and the flow through placement, started beside them,
-  ended 17 minutes after them). The
-  commits after it change only documents.
+  ended 15 minutes after them). The commits after it change only documents.
 
 ## Documents
 
