@@ -3,8 +3,11 @@ set start [clock seconds]
 set_thread_count $threads
 
 # ECO ROUTE
-# Routes the nets that the ECO repair left without wires, on the repaired database (eco.odb). The
-# other nets keep their detailed wires.
+# Routes the repaired database (eco.odb) again. In run D1E the nets that the repair did not touch
+# kept their detailed wires, and the router stopped twice in its third iteration on a pin without
+# access point on such a net (DRT-1231), so that no routed result came out. Here every signal net
+# loses its wires and the whole design is routed again, as in the route stage. KEEP_WIRES=1 keeps
+# the wires of the untouched nets, as in run D1E.
 
 # LIBRARIES
 read_lef $tech_lef
@@ -60,6 +63,17 @@ proc destroy_wires {block names} {
     return $count
 }
 
+set keep_wires [expr {[info exists ::env(KEEP_WIRES)] && $::env(KEEP_WIRES)}]
+if {!$keep_wires} {
+    set signal_nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} { lappend signal_nets [$net getName] }
+    }
+    set stream [open $summary_file a]
+    puts $stream "eco_wires_removed [destroy_wires $block $signal_nets]"
+    close $stream
+}
+
 global_connect
 # The whole design is routed globally again, as in the route stage, since the incremental global
 # route ended the process in trial E1. Nets that keep their wires keep them in the detailed route.
@@ -75,8 +89,12 @@ if {[info exists ::env(GRT_ONLY)] && $::env(GRT_ONLY)} {
     exit
 }
 
+# ANTENNAS
+# As in the route stage: the technology LEF has no antenna rules, so this finds nothing to repair.
+check_antennas -report_file $report_dir/antenna_eco_global_route.txt
+
 # DETAILED ROUTE
-# The router can stop on a pin without access point on a net the repair did not touch (DRT-1231).
+# With KEEP_WIRES=1 the router can stop on a pin without access point on a net the repair did not touch (DRT-1231).
 # That net loses its wires too and the router starts again, at most five times.
 set drc_report $report_dir/eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
