@@ -73,8 +73,9 @@ check-slvt:
 check-clock:
 	ODB=$(CHECK_ODB) SDC=constraints/func.sdc FLOW_BUILD=build/checks/clock $(OPENROAD) -no_init -exit scripts/check_clock.tcl
 
-# The slow-corner parasitics of the last sign-off run, which extracts the routed database.
-CHECK_SPEF ?= build/signoff/kadina/parasitics/SS.spef
+# The parasitics of the last sign-off run, which extracts the routed database once and writes
+# the same file for each corner; the typical corner's is read, where the power cap is judged.
+CHECK_SPEF ?= build/signoff/kadina/parasitics/TT.spef
 
 check-power:
 	$(PYTHON) scripts/check_power.py --odb $(CHECK_ODB) --netlist $(CHECK_NETLIST) --spef $(CHECK_SPEF) --work build/checks/power

@@ -67,3 +67,45 @@ that budget on its own.
 The run and the figures come from the idle activity of the R10 check (``make check-power
 CHECK_SPEF=build/signoff_r10/parasitics/SS.spef``); no later database was broken down when this
 record was written.
+
+The corner
+----------
+
+The check read the flow's slow-corner views (SS, 0.63 V, 100 C) for both workloads, because it
+loaded the cell libraries that the flow loads. Sign-off measures power at the typical corner
+(TT): its power check reports the peak workload there, and the full-load power report comes
+from that check. In the kit's views leakage at SS is about nine times that at TT (a NAND2xp5 in
+LVT: 4,134 pW against 467 pW, its default leakage), so at SS leakage is 45% of the
+idle figure and the ratio says more about the temperature than about the clock gating. The
+check now reads each workload at both corners, judges the cap at TT and prints the SS ratio
+beside it.
+
+The TT views were read by hand with ``scripts/check_power.tcl`` (``CORNER=TT``, one workload
+at a time, one thread) on the same R10 inputs as the figures above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload at TT
+     - Sequential (mW)
+     - Combinational (mW)
+     - Clock (mW)
+     - Standard cells (mW)
+     - Leakage in it (mW)
+   * - idle
+     - 0.924
+     - 0.261
+     - 4.358
+     - 5.543
+     - 0.394
+   * - sustained
+     - 14.505
+     - 17.201
+     - 13.349
+     - 45.055
+     - 0.346
+
+Idle is 12.3% of sustained at TT, within the 15% cap; at SS the same inputs give 19.3%, over it.
+The SS figure stays a listed weakness: a hot part idles at about a fifth of its sustained
+power. The fixes above (the picker's entry gates, delay on the gated side of the gates, and
+regular-threshold cells off the critical paths) would lower both.

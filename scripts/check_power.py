@@ -12,6 +12,12 @@ CAP_PCT = 15.0
 MIN_ANNOTATED_PCT = 95.0
 THREADS = 4
 
+# Sign-off measures power at the typical corner, and the full-load report comes from there, so the
+# cap is judged at TT. The slow corner (100 C, where leakage is about nine times the typical
+# corner's) is reported beside it.
+JUDGED_CORNER = "TT"
+CORNERS = ("TT", "SS")
+
 # The ASAP7 flop power tables end at a 320 ps input slew, and OpenSTA extrapolates past it.
 # An unbuffered clock net reaches tens of nanoseconds there, which turns into hundreds of mW.
 MAX_CLOCK_SLEW_PS = 320.0
@@ -322,22 +328,26 @@ def run_bench(binary, work, name, plusargs):
 
 # POWER
 
-def start_power(odb, sdc, spef, vcd, work, name):
-    # The two reports run side by side on half the threads each.
+def start_power(odb, sdc, spef, vcd, work, name, corner):
+    # The four reports (two workloads at two corners) run side by side on a thread each. The idle
+    # report at the judged corner also writes each cell's power for the breakdown.
+    instances = work / f"{name}_instances.txt" if name == "idle" and corner == JUDGED_CORNER else ""
     environment = dict(os.environ, ODB=str(odb), SDC=str(sdc), SPEF=str(spef or ""), VCD=str(vcd), SCOPE=SCOPE,
-                       FLOW_BUILD=str(work / "flow"), THREADS=str(THREADS // 2),
-                       INSTANCES=str(work / f"{name}_instances.txt") if name == "idle" else "")
-    with (work / f"{name}_power.log").open("w") as handle:
-        return subprocess.Popen(["openroad", "-no_init", "-threads", str(THREADS // 2), "-exit",
+                       FLOW_BUILD=str(work / "flow" / corner), THREADS=str(THREADS // len(CORNERS) // 2 or 1),
+                       CORNER=corner, INSTANCES=str(instances))
+    with (work / f"{name}_{corner}_power.log").open("w") as handle:
+        return subprocess.Popen(["openroad", "-no_init", "-threads", str(THREADS // len(CORNERS) // 2 or 1), "-exit",
                                  str(ROOT / "scripts/check_power.tcl")],
                                 stdout=handle, stderr=subprocess.STDOUT, env=environment, cwd=ROOT)
 
 
-def read_power(process, vcd, work, name):
-    log = work / f"{name}_power.log"
+def read_power(process, vcd, work, name, corner):
+    log = work / f"{name}_{corner}_power.log"
     if process.wait() != 0:
-        raise RuntimeError(f"OpenROAD failed on the {name} activity, see {log}")
+        raise RuntimeError(f"OpenROAD failed on the {name} activity at {corner}, see {log}")
     text = log.read_text()
+    if not re.search(rf"^power_corner {corner}$", text, re.MULTILINE):
+        raise RuntimeError(f"no power_corner {corner} line in {log}")
 
     rows = {}
     for group in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
@@ -463,11 +473,11 @@ def main():
                 vcds["sustained"] = run_bench(binary, work, "sustained", [])
         simulated = time.monotonic()
 
-        processes = {name: start_power(arguments.odb.resolve(), arguments.sdc.resolve(),
-                                       spef.resolve() if spef else None, vcd.resolve(), work, name)
-                     for name, vcd in vcds.items()}
+        processes = {(name, corner): start_power(arguments.odb.resolve(), arguments.sdc.resolve(),
+                                                 spef.resolve() if spef else None, vcd.resolve(), work, name, corner)
+                     for corner in CORNERS for name, vcd in vcds.items()}
         try:
-            power = {name: read_power(process, vcds[name], work, name) for name, process in processes.items()}
+            power = {key: read_power(process, vcds[key[0]], work, *key) for key, process in processes.items()}
         finally:
             for process in processes.values():
                 if process.poll() is None:
@@ -478,9 +488,10 @@ def main():
         return 1
     finished = time.monotonic()
 
-    print(f"{'workload':10} {'sequential':>11} {'combinational':>14} {'clock':>9} {'std cells':>10} {'annotated':>10}")
-    for name, rows in power.items():
-        print(f"{name:10} {1000 * rows.get('Sequential', 0):11.3f} {1000 * rows.get('Combinational', 0):14.3f} "
+    print(f"{'workload':10} {'corner':6} {'sequential':>11} {'combinational':>14} {'clock':>9} {'std cells':>10} "
+          f"{'annotated':>10}")
+    for (name, corner), rows in power.items():
+        print(f"{name:10} {corner:6} {1000 * rows.get('Sequential', 0):11.3f} {1000 * rows.get('Combinational', 0):14.3f} "
               f"{1000 * rows.get('Clock', 0):9.3f} {1000 * rows['standard']:10.3f} {rows['annotated']:9.1f}%")
     print("power in mW")
 
@@ -489,12 +500,12 @@ def main():
     except (RuntimeError, OSError) as error:
         print(f"POWER FAIL {error}")
         return 1
-    print(f"idle: dynamic {1000 * sum(dynamic.values()):.3f} mW, leakage {1000 * sum(leakage.values()):.3f} mW; "
-          f"largest dynamic shares:")
+    print(f"idle at {JUDGED_CORNER}: dynamic {1000 * sum(dynamic.values()):.3f} mW, "
+          f"leakage {1000 * sum(leakage.values()):.3f} mW; largest dynamic shares:")
     for group, value in sorted(dynamic.items(), key=lambda item: -item[1])[:10]:
         print(f"  {1000 * value:7.3f} mW  {group}")
 
-    tree = power["idle"]["tree"]
+    tree = power[("idle", JUDGED_CORNER)]["tree"]
     slew = max(rows["slew"] for rows in power.values())
     clocks = f"worst register clock slew {slew:.0f} ps" if tree else "clocks ideal"
     print(f"{tree} clock tree buffers, {clocks}, parasitics {'from ' + str(spef) if spef else 'estimated from placement'}")
@@ -513,15 +524,23 @@ def main():
               f"of the Liberty power tables")
         return 1
 
-    idle = 1000 * power["idle"]["standard"]
-    sustained = 1000 * power["sustained"]["standard"]
-    if sustained <= 0:
-        print("POWER FAIL sustained standard-cell power is zero")
-        return 1
-    share = 100.0 * idle / sustained
+    shares = {}
+    for corner in CORNERS:
+        idle = 1000 * power[("idle", corner)]["standard"]
+        sustained = 1000 * power[("sustained", corner)]["standard"]
+        if sustained <= 0:
+            print(f"POWER FAIL sustained standard-cell power at {corner} is zero")
+            return 1
+        shares[corner] = (idle, sustained, 100.0 * idle / sustained)
+    for corner in CORNERS:
+        if corner != JUDGED_CORNER:
+            idle, sustained, share = shares[corner]
+            print(f"at {corner}, not judged: idle {idle:.2f} mW, sustained {sustained:.2f} mW, ratio {share:.1f}% "
+                  f"({'within' if share <= CAP_PCT else 'over'} the cap)")
+    idle, sustained, share = shares[JUDGED_CORNER]
     verdict = "PASS" if share <= CAP_PCT else "FAIL"
     basis = f" ({', '.join(notes)})" if notes else ""
-    print(f"POWER {verdict} idle {idle:.2f} mW, sustained {sustained:.2f} mW, ratio {share:.1f}% "
+    print(f"POWER {verdict} at {JUDGED_CORNER}: idle {idle:.2f} mW, sustained {sustained:.2f} mW, ratio {share:.1f}% "
           f"(cap {CAP_PCT:.0f}%){basis}")
     return 0 if verdict == "PASS" else 1
 

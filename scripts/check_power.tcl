@@ -1,6 +1,28 @@
 source flow/common.tcl
 
-read_libraries
+# CORNER
+# CORNER=TT reads the typical views of the same cells, the corner at which sign-off measures
+# power; CORNER=SS (the default) reads the flow's slow views.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+if {$corner eq "SS"} {
+    read_libraries
+} elseif {$corner eq "TT"} {
+    read_lef $tech_lef
+    foreach lef [concat $physical_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    source $platform_dir/liberty_suppressions.tcl
+    foreach lib [concat $physical_libs $macro_libs] {
+        set typical [string map {_SS_ _TT_} $lib]
+        if {$typical eq $lib && [lsearch -exact $macro_libs $lib] < 0} {
+            error "no typical view named for $lib"
+        }
+        read_liberty $typical
+    }
+} else {
+    error "CORNER is $corner; SS or TT"
+}
+puts "power_corner $corner"
 read_db $::env(ODB)
 
 # CLOCK TREE
