@@ -109,3 +109,7 @@ Idle is 12.3% of sustained at TT, within the 15% cap; at SS the same inputs give
 The SS figure stays a listed weakness: a hot part idles at about a fifth of its sustained
 power. The fixes above (the picker's entry gates, delay on the gated side of the gates, and
 regular-threshold cells off the critical paths) would lower both.
+
+On run F1 the whole check (new simulations of both workloads on F1's netlist, sign-off's
+parasitics of F1) printed 12.1% at TT (5.51 mW idle, 45.72 mW sustained), which passes, and
+19.4% at SS (7.81 mW against 40.24 mW) beside it (Sign-off checks of run F1, Own checks).

@@ -516,3 +516,62 @@ four threads, beside D1E's second start. Its first global route repeated R12's e
 G1 does not support the repair on the global route as it stands: setup stops 72 ps short of the
 ECO's figure and hold does not converge. The option stays off by default, and the flow keeps the
 ECO stage after the detailed route.
+
+Run F1: the ECO's database routed again in full
+-----------------------------------------------
+
+After D1E, the ECO route stage removes every signal wire and routes the repaired database again
+in full, as the route stage does (``flow/eco_route.tcl`` of ``71c97b1``; ``KEEP_WIRES=1``
+keeps D1E's mode). F1 ran that stage on D1E's ``eco.odb`` (the repair of D1E above, made by
+``flow/eco.tcl`` of ``1c0f2af``, whose procedures ``flow/repair.tcl`` now holds unchanged),
+with 14 threads and jemalloc. A clean CI run shared the machine with it for its first 70
+minutes, which changes the times but not the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - wires removed
+     - 
+     - 181,465 signal nets
+   * - global route
+     - 6 min 35 s
+     - 190,562 nets, no overflow, 2,367,550 um
+   * - detailed route, first to eighth iteration
+     - 46, 61, 47, 26, 5, 2, 2 and 4 min (3 h 12 min)
+     - 77,092, 14,998, 11,857, 435, 11, 10, 10 and 0 violations
+   * - fill, DEF, netlist, extraction and reports
+     - 8 min (the stage: 3 h 29 min)
+     - 1,988,038 um, 2,341,743 vias; no router marker
+
+The router followed D1's course (76,034, 14,764, 12,226, 342, 8, 1, 1 and 0 in 3 hours 10
+minutes) and stopped nowhere; memory peaked at 47.8 GB, with swap in use. The stage's
+extraction reads:
+
+::
+
+    eco slow setup_wns_ps -141.3 setup_tns_ps -76653.8 hold_wns_ps -60.2 hold_tns_ps -455.4
+    eco fast setup_wns_ps 27.0   setup_tns_ps 0.0      hold_wns_ps -51.6 hold_tns_ps -4045.7
+
+Against D1 (setup -230.2 ps, hold -125.1 ps at SS and -116.3 ps at FF) the ECO gained 89 ps of
+setup and 65 ps of hold, but it lost 29 ps of setup and 65 ps of hold against its own estimate
+before routing (setup -112.0 ps, hold +7.0 and +5.0 ps), which had no wires on the nets it
+touched. The worst setup endpoints are still the picker's (``u_bank_picker.blocked[83]``,
+``out_valid[14]``). The worst hold endpoints are scan inputs: ``u_bank_picker.entry[1].row[1]``
+(-60.2 ps at SS, -51.6 ps at FF), ``u_bank_picker.bank_of_a[12]``, ``[19]`` and
+``staging_macro[2].u_staging_ram.macro_wdata[89]`` at FF. The flow's timing here leaves
+``scan_en`` free, so these paths are also timed at 1.0 ns; sign-off times them in the shift mode.
+
+Sign-off's slack check on F1 reads the same figures as the stage at SS (setup -141.3 ps, hold
+-60.2 ps) and adds TT (setup -3.2 ps on six endpoints from ``drain_ready``, hold -54.3 ps);
+its routing, drc and lvs checks pass every item (Sign-off checks of run F1).
+
+Run F2, a hold-only ECO round on F1's route (``ECO_SETUP=0``, no hold margin), repaired 533 hold
+endpoints with 529 buffers and 166 nets for slew and capacitance with 136, and left 1,350 nets to
+route. A first try with a 10 ps margin found 4,885 hold endpoints and was stopped by hand after
+1,382 buffers, with its worst endpoint stuck at the same scan input as in trial G1
+(``u_bank_picker.entry[1].row[1]``). F2's route with the untouched nets' wires kept ran with four
+threads to 10% of its first iteration in 9 minutes, was stopped by hand and started again with
+ten threads from the saved ``eco.odb``; it has no routed result in this record.

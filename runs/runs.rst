@@ -530,6 +530,26 @@ each run is named by its commit.
      - 
      - 
      - Routing of the full design, trial G1
+   * - F1
+     - ``ae7cc16``
+     - ECO route stage of ``71c97b1`` on D1E's repaired database (14 threads): every signal wire removed, global route, detailed route converged in its eighth iteration, fill, GDS
+     - -141.3 extracted (sign-off SS; TT -3.2)
+     - -76,654 (stage); sign-off 58,760 over 1,398 endpoints
+     - -60.2 (TT -54.3, FF -51.6), scan inputs
+     - 0
+     - 0 (router); sign-off's routing, drc and lvs checks pass every item
+     - 49,740 (cells, 55% of the core)
+     - Routing of the full design, run F1; sign-off checks of run F1
+   * - F2
+     - ``ae7cc16``
+     - ECO stage on F1's route with hold repair only (``ECO_SETUP=0``, no margin; 136 slew and 529 hold buffers, 1,350 nets to route), route with kept wires stopped by hand at 10% of its first iteration (four threads); no routed result
+     - -141.3 before routing
+     - -76,652
+     - +11.1 (FF 0.0) before routing
+     - 
+     - 
+     - 
+     - Sign-off checks of run F1, next round
 
 The first detailed route to converge is D1's, and sign-off's drc check passed on it (on its
 default sample of windows). Before D1, the DRC column holds the router's own counts; its count
