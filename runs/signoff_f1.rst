@@ -7,8 +7,8 @@ GDS was written by ``scripts/write_gds.py``. ``signoff run signoff/kadina.toml -
 slack,electrical,routing,lvs,drc`` (eleven jobs, 61 minutes) judged it and ended ``SIGNOFF
 FAIL``: slack and electrical are open on their pending rows, and routing, drc and lvs failed
 only because their pending rows no longer had a miss under them. Those three rows are removed.
-A second partial run, ``signoff run signoff/kadina.toml --only clocks`` (two jobs), was started
-beside it; its result is recorded below only if it had ended when this record was written.
+A second partial run, ``signoff run signoff/kadina.toml --only clocks`` (two jobs, 81
+minutes), judged the same database beside it and ended ``SIGNOFF PARTIAL`` with clocks open.
 Power, IR drop and the other checks were not run on F1.
 
 Layout
@@ -76,6 +76,22 @@ Electrical
 The ECO's port buffers closed the port item (R12 had seven ports on logic). Slew misses rose
 from R12's 259, 128 and 143 pins: the repair of slew and capacitance ran on D1's extraction,
 and the new route changed the wires it had judged.
+
+Clocks
+------
+
+::
+
+    OPEN  clocks       14 of 16 items passed, 4838 s
+            fail port_skew/func/SS/clk_core: 0.073415 ns (at most 0.05), u_bank_picker.bank_of_a[13]$_DFF_P_/CLK at 0.5378, mean 0.4644; 8 of 1276 port registers over
+            fail port_skew/func/TT/clk_core: 0.056287 ns (at most 0.05), u_bank_picker.bank_of_a[13]$_DFF_P_/CLK at 0.4047, mean 0.3484; 1 of 1276 port registers over
+
+Passed: the tree in both modes (29,430 clock pins), clock slew at TT (worst 40.9 ps at
+``u_bank_picker.entry[5].row[2]``, none of 29,418 pins over 60 ps), the port skew of ``clk_reg``
+(11.7 ps at SS against 250 ps), that of ``clk_core`` at FF (46.4 ps) and every port skew of the
+shift mode (at most 500 ps). The tree is R12's C10, whose port skew read 61.2 ps at SS; the full
+route of F1 rerouted its nets too, and the late register moved from
+``u_record_ingest.lane1_valid`` to ``u_bank_picker.bank_of_a[13]``.
 
 Own checks
 ----------

@@ -52,7 +52,7 @@ root and unit.
 | Global routing | no overflow | 0 overflow, 2,304,375 um | R9 (R10 routes its global route) | met |
 | Setup and hold after the tree, placement estimates | no miss | setup SS -32.1 ps; hold SS -69.0 ps, FF -56.0 ps (B8); with the stage of `8993297`, setup -34.9 ps, hold SS -48.5 ps, FF -54.9 ps (C10) | B8, C10 | open |
 | Setup and hold, both modes, extracted | no miss | setup SS -141.3 ps (1,398 endpoints, the pick loop), TT -3.2 ps (6, `drain_ready` to the drain's data register), met at FF; hold SS -60.2 ps (41 endpoints), TT -54.3 ps (193), FF -51.6 ps (620), the same in the shift mode, all on scan inputs | F1 (D1 before the ECO: setup SS -230.2 ps, hold SS -125.1 ps, FF -116.3 ps; R12: setup SS -229.9 ps, hold SS -123.4 ps). The ECO's estimate before routing was setup -112.0 ps and hold +7.0 ps (SS), +5.0 ps (FF) | open |
-| Clock tree | slew at most 60 ps at TT; port skew at most 50 ps | no flop clock pin over 60 ps at TT, worst 49.9 ps; port skew of `clk_core` 61.2 ps at SS (8 of 1,276 port registers over), 54.0 ps at TT (2), 52.8 ps at FF (2); `clk_reg` 11.6 ps against 250 ps; the reset synchronizer's second stage, clocked early on purpose, is listed as clocked apart | R12 (R10: port skew 215.9 ps at SS on 133 registers) | slew met, port skew open |
+| Clock tree | slew at most 60 ps at TT; port skew at most 50 ps | no flop clock pin over 60 ps at TT, worst 40.9 ps; port skew of `clk_core` 73.4 ps at SS (8 of 1,276 port registers over), 56.3 ps at TT (1), 46.4 ps at FF; `clk_reg` 11.7 ps against 250 ps; the reset synchronizer's second stage, clocked early on purpose, is listed as clocked apart | F1 (R12, the same tree before the ECO's new route: 61.2 ps at SS, 54.0 ps at TT, 52.8 ps at FF) | slew met, port skew open |
 | Slew and capacitance | Liberty and SDC limits | 346 pins over 320 ps at SS (worst 586 ps), 80 at TT, 81 at FF; 1 output over its capacitance at SS and TT (26.6 fF against 23.0 fF), 2 at FF; every port meets a buffer | F1 (R12: 259, 128 and 143 pins; 4 outputs over; 7 ports without a buffer) | open |
 | Detailed routing, DRC, LVS | clean | router converged in its eighth iteration (77,092, 14,998, 11,857, 435, 11, 10, 10, 0 violations; 3 hours 12 minutes at 14 threads, 1,988,038 um); sign-off's routing, drc and lvs checks pass every item (no marker, short or open; drc on its default sample of 198 of 989 windows) | F1 (D1 before the ECO: the same, in 3 hours 10 minutes) | met |
 | Idle power against sustained power | at most 15% | 12.1% at TT, where sign-off measures power (5.51 mW against 45.72 mW); 19.4% at SS (7.81 against 40.24 mW), printed beside it and not judged | `make check-power` on F1 with sign-off's parasitics of F1 (R10: 12.3% at TT, 19.3% at SS); split by cell in `runs/idle_power.rst` | met at TT; SS over, listed |
@@ -91,8 +91,8 @@ open. Every miss stands in `signoff/pending` with its figure.
   TT (-3.2 ps on 6 endpoints from `drain_ready`), hold on scan inputs (-60.2 ps at SS, -51.6 ps
   at FF on 620 endpoints: the ECO met them on its estimate, which had no wires on the touched
   nets, and the full route lengthened them), slew (346 pins at SS) and 1 to 2 outputs over
-  their capacitance, and the port skew of `clk_core` (61.2 ps at SS against 50 ps, on 8
-  registers of R12's tree, which F1 keeps). A hold-only ECO round on F1 (run F2, 529 hold
+  their capacitance, and the port skew of `clk_core` (73.4 ps at SS and 56.3 ps at TT against
+  50 ps, on 8 and 1 registers of the C10 tree, whose nets F1 routed again; R12 read 61.2 ps). A hold-only ECO round on F1 (run F2, 529 hold
   buffers and 136 slew buffers) has its repaired database but no route yet.
 - Idle power is now judged at the typical corner, where sign-off measures power: on F1 it is
   12.1% there and 19.4% at SS (100 C, where leakage is about nine times TT's); see
