@@ -29,7 +29,7 @@ The ECO stage repaired D1 on its extracted wires (run D1E); D1E's route, which k
 nets' wires, stopped twice on `DRT-1231` without a result. Run F1 is the flow's last stage as it
 now stands: the ECO route stage removes every signal wire of the repaired database and routes it
 again in full. F1 is the newest routed layout and is judged by sign-off's slack, electrical,
-routing, drc and lvs checks (`runs/signoff_f1.rst`). Trial G1 tried the repair on the global
+routing, drc, lvs and clocks checks (`runs/signoff_f1.rst`). Trial G1 tried the repair on the global
 route instead (`runs/routing.rst`), and `runs/idle_power.rst` splits R10's idle power by clock
 root and unit.
 
@@ -64,7 +64,7 @@ root and unit.
 
 The design is **not signed off**. The last whole run, W6, ended `SIGNOFF FAIL` with routing, drc,
 lvs, slack, clocks, electrical, ir (on stale power sources; W6I passes) and record open. The
-checks of F1, the newest routed layout (`--only slack,electrical,routing,lvs,drc`), ended
+checks of F1, the newest routed layout (`--only slack,electrical,routing,lvs,drc` and `--only clocks`), ended
 `SIGNOFF FAIL` only on the pending rows of routing, drc and lvs, under which nothing failed any
 more: every item of the three checks passed, and the rows are removed. Slack and electrical are
 open. Every miss stands in `signoff/pending` with its figure.
@@ -92,8 +92,9 @@ open. Every miss stands in `signoff/pending` with its figure.
   at FF on 620 endpoints: the ECO met them on its estimate, which had no wires on the touched
   nets, and the full route lengthened them), slew (346 pins at SS) and 1 to 2 outputs over
   their capacitance, and the port skew of `clk_core` (73.4 ps at SS and 56.3 ps at TT against
-  50 ps, on 8 and 1 registers of the C10 tree, whose nets F1 routed again; R12 read 61.2 ps). A hold-only ECO round on F1 (run F2, 529 hold
-  buffers and 136 slew buffers) has its repaired database but no route yet.
+  50 ps, on 8 and 1 registers of the C10 tree, whose nets F1 routed again; R12 read 61.2 ps). A hold-only ECO round
+  on F1 (run F2, 529 hold buffers and 136 slew buffers) has its repaired database but no route
+  yet.
 - Idle power is now judged at the typical corner, where sign-off measures power: on F1 it is
   12.1% there and 19.4% at SS (100 C, where leakage is about nine times TT's); see
   `runs/idle_power.rst`, The corner. The SS figure is over the cap and stays listed as a
@@ -103,7 +104,8 @@ open. Every miss stands in `signoff/pending` with its figure.
   time; the physical runs use timing-driven placement, the stage's default. The flow runs beside
   the function checks. `.ci/run` in a clean clone of `f774f28` with `CI=true` and an empty
   `HOME` passed all nine steps in 68 minutes 56 seconds, at low priority beside F1's detailed
-  route (`4f99d02` took 27 minutes 50 seconds). The commits after it change only documents, the layout picture and the pending list.
+  route (`4f99d02` took 27 minutes 50 seconds). The commits after it change only documents, the
+  layout picture and the pending list.
 
 ## Documents
 
