@@ -53,7 +53,7 @@ CHECK_ODB ?= build/flow/final.odb
 CHECK_NETLIST ?= build/flow/final.v
 IR_DIR ?= build/signoff/kadina/ir
 
-.PHONY: latency xcheck check-scan check-slvt check-clock check-power check-ir
+.PHONY: latency xcheck check-scan check-slvt check-clock check-power check-ir clock-branches
 
 latency:
 	tests/latency/run.sh
@@ -82,6 +82,14 @@ check-power:
 
 check-ir:
 	$(PYTHON) scripts/check_ir_map.py --ir-dir $(IR_DIR) --nets VDD VSS --out build/checks/ir
+
+# An analysis, not a check: setup and hold slack at SS by clock branch, with the tree's clocks and
+# with ideal clocks, on the final database and the last sign-off run's slow-corner parasitics.
+BRANCH_SPEF ?= build/signoff/kadina/parasitics/SS.spef
+
+clock-branches:
+	ODB=$(CHECK_ODB) SPEF=$(BRANCH_SPEF) OUT=build/checks/clock_branch_slack.txt $(OPENROAD) -no_init -exit scripts/clock_branch_slack.tcl
+	ODB=$(CHECK_ODB) SPEF=$(BRANCH_SPEF) OUT=build/checks/clock_branch_slack_ideal.txt IDEAL=1 $(OPENROAD) -no_init -exit scripts/clock_branch_slack.tcl
 
 # BUMP MAP AS USED
 # The grid stage generates both files with its strap geometry; rerun after the floorplan or grid changes and commit them.

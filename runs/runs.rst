@@ -539,7 +539,7 @@ each run is named by its commit.
      - 0
      - 0 (router); sign-off's routing, drc and lvs checks pass every item
      - 49,740 (cells, 55% of the core)
-     - Routing of the full design, run F1; sign-off checks of run F1
+     - Routing of the full design, run F1; sign-off checks of run F1; setup misses by clock branch
    * - F2
      - ``ae7cc16``
      - ECO stage on F1's route with hold repair only (``ECO_SETUP=0``, no margin; 136 slew and 529 hold buffers, 1,350 nets to route), route with kept wires stopped by hand at 10% of its first iteration (four threads); no routed result

@@ -1,0 +1,119 @@
+Setup misses by clock branch (run F1)
+=====================================
+
+Sign-off's slack check of run F1 misses setup at SS by up to 141.3 ps on 1,398 endpoints. Its
+report names the paths but not how much of each miss the clock tree's skew makes. The script
+``scripts/clock_branch_slack.tcl`` (``make clock-branches``) reads a routed database with one
+extraction at the slow corner and groups the flops by their branch of the clock tree: the output
+of their clock gate, or the clock port for the flops that no gate clocks. For each branch it
+gives the flops' mean clock arrival and the worst setup and hold slack of the paths that end at
+the branch's flops (``in``) and of those that start from them (``out``). With ``IDEAL=1`` the
+same table is made with ideal clocks, so that the slack is that of the logic and the wires
+alone. It reads the slow corner only: its hold figures are not the fast corner's, and it is an
+analysis, not a check. Given a database or extraction that does not exist, it stops with an
+error and a non-zero exit (seen with ``CHECK_ODB=/nonexistent.odb``).
+
+Run on F1's ``final.odb`` and ``final.spef`` (the route stage's extraction, which sign-off's
+parasitics equal) with the script of this commit, 29,418 flops in 265 branches, about three
+minutes and 5 GB each:
+
+.. list-table:: Worst branches, tree clocks (propagated)
+   :header-rows: 1
+
+   * - Branch (clock gate)
+     - Flops
+     - Mean clock (ps)
+     - Setup in (ps)
+     - Setup out (ps)
+     - Flops failing
+   * - ``u_bank_picker.control_gate``
+     - 393
+     - 488.0
+     - -141.3
+     - -113.4
+     - 156
+   * - ``u_bank_picker.output_gate``
+     - 472
+     - 488.5
+     - -139.0
+     - -111.7
+     - 218
+   * - ``u_drain.output_gate``
+     - 532
+     - 461.0
+     - -130.3
+     - +221.9
+     - 532
+   * - ``u_routing_unit.stage_gate[0]``
+     - 256
+     - 472.7
+     - -111.7
+     - -42.4
+     - 106
+   * - ``u_bank_picker.entry[3].entry_gate`` (worst of 24 entries)
+     - 68
+     - 517.2
+     - -91.3
+     - -61.7
+     - 18
+
+.. list-table:: The same branches, ideal clocks
+   :header-rows: 1
+
+   * - Branch (clock gate)
+     - Setup in (ps)
+     - Setup out (ps)
+     - Flops failing
+   * - ``u_bank_picker.control_gate``
+     - -107.4
+     - -110.7
+     - 127
+   * - ``u_bank_picker.output_gate``
+     - -63.3
+     - -23.1
+     - 71
+   * - ``u_drain.output_gate``
+     - -17.9
+     - +172.2
+     - 21
+   * - ``u_routing_unit.stage_gate[0]``
+     - -23.1
+     - +11.3
+     - 22
+   * - ``u_bank_picker.entry[15].entry_gate`` (worst of 24 entries)
+     - -110.7
+     - +31.5
+     - 24
+   * - ``u_staging_writer.select_gate``
+     - -134.3
+     - +190.6
+     - 36
+
+In all, 1,455 flops miss setup at their data input with the tree's clocks and 642 with ideal
+clocks.
+
+What the tables show
+--------------------
+
+* The pick loop misses with any tree. With ideal clocks, paths into the picker's control flops
+  (``pending[]`` to ``blocked[]``, -106.8 ps) and into its window entries (``row_free`` to
+  ``entry[15].depend[14]``, -110.7 ps) still miss by about 110 ps, and the control branch misses
+  in both directions (-107.4 ps in, -110.7 ps out), so no clock offset between the picker's
+  branches can close the loop. Both ideal paths carry long wires: on the ``row_free`` path five
+  buffers on two nets take 338 of its 1,057 ps, and on the ``blocked[]`` path one buffer of
+  fanout 21 takes 116 ps. The
+  picker's flops spread over about 300 by 100 um of the 423 by 220 um die (F1's DEF).
+* The tree adds about 30 ps to the pick loop (-141.3 against -107.4 ps) and most of the other
+  misses. ``u_drain.output_gate`` is clocked about 116 ps before the register that
+  ``at_mean_arrival`` names for the ``drain_ready`` budget: its 532 flops miss by up to 130.3 ps
+  with the tree and 17.9 ps without. The routing unit's first stage (clocked 93 ps before the
+  picker's output registers that feed it) goes from -111.7 to -23.1 ps.
+* ``u_staging_writer.select_gate``'s ideal -134.3 ps starts at ``u_reset_core.second_stage``,
+  whose clock the tree stage leads by 250 ps on purpose (Clock tree of the full design). With
+  the tree's clocks the branch's worst path starts at ``drain_ready`` instead (-54.6 ps), so the
+  ideal figure overstates this branch.
+
+What follows for the open setup item: a balanced tree would take most misses outside the picker
+to within about 25 ps, but the picker's loop needs a change of its own, in its logic or in its
+placement, worth about 110 ps at SS. Neither was tried here; both change the RTL or the flow
+before the tree and need a new run from synthesis or placement.
