@@ -13,9 +13,9 @@ alone. It reads the slow corner only: its hold figures are not the fast corner's
 analysis, not a check. Given a database or extraction that does not exist, it stops with an
 error and a non-zero exit (seen with ``CHECK_ODB=/nonexistent.odb``).
 
-Run on F1's ``final.odb`` and ``final.spef`` (the route stage's extraction, which sign-off's
-parasitics equal) with the script of this commit, 29,418 flops in 265 branches, about three
-minutes and 5 GB each:
+Run on F1's ``final.odb`` and ``final.spef`` (the ECO route stage's extraction; sign-off's
+``SS.spef`` of F1 differs from it only in its date line) with the script of ``f517b6f``, 29,418
+flops in 265 branches, about three minutes and 5 GB each:
 
 .. list-table:: Worst branches, tree clocks (propagated)
    :header-rows: 1
