@@ -572,6 +572,48 @@ Run F2, a hold-only ECO round on F1's route (``ECO_SETUP=0``, no hold margin), r
 endpoints with 529 buffers and 166 nets for slew and capacitance with 136, and left 1,350 nets to
 route. A first try with a 10 ps margin found 4,885 hold endpoints and was stopped by hand after
 1,382 buffers, with its worst endpoint stuck at the same scan input as in trial G1
-(``u_bank_picker.entry[1].row[1]``). F2's route with the untouched nets' wires kept ran with four
-threads to 10% of its first iteration in 9 minutes, was stopped by hand and started again with
-ten threads from the saved ``eco.odb``; it has no routed result in this record.
+(``u_bank_picker.entry[1].row[1]``).
+
+Run F2: the hold-only round routed again in full
+------------------------------------------------
+
+F2's route with the untouched nets' wires kept (``KEEP_WIRES=1``) ran with four threads to 10%
+of its first iteration in 9 minutes and was stopped by hand. Started again with ten threads from
+the saved ``eco.odb``, it reached 30% of its first iteration in 11 minutes (2,396 violations)
+and ended with the session, without a result. The third start ran the ECO route stage of
+``71c97b1`` in its default mode, as F1 did: every signal wire of F2's ``eco.odb`` removed
+(189,877 nets), then global and detailed route again with 14 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - global route
+     - not timed on its own
+     - 191,227 nets, no overflow, 2,355,909 um
+   * - detailed route, first to eighth iteration
+     - 42, 62, 47, 28, 6, 1, 0.5 and 3 min (3 h 10 min)
+     - 76,522, 15,362, 12,448, 458, 22, 3, 3 and 0 violations
+   * - fill, DEF, netlist, extraction and reports
+     - the stage: 3 h 27 min
+     - 1,981,757 um, 2,331,066 vias; no router marker; cells 49,805 um2 (55%)
+
+Memory peaked at 47.3 GB, with up to 15 GB of swap in use while a clean CI run shared the
+machine at low priority during the first three iterations. The stage's extraction reads:
+
+::
+
+    eco slow setup_wns_ps -195.8 setup_tns_ps -95191.4 hold_wns_ps -19.9 hold_tns_ps -51.5
+    eco fast setup_wns_ps 38.8   setup_tns_ps 0.0      hold_wns_ps -40.4 hold_tns_ps -2469.0
+
+Hold improved on F1 (-60.2 to -19.9 ps at SS, -51.6 to -40.4 ps at FF; TNS at FF -4,045.7 to
+-2,469.0 ps), but it missed the ECO's estimate of +11.1 and 0.0 ps again. Setup, which the round
+did not touch, lost 54.5 ps against F1 (-141.3 to -195.8 ps at SS, TNS -76,654 to -95,191 ps).
+The worst path is again the pick loop, ``u_bank_picker.pending[22]`` to ``in_dest[38]``, whose
+launch clock arrives at 588.4 ps and its capture clock at 424.8 ps. A full new route thus moves
+the picker's setup by tens of picoseconds either way: F1's route lost 29 ps against its
+estimate and F2's lost 55 ps against F1, with the same cells on the critical path. A round that
+keeps the untouched nets' wires would keep the setup it starts from, but that mode has not yet
+ended a route here (D1E, and F2's first two starts).

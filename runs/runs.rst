@@ -542,14 +542,14 @@ each run is named by its commit.
      - Routing of the full design, run F1; sign-off checks of run F1; setup misses by clock branch
    * - F2
      - ``ae7cc16``
-     - ECO stage on F1's route with hold repair only (``ECO_SETUP=0``, no margin; 136 slew and 529 hold buffers, 1,350 nets to route), route with kept wires stopped by hand at 10% of its first iteration (four threads); no routed result
-     - -141.3 before routing
-     - -76,652
-     - +11.1 (FF 0.0) before routing
-     - 
-     - 
-     - 
-     - Sign-off checks of run F1, next round
+     - ECO stage on F1's route with hold repair only (``ECO_SETUP=0``, no margin; 136 slew and 529 hold buffers), then the ECO route stage of ``71c97b1`` in full (14 threads; two earlier starts with kept wires ended without a result): detailed route converged in its eighth iteration, fill, GDS
+     - -195.8 extracted (stage and sign-off SS; TT +12.2; -141.3 before routing)
+     - -95,191 (stage); sign-off 73,380 over 1,426 endpoints
+     - -19.9 (TT -25.9, FF -40.4), scan inputs; +11.1 (FF 0.0) before routing
+     - 0
+     - 0 (router); sign-off's routing, drc and lvs checks pass every item
+     - 49,805 (cells, 55% of the core)
+     - Routing of the full design, run F2; sign-off checks of run F2; setup misses by clock branch
 
 The first detailed route to converge is D1's, and sign-off's drc check passed on it (on its
 default sample of windows). Before D1, the DRC column holds the router's own counts; its count

@@ -1,5 +1,5 @@
-Setup misses by clock branch (run F1)
-=====================================
+Setup misses by clock branch (runs F1 and F2)
+=============================================
 
 Sign-off's slack check of run F1 misses setup at SS by up to 141.3 ps on 1,398 endpoints. Its
 report names the paths but not how much of each miss the clock tree's skew makes. The script
@@ -117,3 +117,48 @@ What follows for the open setup item: a balanced tree would take most misses out
 to within about 25 ps, but the picker's loop needs a change of its own, in its logic or in its
 placement, worth about 110 ps at SS. Neither was tried here; both change the RTL or the flow
 before the tree and need a new run from synthesis or placement.
+
+Run F2
+------
+
+The same script on F2's ``final.odb`` and ``final.spef`` (the hold round on F1, routed again in
+full; Routing of the full design, run F2), run beside F2's sign-off checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch (clock gate)
+     - Mean clock (ps)
+     - Setup in, tree (ps)
+     - Setup out, tree (ps)
+     - Setup in, ideal (ps)
+     - Setup out, ideal (ps)
+   * - ``u_bank_picker.output_gate``
+     - 489.5
+     - -195.8
+     - -99.5
+     - -77.8
+     - -9.0
+   * - ``u_bank_picker.control_gate``
+     - 526.9
+     - -181.9
+     - -195.8
+     - -122.9
+     - -122.9
+   * - ``u_bank_picker.entry[14].entry_gate``
+     - 525.5
+     - -145.6
+     - -39.7
+     - -108.9
+     - +58.4
+   * - ``u_drain.output_gate``
+     - 461.9
+     - -121.5
+     - +241.1
+     - -1.6
+     - +184.1
+
+With the tree's clocks 1,499 flops miss setup at their data input (F1: 1,455), and with ideal
+clocks 604 (F1: 642). The loop's own miss grew from about 110 to 123 ps with the new route, and
+the control branch's mean clock moved from 488.0 to 526.9 ps, since the full route also routed
+the clock nets again; the tree's part of the worst miss grew from about 34 to 73 ps.

@@ -119,6 +119,5 @@ Next round
 Run F2 repeats the ECO stage on F1's route with hold repair only (``ECO_SETUP=0``, no hold
 margin): its repair inserted 136 buffers on 166 nets for slew and capacitance and 529 hold
 buffers, and read hold +11.1 ps at SS and 0.0 ps at FF before routing, with setup unchanged
-(-141.3 ps); 1,350 nets lost or lacked wires. Its route with the other nets' wires kept
-(``KEEP_WIRES=1``) ran with four threads to 10% of its first iteration in 9 minutes and was
-stopped by hand, since at that pace it could not end in the session; it has no routed result.
+(-141.3 ps); 1,350 nets lost or lacked wires. Its route and sign-off checks are recorded in
+Routing of the full design, run F2, and Sign-off checks of run F2.
