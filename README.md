@@ -105,10 +105,10 @@ clocks`), ended `SIGNOFF PARTIAL`: routing, drc and lvs pass, slack and electric
 - Kadina is one flat level, so there is no flat timing across a hierarchy to write.
 - CI runs the flow with placement driven by wire length only and without setup repair, to save
   time; the physical runs use timing-driven placement, the stage's default. The flow runs beside
-  the function checks. `.ci/run` in a clean clone of `f517b6f` with `CI=true` and an empty
-  `HOME` passed all nine steps in 66 minutes 37 seconds, at low priority beside F2's detailed
-  route (`4f99d02` took 27 minutes 50 seconds alone). The commits after it change only
-  documents, the layout picture and the pending list.
+  the function checks. `.ci/run` in a clean clone of `69afe7b` with `CI=true` and an empty
+  `HOME` passed all nine steps in 20 minutes 52 seconds, alone on the machine (`f517b6f` took
+  66 minutes 37 seconds at low priority beside F2's detailed route). The commit after it changes
+  only this paragraph.
 
 ## Documents
 
