@@ -49,8 +49,8 @@ clean:
 
 # OWN CHECKS
 OPENROAD ?= openroad
-CHECK_ODB ?= build/flow/final.odb
-CHECK_NETLIST ?= build/flow/final.v
+CHECK_ODB ?= build/flow/signoff.odb
+CHECK_NETLIST ?= build/flow/signoff.v
 IR_DIR ?= build/signoff/kadina/ir
 
 .PHONY: latency xcheck check-scan check-slvt check-clock check-power check-ir clock-branches
@@ -61,7 +61,7 @@ latency:
 xcheck:
 	tests/xcheck/run.sh
 
-SCAN_NETLIST ?= build/flow/final.v
+SCAN_NETLIST ?= build/flow/signoff.v
 SCAN_REPORT ?= build/flow/reports/scan_chains.txt
 
 check-scan:

@@ -4,7 +4,8 @@ CTS_ODB := $(FLOW_BUILD)/cts.odb
 ROUTED_ODB := $(FLOW_BUILD)/routed.odb
 ECO_ODB := $(FLOW_BUILD)/eco.odb
 FINAL_ODB := $(FLOW_BUILD)/final.odb
-FINAL_GDS := $(FLOW_BUILD)/final.gds
+SIGNOFF_ODB := $(FLOW_BUILD)/signoff.odb
+FINAL_GDS := $(FLOW_BUILD)/signoff.gds
 KLAYOUT ?= klayout
 
 SCAN_SDC := constraints/func.sdc constraints/scan.sdc
@@ -13,12 +14,13 @@ SCAN_SDC := constraints/func.sdc constraints/scan.sdc
 # jemalloc where the machine has it. Whether the allocator changes the route was not compared.
 ROUTE_MALLOC ?= $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 
-.PHONY: scan cts route eco gds
+.PHONY: scan cts route eco eco-vt gds
 
 scan: $(SCAN_ODB)
 cts: $(CTS_ODB)
 route: $(ROUTED_ODB)
 eco: $(FINAL_ODB)
+eco-vt: $(SIGNOFF_ODB)
 gds: $(FINAL_GDS)
 
 # STAGES
@@ -40,5 +42,10 @@ $(ECO_ODB): $(ROUTED_ODB) flow/eco.tcl flow/repair.tcl $(FLOW_COMMON) $(SCAN_SDC
 $(FINAL_ODB): $(ECO_ODB) flow/eco_route.tcl $(FLOW_COMMON) $(SCAN_SDC)
 	$(call run_stage,LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD) -no_init -exit flow/eco_route.tcl,eco_route)
 
-$(FINAL_GDS): $(FINAL_ODB) scripts/write_gds.py
+# The last ECO changes threshold voltage flavours only, on the routed wires; signoff.def, signoff.v
+# come with signoff.odb, which sign-off reads, and final.spef still holds its parasitics.
+$(SIGNOFF_ODB): $(FINAL_ODB) flow/eco_vt.tcl flow/repair.tcl $(FLOW_COMMON) $(SCAN_SDC)
+	$(call run_stage,$(OPENROAD) -no_init -exit flow/eco_vt.tcl,eco_vt)
+
+$(FINAL_GDS): $(SIGNOFF_ODB) scripts/write_gds.py
 	$(call run_stage,$(KLAYOUT) -zz -r scripts/write_gds.py,gds)

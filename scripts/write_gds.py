@@ -7,8 +7,8 @@ import pya
 # SETTINGS
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 build = os.environ.get("FLOW_BUILD", "build/flow")
-def_file = globals().get("def_file", os.path.join(build, "final.def"))
-gds_file = globals().get("gds_file", os.path.join(build, "final.gds"))
+def_file = globals().get("def_file", os.path.join(build, "signoff.def"))
+gds_file = globals().get("gds_file", os.path.join(build, "signoff.gds"))
 top = globals().get("top", "kadina")
 
 lef_files = [

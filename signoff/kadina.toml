@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "build/flow/signoff.odb"
+gds = "build/flow/signoff.gds"
 
 # MODES
 [[mode]]
