@@ -95,3 +95,100 @@ proc stage_time {stage start} {
     puts $stream "$stage [expr {[clock seconds] - $start}]"
     close $stream
 }
+
+# PICK LOOP REGION (a trial, PICK_REGION=1 at synthesis and placement; see the placement record,
+# runs L1 and L2, where it made placed timing worse and was left out of the flow)
+# The pick loop (ready flags, the per-bank grant, pending and blocked flags) closes in one cycle
+# inside the bank picker. Placed freely, the picker's cells spread over about 300 by 100 um, and
+# in run F1 five buffers on two long nets took 338 of the 1,057 ps of one loop path. The picker's
+# cells (named u_bank_picker.* by synthesis) go into an exclusive region sized from their area.
+proc create_picker_region {} {
+    global picker_region_centre picker_region_density picker_region_aspect
+    set block [ord::get_db_block]
+    set area 0.0
+    set members {}
+    foreach inst [$block getInsts] {
+        if {![string match u_bank_picker.* [$inst getName]]} continue
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+        lappend members $inst
+    }
+    if {![llength $members]} {
+        error "no u_bank_picker cells for the pick loop region"
+    }
+    set box_area [expr {$area / $picker_region_density}]
+    set height [expr {sqrt($box_area / $picker_region_aspect)}]
+    set width [expr {$box_area / $height}]
+    lassign $picker_region_centre centre_x centre_y
+    set tech [ord::get_db_tech]
+    set dbu [$tech getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set x0 [expr {max([$core xMin], int(($centre_x - $width / 2) * $dbu))}]
+    set y0 [expr {max([$core yMin], int(($centre_y - $height / 2) * $dbu))}]
+    set x1 [expr {min([$core xMax], $x0 + int($width * $dbu))}]
+    set y1 [expr {min([$core yMax], $y0 + int($height * $dbu))}]
+    set region [odb::dbRegion_create $block pick_loop]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region pick_loop]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts [format "pick loop region: %d cells, %.0f um2, box %.1f %.1f %.1f %.1f um" [llength $members] $area \
+        [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+
+# The global placer diverged with the region in place (GPL-0307 in runs L1 and L2: the wire length
+# grew twentyfold in its second pass). The design is therefore placed globally without it, and the
+# picker's cells are then mapped into the region: their positions between the 2nd and 98th
+# percentile of either axis are scaled onto the box, so that the picker keeps its own arrangement.
+# Legalization moves the other cells out of the box.
+proc map_picker_into_region {} {
+    set block [ord::get_db_block]
+    set region [$block findRegion pick_loop]
+    set group [$block findGroup pick_loop]
+    set box [lindex [$region getBoundaries] 0]
+    set members [$group getInsts]
+    set xs [lsort -integer [lmap inst $members {lindex [$inst getLocation] 0}]]
+    set ys [lsort -integer [lmap inst $members {lindex [$inst getLocation] 1}]]
+    set count [llength $members]
+    set low [expr {int(0.02 * ($count - 1))}]
+    set high [expr {int(0.98 * ($count - 1))}]
+    set x0 [lindex $xs $low]
+    set x1 [lindex $xs $high]
+    set y0 [lindex $ys $low]
+    set y1 [lindex $ys $high]
+    foreach inst $members {
+        lassign [$inst getLocation] x y
+        set master [$inst getMaster]
+        set room_x [expr {[$box xMax] - [$box xMin] - [$master getWidth]}]
+        set room_y [expr {[$box yMax] - [$box yMin] - [$master getHeight]}]
+        set fx [expr {min(1.0, max(0.0, double($x - $x0) / max(1, $x1 - $x0)))}]
+        set fy [expr {min(1.0, max(0.0, double($y - $y0) / max(1, $y1 - $y0)))}]
+        $inst setLocation [expr {[$box xMin] + int($fx * $room_x)}] [expr {[$box yMin] + int($fy * $room_y)}]
+    }
+    puts [format "pick loop region: %d cells mapped from %.1f %.1f %.1f %.1f um" $count \
+        [expr {$x0 / 1e3}] [expr {$y0 / 1e3}] [expr {$x1 / 1e3}] [expr {$y1 / 1e3}]]
+}
+
+# Buffers that repair, the clock tree or scan adds belong to no group. Those that stand inside the
+# region join its group before legalization, so that they are not moved out of it.
+proc join_picker_region {} {
+    set block [ord::get_db_block]
+    set region [$block findRegion pick_loop]
+    if {$region eq "NULL"} return
+    set group [$block findGroup pick_loop]
+    set joined 0
+    foreach box [$region getBoundaries] {
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+            if {[[$inst getMaster] getType] ne "CORE"} continue
+            lassign [$inst getLocation] x y
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $group addInst $inst
+                incr joined
+            }
+        }
+    }
+    puts "pick loop region: $joined cells joined"
+}

@@ -404,6 +404,7 @@ if {![info exists ::env(REPAIR_HOLD)] || $::env(REPAIR_HOLD)} {
 }
 
 # DETAILED PLACEMENT
+join_picker_region
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -85,6 +85,81 @@ proc slvt_twin {master} {
     return [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
 }
 
+# LATE GATED BRANCHES
+# VT_CLOCK=1 (a trial, off by default): the clock gates whose flops are clocked later than the core
+# clock's flops by more than the limit, with every buffer of their tree, take SLVT, which brings
+# those flops' clock earlier without moving a wire. In run V2 (67 gates, 1,527 cells) hold got worse
+# at both corners (-19.9 to -27.6 ps at SS, -40.4 to -49.1 ps at FF) and setup TNS too.
+proc gate_tree_buffers {net} {
+    set buffers {}
+    set frontier [list $net]
+    while {[llength $frontier]} {
+        set next {}
+        foreach current $frontier {
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![string match BUF* [[$inst getMaster] getName]]} continue
+                lappend buffers $inst
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend next $output }
+            }
+        }
+        set frontier $next
+    }
+    return $buffers
+}
+proc flop_mean_arrival {nets} {
+    set sum 0.0
+    set count 0
+    foreach net $nets {
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+            set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+            if {$arrival eq "" || $arrival eq "INF"} continue
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    return [list $sum $count]
+}
+set clock_swapped {}
+if {[info exists ::env(VT_CLOCK)] && $::env(VT_CLOCK)} {
+    set late_limit 30.0
+    if {[info exists ::env(VT_CLOCK_LIMIT)]} { set late_limit $::env(VT_CLOCK_LIMIT) }
+    set core_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} { lappend core_nets $net }
+    }
+    lassign [flop_mean_arrival $core_nets] sum count
+    set core_mean [expr {$sum / $count}]
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set gclk [[$inst findITerm GCLK] getNet]
+        if {$gclk eq "NULL"} continue
+        set buffers [gate_tree_buffers $gclk]
+        set nets [list $gclk]
+        foreach buffer $buffers { lappend nets [[$buffer findITerm Y] getNet] }
+        lassign [flop_mean_arrival $nets] sum count
+        if {!$count} continue
+        set excess [expr {$sum / $count - $core_mean}]
+        if {$excess <= $late_limit} continue
+        set moved 0
+        foreach cell [concat [list $inst] $buffers] {
+            set twin [slvt_twin [$cell getMaster]]
+            if {$twin eq "NULL" || $twin eq ""} continue
+            $cell swapMaster $twin
+            lappend clock_swapped [$cell getName]
+            incr moved
+        }
+        puts [format "late branch %s: %.1f ps after the mean of %.1f ps, %d cells to SLVT" [$inst getName] $excess $core_mean $moved]
+    }
+    corner_summary vt_clock $summary_file
+}
+
 # SETUP
 # OpenROAD's own swap move (repair_timing -sequence vt_swap) stopped the process in the global
 # router's database callback on its first swap (signal 11 in GlobalRouter::addDirtyNet, run V1), so
@@ -218,6 +293,7 @@ if {[llength $problems]} {
     error "eco_vt: [llength $problems] changes beyond flavours, first: [lindex $problems 0]"
 }
 set stream [open $summary_file a]
+puts $stream "clock_swaps [llength $clock_swapped]"
 puts $stream "setup_swaps [llength $setup_swapped]"
 puts $stream "slew_driver_swaps $slew_swaps"
 puts $stream "hold_reverts $reverted"

@@ -9,6 +9,8 @@ set_parasitic_estimates
 check_constrained $report_dir/place_check_setup.txt
 set_dont_use $dont_use
 
+set pick_region [expr {[info exists ::env(PICK_REGION)] && $::env(PICK_REGION)}]
+
 # GLOBAL PLACEMENT
 global_placement -skip_io -density $place_density
 place_io_pins
@@ -18,7 +20,19 @@ place_io_pins
 if {[info exists ::env(PLACE_TIMING)] && $::env(PLACE_TIMING) == 0} {
     global_placement -routability_driven -density $place_density
 } else {
-    global_placement -timing_driven -routability_driven -density $place_density
+    # With the pick loop region the timing-driven passes only weigh the nets (their repair is not
+    # kept): buffers that they left on the picker's nets would stay behind when its cells move.
+    set keep_args {}
+    if {$pick_region} { set keep_args {-keep_resize_below_overflow 0} }
+    global_placement -timing_driven -routability_driven -density $place_density {*}$keep_args
+}
+
+# PICK LOOP REGION (trial, PICK_REGION=1)
+if {$pick_region} {
+    create_picker_region
+    map_picker_into_region
+    # Cells of other units that stood where the region now lies move out of it.
+    detailed_placement -max_displacement {200 100}
 }
 
 # REPAIR
@@ -32,6 +46,7 @@ if {![info exists ::env(PLACE_REPAIR)] || $::env(PLACE_REPAIR)} {
 }
 
 # DETAILED PLACEMENT
+join_picker_region
 detailed_placement
 optimize_mirroring
 check_placement -verbose

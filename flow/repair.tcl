@@ -90,6 +90,7 @@ proc place_changed_cells {block insts_before} {
             lappend locked $inst
         }
     }
+    join_picker_region
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED

@@ -95,6 +95,7 @@ if {!$detailed_only && (![info exists ::env(PAD_CELLS)] || $::env(PAD_CELLS))} {
     puts "placement padding of $padding_sites sites on [llength $padded_masters] masters: $padded_masters"
 }
 if {!$detailed_only} {
+    join_picker_region
     detailed_placement
     global_connect
 }

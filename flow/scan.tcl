@@ -385,6 +385,7 @@ if {![info exists ::env(PLACE_REPAIR)] || $::env(PLACE_REPAIR)} {
 }
 
 # DETAILED PLACEMENT
+join_picker_region
 detailed_placement
 optimize_mirroring
 check_placement -verbose

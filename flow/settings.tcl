@@ -109,6 +109,13 @@ set source_points_per_strap 3
 set place_density 0.52
 if {[info exists ::env(PLACE_DENSITY)]} { set place_density $::env(PLACE_DENSITY) }
 set placed_utilization {0.44 0.62}
+# The pick loop region (a trial with PICK_REGION=1, see common.tcl): centre in um, cell density
+# inside, width to height.
+# The centre lies at the picker flops' median position in run F2, between the buffer banks that
+# the picker reads and the routing unit that takes its destinations.
+set picker_region_centre {140.0 50.0}
+set picker_region_density 0.40
+set picker_region_aspect 2.0
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set clock_wire_layer M5

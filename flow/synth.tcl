@@ -44,6 +44,14 @@ foreach lib $cell_libs {
 }
 abc -script "+strash;dch,-f;map,-D,$abc_delay_target;topo;stime,-c" -D $abc_delay_target -constr $constraints {*}$liberty_args {*}$dont_use_args
 
+# PICK_REGION=1 (a trial, see common.tcl) keeps the bank picker's instance name on its cells through
+# the flattening, so that placement can hold them in a region. Other units' cells keep the short
+# names. The module carries its parameters in its name, hence the pattern.
+if {[info exists ::env(PICK_REGION)] && $::env(PICK_REGION)} {
+    yosys select -assert-min 1 {*\kadina_bank_picker*/t:*}
+    yosys rename -enumerate -pattern pick_% {*\kadina_bank_picker*/t:*}
+}
+
 flatten
 
 splitnets

@@ -284,3 +284,63 @@ followed by ``row_open[0]`` (-30.5 ps), which now also takes ``row_free``, and `
 the scan stage the two worst are ``blocked[47]`` (-0.24 ps) and ``row_free`` (-0.19 ps). The
 placement target of -50 ps with scan flops in is met. Not checked in this run: hold, the clock
 tree and routing of the frozen RTL.
+
+Runs L1 and L2: a region for the pick loop
+------------------------------------------
+
+After the routes of F1 and F2, the pick loop inside the bank picker still missed setup at SS
+by about 110 to 123 ps with ideal clocks, and its flops spread over about 300 by 100 um (Setup
+misses by clock branch). These trials tried to hold the picker's cells in one exclusive region
+(``PICK_REGION=1``: ``create_picker_region`` and ``map_picker_into_region`` in
+``flow/common.tcl``). Synthesis then keeps the instance name on the picker's 36,210 mapped
+cells (``rename -enumerate`` before the flattening); the netlist is otherwise the same, cell for
+cell (144,479 cells, the same count of each cell type). The region is sized from the picker's
+cell area (4,603 um2 for 38,733 cells with its flops) at a cell density of 0.40, 2:1, centred at
+(140, 50) um, the picker flops' median in F2: 64.1 to 215.9 by 12.1 to 87.9 um.
+
+With the region in place before global placement (six starts, four to seven threads), the
+global placer's first pass behaved as without it (it reverted to iteration 406 at an overflow of
+0.249, as W5's does at 424), but its second pass diverged every time: ``GPL-0307`` at a region
+density of 0.60 (76% by the placer's own count of the region) and at 0.45 with a 2.5:1 box
+(run L2), and in run L1 at 0.40 the wire length grew from 1.1e6 to 2.8e7 um while the region's
+own overflow fell, after which the start was stopped by hand. The same happened with the second
+pass's repair not kept (``-keep_resize_below_overflow 0``), with that pass timing-driven only and
+with it routability-driven only. The cause inside the placer was not traced.
+
+Run L1 then placed the design as the flow does, with the region made only afterwards: the
+picker's cells were scaled from where the placer had put them (27.6 to 257.8 by 18.8 to 76.4 um,
+2nd to 98th percentile) onto the region, and legalization moved the other units' cells out of
+it (at most 49.3 um). Repair and legalization then ran as in the stage (buffers that came to
+stand inside the region joined it: 2,592 cells). Against the same stage without the region
+(W5's figures, which the stage's last rebuild repeats):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placed WNS (ps)
+     - Placed TNS (ps)
+     - Worst picker endpoint (ps)
+     - Worst other endpoint (ps)
+     - Instances
+   * - W5
+     - -33.7
+     - -5,397
+     - -33.7 (277 failing)
+     - -26.7 (staging writer)
+     - 167,151
+   * - L1
+     - -181.5
+     - -37,163
+     - -92.7 (344 failing)
+     - -181.5 (routing unit, 320 failing)
+     - 160,970
+
+Setup repair started from -804.1 ps in L1 against -198.4 ps in W5. The region made the
+picker's own paths worse by 59 ps, and the routing unit, whose cells stood at the region's east
+edge, worse still; the index expander, drain, staging writer, record ingest and staging macro
+interfaces each gained failing endpoints (26 to 210). The picker's spread follows its
+connections: its window entries take their fields from the record ingest in the west and hand
+them to the routing unit in the east and to all eight buffer banks above. A region does not
+shorten the loop without lengthening those paths, and the trial went no further than
+placement. ``PICK_REGION`` is left off, and the stage's default is unchanged.
