@@ -617,3 +617,57 @@ the picker's setup by tens of picoseconds either way: F1's route lost 29 ps agai
 estimate and F2's lost 55 ps against F1, with the same cells on the critical path. A round that
 keeps the untouched nets' wires would keep the setup it starts from, but that mode has not yet
 ended a route here (D1E, and F2's first two starts).
+
+Run V1: threshold voltages only, on F2's route
+-----------------------------------------------
+
+Each ECO round so far has ended in a full route, and each full route moved setup at SS by tens
+of picoseconds (F1 and F2 above). The LVT and SLVT flavours of a cell share its layout and its
+pins, so a swap between them keeps every wire. The stage ``flow/eco_vt.tcl`` (``make eco-vt``,
+commit ``059ae72``) reads the ECO route stage's ``final.odb`` and ``final.spef`` and changes
+flavours only:
+
+- setup: every LVT cell on the worst path to each endpoint that misses setup at SS takes its
+  SLVT twin, in up to four rounds; clock network cells are left alone;
+- slew and capacitance: the driver of each pin over its limit takes its SLVT twin, until a round
+  finds nothing left to swap;
+- hold: where an endpoint misses hold after the swaps and did not before, the cells swapped here
+  on its path go back to LVT;
+- a check compares every net's pins and every cell's footprint and place with the database as
+  read, and stops the stage on any difference; it writes ``signoff.odb``, ``signoff.def`` and
+  ``signoff.v``, which sign-off now reads.
+
+OpenROAD's own swap move (``repair_timing -sequence vt_swap``) stopped the process on its first
+swap, in the global router's callback (signal 11 in ``GlobalRouter::addDirtyNet``), with and
+without the routing layers set; the stage therefore walks the paths itself.
+
+V1 ran the stage on F2's ``final.odb`` with eight threads in 5 minutes:
+
+::
+
+    before   slow setup_wns_ps -195.8 setup_tns_ps -95191.4 hold_wns_ps -19.9 hold_tns_ps -51.5 slew_violations 94
+    before   fast setup_wns_ps 38.8   setup_tns_ps 0.0      hold_wns_ps -40.4 hold_tns_ps -2469.0
+    vt_setup slow setup_wns_ps -152.1 setup_tns_ps -47730.0 hold_wns_ps -19.9 hold_tns_ps -58.1 slew_violations 87
+    vt_slew  slow setup_wns_ps -152.1 setup_tns_ps -47730.0 hold_wns_ps -19.9 hold_tns_ps -60.3 slew_violations 20
+    vt_hold  slow setup_wns_ps -152.1 setup_tns_ps -47828.1 hold_wns_ps -19.9 hold_tns_ps -51.5 slew_violations 24
+    vt_hold  fast setup_wns_ps 38.1   setup_tns_ps 0.0      hold_wns_ps -40.4 hold_tns_ps -2502.8
+    setup_swaps 4757 (rounds of 3,776, 646, 224 and 111 cells)
+    slew_driver_swaps 23
+    hold_reverts 21
+
+The first round took the worst slack from -195.8 to -156.2 ps and the second to -152.1 ps;
+the last two found LVT cells on other paths only. On the worst path the cells near the launch
+were already SLVT, so the rest of its miss lies in its wires and clock skew (Setup misses by
+clock branch). The slew step's second round found no driver left to swap. The six worst
+remaining slew pins after ``u_benes.data_stage[1].data[38]`` share one net, driven by an SLVT
+``BUFx10`` (``place15835``), and the output over its capacitance limit (``_180707_/Y``, an
+``AOI21x1``) is SLVT as well; these need a larger cell or another buffer, which moves wires. Hold did not change, since the swaps cannot add delay. The GDS
+was written from ``signoff.def`` by ``scripts/write_gds.py``; sign-off's checks of V1 are in
+Sign-off checks of run V1.
+
+Trial V2 ran the same stage on F2's route with ``VT_CLOCK=1`` first: each clock gate whose flops
+came more than 30 ps after the core clock's mean flop arrival (497.5 ps at SS), 67 of them with
+1,527 cells in their trees, took SLVT. That step alone left setup at -195.8 ps (TNS -95,191 to
+-100,349 ps) and made hold worse at both corners (-19.9 to -27.6 ps at SS, -40.4 to -49.1 ps at
+FF); after the rest of the stage V2 read -152.1 ps, TNS -48,981 ps, hold -27.6 and -49.1 ps.
+The late branches stay as the tree built them, and ``VT_CLOCK`` is off by default.

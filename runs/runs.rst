@@ -550,6 +550,46 @@ each run is named by its commit.
      - 0 (router); sign-off's routing, drc and lvs checks pass every item
      - 49,805 (cells, 55% of the core)
      - Routing of the full design, run F2; sign-off checks of run F2; setup misses by clock branch
+   * - L1
+     - ``ae7cc16``
+     - placement trial with the pick loop region (``PICK_REGION=1``): a region made before global placement diverged in the placer's second pass in every start (with L2); placed as the flow does, then the picker's cells mapped onto the region, legalized and repaired
+     - -181.5 (picker -92.7)
+     - -37,163
+     - 
+     - 
+     - 
+     - 
+     - Placement of the full design, runs L1 and L2
+   * - L2
+     - ``ae7cc16``
+     - placement trial, the region at 0.45 and 2.5:1 made before global placement: ``GPL-0307`` in the second pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Placement of the full design, runs L1 and L2
+   * - V1
+     - ``ae7cc16``
+     - threshold voltage stage ``flow/eco_vt.tcl`` of ``059ae72`` on F2's route (eight threads, 5 minutes): 4,757 setup and 23 slew swaps to SLVT, 21 back to LVT for hold; no wire moved; GDS
+     - -152.1 extracted (stage and sign-off SS; TT +11.7)
+     - -47,828 (stage); sign-off 27,840 over 627 endpoints
+     - -19.9 (TT -25.9, FF -40.4), the picker's scan inputs
+     - 0
+     - 0; sign-off's routing, drc and lvs checks pass every item, routing figures equal to F2's
+     - 49,805 (cells, 55% of the core)
+     - Routing of the full design, run V1; sign-off checks of run V1
+   * - V2
+     - ``ae7cc16``
+     - trial of the stage of ``8e5d47c`` with ``VT_CLOCK=1`` on F2's route: 67 late clock gates and their trees (1,527 cells) to SLVT first
+     - -152.1 extracted (stage)
+     - -48,981 (stage)
+     - -27.6 (FF -49.1)
+     - 
+     - 
+     - 
+     - Routing of the full design, run V1 (the stage's comment)
 
 The first detailed route to converge is D1's, and sign-off's drc check passed on it (on its
 default sample of windows). Before D1, the DRC column holds the router's own counts; its count

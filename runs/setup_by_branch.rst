@@ -162,3 +162,42 @@ With the tree's clocks 1,499 flops miss setup at their data input (F1: 1,455), a
 clocks 604 (F1: 642). The loop's own miss grew from about 110 to 123 ps with the new route, and
 the control branch's mean clock moved from 488.0 to 526.9 ps, since the full route also routed
 the clock nets again; the tree's part of the worst miss grew from about 34 to 73 ps.
+
+Run V1
+------
+
+On V1's ``signoff.odb`` (F2's route after the threshold voltage stage) with F2's
+``final.spef``, since no wire moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Mean clock (ps)
+     - Setup in, tree (ps)
+     - Setup out, tree (ps)
+     - Setup in, ideal (ps)
+     - Setup out, ideal (ps)
+   * - ``u_bank_picker.output_gate``
+     - 489.5
+     - -152.1
+     - +2.9
+     - -72.0
+     - +61.4
+   * - ``u_bank_picker.control_gate``
+     - 526.9
+     - -146.9
+     - -152.1
+     - -86.7
+     - -86.7
+   * - ``u_drain.output_gate``
+     - 461.9
+     - -122.0
+     - +241.1
+     - -2.2
+     - +184.1
+
+With the tree's clocks 834 flops miss setup at their data input (F2: 1,499), and with ideal
+clocks 192 (F2: 604). The swaps took about 36 ps off the loop's own miss (122.9 to 86.7 ps); the
+clock means are F2's, since no cell of the tree changed. The drain's output branch still loses
+about 120 ps to its early clock against the ``drain_ready`` budget.
