@@ -668,8 +668,9 @@ Sign-off checks of run V1.
 Both of the stage's own checks were seen to fail on a bad input. A copy of the stage that
 resized one ``BUFx2`` to ``BUFx4`` before its final check (run V3, on F2's database, one setup
 round) stopped with ``eco_vt: 1 changes beyond flavours, first: _125868_ changed master footprint
-or place`` and wrote no database. The violator report's parser, given a report cut off in the
-middle of a line, stopped with ``slew violator report: line not parsed``.
+or place`` and wrote no database. The violator report's parser, in its earlier form for the slew
+report alone and given a report cut off in the middle of a line, stopped with ``slew violator
+report: line not parsed``.
 
 Trial V2 ran the same stage on F2's route with ``VT_CLOCK=1`` first: each clock gate whose flops
 came more than 30 ps after the core clock's mean flop arrival (497.5 ps at SS), 67 of them with
