@@ -49,8 +49,18 @@ set core_height [expr {ceil(sqrt($core_target / $aspect_ratio) / $core_step_y) *
 set core_width [expr {ceil($core_target / $core_height / $core_step_x) * $core_step_x}]
 set die_width [snap_to_bump_grid [expr {$core_width + 2 * $core_margin}]]
 set die_height [snap_to_bump_grid [expr {$core_height + 2 * $core_margin}]]
+puts [format "outline from the netlist %.1f x %.1f um" $die_width $die_height]
+if {[llength $frozen_die]} {
+    lassign $frozen_die die_width die_height
+    snap_to_bump_grid $die_width
+    snap_to_bump_grid $die_height
+}
 set core_urx [expr {$core_margin + floor(($die_width - 2 * $core_margin) / $core_step_x) * $core_step_x}]
 set core_ury [expr {$core_margin + floor(($die_height - 2 * $core_margin) / $core_step_y) * $core_step_y}]
+set core_utilization [expr {($cell_area + $macro_area) / (($core_urx - $core_margin) * ($core_ury - $core_margin))}]
+if {$core_utilization > $start_utilization} {
+    error [format "the netlist fills %.3f of the frozen outline's core, over the starting utilization" $core_utilization]
+}
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
@@ -137,7 +147,7 @@ puts $stream [format "cell_area_um2 %.1f" $cell_area]
 puts $stream [format "macro_area_um2 %.1f" $macro_area]
 puts $stream [format "die_um %.2f %.2f" $die_width $die_height]
 puts $stream [format "core_um %.3f %.3f %.3f %.3f" $core_margin $core_margin $core_urx $core_ury]
-puts $stream [format "start_utilization %.3f" [expr {($cell_area + $macro_area) / (($core_urx - $core_margin) * ($core_ury - $core_margin))}]]
+puts $stream [format "start_utilization %.3f" $core_utilization]
 puts $stream "channels_um [lmap channel $channels {format %.3f $channel}]"
 puts $stream "macros $row_macros"
 close $stream

@@ -58,6 +58,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG* DFFASR* DHL* D
 set site asap7sc7p5t
 set start_utilization 0.48
 set aspect_ratio 2.0
+# The outline was fixed at RTL freeze from the frozen netlist (runs W5 and W6). A larger netlist is
+# placed in it while it fits at the starting utilization, so the bump map stays as it is.
+set frozen_die {423.4 220.4}
 set row_height 0.270
 set core_margin 2.16                     ;# 8 rows, 40 sites, 45 M4 tracks
 set bump_pitch 50.0

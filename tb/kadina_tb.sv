@@ -540,6 +540,31 @@ module kadina_tb;
     snap_drain_valid = snap_drain_valid && drain_valid;
   end
 
+  // READIES AFTER A CORE RESET
+  // The interface gives the edge exactly: with rst_reg_n high throughout, the readies rise
+  // three clk_core edges after rst_core_n rises.
+  int release_edges = -1;                   // clk_core edges since rst_core_n rose, -1 when not counting
+  bit release_alone = 1'b0;                 // rst_reg_n stayed high through the core reset
+  int core_releases_checked = 0;
+
+  always @(negedge rst_core_n) release_alone = rst_reg_n;
+  always @(negedge rst_reg_n) release_alone = 1'b0;
+  always @(posedge rst_core_n) release_edges = release_alone ? 0 : -1;
+  always @(posedge clk_core) if (release_edges >= 0) release_edges <= release_edges + 1;
+
+  always @(negedge clk_core) begin
+    if (release_edges >= 0 && !ports_closed && rst_core_n && rst_reg_n) begin
+      if (rec0_ready || rec1_ready || idx_ready) begin
+        if (release_edges != 3)
+          fail($sformatf("readies rose %0d clk_core edges after rst_core_n rose, expected 3", release_edges));
+        core_releases_checked++;
+        release_edges = -1;
+      end else if (release_edges >= 3) begin
+        fail("readies still low three clk_core edges after rst_core_n rose");
+      end
+    end
+  end
+
   initial begin
     for (int lane = 0; lane < 2; lane++) begin
       rec_valid[lane] = 1'b0;
@@ -991,6 +1016,10 @@ module kadina_tb;
     reg_expect(ADDR_WARP_COUNT, expected_warp_count, '1);
     reg_expect(ADDR_ERROR_COUNT, expected_error_count, '1);
     reg_expect(ADDR_STATUS, 32'h0, 32'h3);
+    if ((test_name == "reset" || test_name == "reset_min") && core_releases_checked == 0)
+      fail("no release of rst_core_n alone was checked");
+    if (core_releases_checked != 0)
+      $display("%s: %0d releases of rst_core_n alone checked", test_name, core_releases_checked);
     $display("%s: %0d records, %0d index beats, %0d warps, %0d drain beats, %0d staging lines, %0d edges",
              test_name, records_accepted, beats_accepted, warps_drained, drain_beats, lines_used, cycle);
     $display("BENCH PASS");
