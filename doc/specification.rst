@@ -537,8 +537,11 @@ which 579 are buffers, and 29,418 flops. Its outline, from the 48% starting util
 423.4 by 220.4 um (93,317 um2, runs W5 and W6). Earlier text gave the outline of the first
 synthesis (420.4 by 220.4 um) for it.
 
-A later RTL change needs a reason from a report, a review finding or a failing test. Two are
-known. ``drain_valid`` is masked by the core reset at the top, and that path missed setup by
+A later RTL change needs a reason from a report, a review finding or a failing test. The pick
+loop's miss in sign-off's slack check of run V1 was one. A candidate picker that grants from the
+pairs of reads sharing a bank was proved equal to the frozen one but did not improve the placed
+loop and lowered the mutant score below the limit, so it was not taken (runs K0 to K3 in the
+picker record, branch ``pick-grant``). Two further reasons are known. ``drain_valid`` is masked by the core reset at the top, and that path missed setup by
 58 ps before repair after the tree in run W4. Two mutants of the new picker survive the chip
 bench (the predecessor select of ``blocked`` inverted, and a group tag stuck at 0). The
 verification note traces both: the first changes a case that cannot arise, and the second

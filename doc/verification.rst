@@ -56,6 +56,13 @@ Bench runs
      - Both resets at 20 ns, alone and together, from a random start and in each cycle of a
        register transfer.
 
+In both reset runs the bench also checks the edge at which the readies rise after a release of
+``rst_core_n`` alone: exactly three ``clk_core`` edges after it rises, as the interface gives
+(1 release in ``reset``, 8 in ``reset_min``). A copy of the RTL whose ports open two edges late
+fails both runs with "readies still low three clk_core edges after rst_core_n rose". The check
+was written for survivor 12 below and does not catch it, because the ports follow the bridge's
+own reset synchronizer.
+
 Other checks
 ------------
 
@@ -159,3 +166,15 @@ Run M6 is the same draw with both new cases in the bench. It caught 26 of 30 (86
 and measured 99.8% of lines and 99.7% of branches. The twelve runs took 3.0 s of simulation
 there, against 2.2 s in M5, and the bench check alone passed 16 of 16 items. The new cases
 have not yet been run on the netlists (gatesim).
+
+On the RTL and bench of ``fc0476f`` the draw again caught 26 of 30 and 19 of 20 in control, with
+the same survivors (12, 16, 24 and 25, and 93 in control), and measured 99.8% of lines and 99.7%
+of branches.
+
+Sign-off's mutant check reads the RTL with Slang, which keeps the arguments of a static Verilog
+function as module state. In that reading the bank picker's ``read_flag``, ``owns`` and
+``read_owns`` become latches and flops shared by all their calls (68 latches at six line buffers),
+where Yosys's ``read_verilog``, which synthesis uses, and Verilator inline each call. The frozen
+picker passes the draw's runs with them. A picker candidate after freeze did not (Bank picker
+restructuring, grant from bank pairs) until its functions were made ``automatic``. The frozen RTL
+keeps its static functions, and this remains a weakness of the mutant runs' reading of it.

@@ -261,3 +261,109 @@ after ``row_free`` let the expander send the row. ``row_open`` now also follows 
 the unit bench checks that ``row_free`` is set only with no read of the tail row pending (a copy
 without the one-read-per-bank test fails it at edge 6). On the merged RTL the unit bench passes,
 the chip bench passes 16 of 16 with 9.95 cycles a warp, and the merged picker has not been placed.
+
+Grant from bank pairs, a candidate after RTL freeze (runs K0 to K3)
+-------------------------------------------------------------------
+
+Sign-off's slack check of run V1 missed setup at SS by 152.1 ps on 627 endpoints, all in the pick
+loop from ``pending[]`` to ``out_valid[]`` and ``blocked[]``, and the loop missed by 86.7 ps with
+ideal clocks (Setup misses by clock branch, run V1). We tried a change of the loop's logic. It is
+kept on the branch ``pick-grant`` (commit ``bc36b60``) and not on the main line, for the reasons
+below.
+
+Change
+~~~~~~
+
+In the frozen picker a ready read reaches its grant through a request per bank, a search for an
+older request (the lower lanes of its row and the older rows), a free flag per bank and entry, and
+a select of that flag by the read's own bank, about nine gate levels after ``pending[]``. The banks
+of an entry stay fixed while it is held, so the candidate decodes from the entry registers which
+pairs of reads share a bank (three compares for each of the 276 pairs of entries) and grants a
+ready read unless a queued write or an older ready read on its bank holds it. The loop then passes
+one AND-OR over the other reads and the row order, about five levels. No register changes. A first
+form with a compare for every ordered pair of reads (K1) came to 150,471 logic cells, over the
+limit of 150,000.
+
+Checks
+~~~~~~
+
+- ``make pick-proof`` on the branch cuts every flop of the frozen picker and of the candidate into
+  a port pair with Yosys (window 24, eight line buffers), builds a miter over all 533 outputs and
+  next states, and ABC's ``iprove`` shows it unsatisfiable in 7 minutes: ``PROOF PASS ... give the
+  same outputs and next state in every state with one-hot banks in the held entries and no row
+  older than itself``. Both invariants hold from reset (a bank register is loaded one-hot at the
+  edge that sets its read pending, and the row order never sets a row against itself), and both
+  pickers have the same registers. A copy that reads the row order the wrong way round ended
+  ``PROOF FAIL`` with ``SATISFIABLE``.
+- The unit testbench printed the same lines as on the frozen picker, and the chip bench passed 16
+  of 16 with 9.95 and 17.81 cycles a warp.
+- Sign-off's mutant check stopped first with ``run test=random ... does not pass on the RTL as
+  Yosys reads it``. It reads the RTL with Slang, which keeps the arguments of a static function as
+  module state: the picker's ``read_flag``, ``owns`` and ``read_owns`` became 132 latches and 12
+  flops in that reading. The frozen picker has the same latches there (68 of them at six line
+  buffers) and passes by chance. With the candidate's functions made ``automatic`` the check ran,
+  and its draw caught 25 of 30 mutants (83.3%, against 85%) and passed the control draw. The
+  survivors are those of the frozen picker's draw (Mutants in the verification note) and one new
+  one: bit 6 of entry 11's bank stuck at 1 in the per-bank request. The candidate uses that request
+  only for the buffer macros' read enables and the network's load strobe, so the stuck bit adds an
+  idle read of bank 6 whose data no valid word takes, and no port shows it.
+
+Placement
+~~~~~~~~~
+
+Picker alone (window 24, six line buffers, the flow's synthesis script, OpenSTA at SS with 5%
+derate and 30 ps uncertainty, no wires; repair is ``repair_design`` and ``repair_timing`` without
+placement), worst slack by endpoint in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Frozen, before and after repair
+     - Candidate, before and after repair
+   * - ``blocked[]``
+     - -638.5, -274.1
+     - -535.4, -10.8
+   * - ``out_valid[]``
+     - -494.3, -256.5
+     - -434.3, +30.2
+   * - ``pending[]``
+     - -346.1, -153.7
+     - -251.1, +211.2
+
+Whole design, ``make place THREADS=8`` (K1 four threads). K0 rebuilds the frozen RTL on this
+machine and gives W5's figures again. K2 placed the candidate in the outline that its own area
+gives (426.0 by 220.4 um); the floorplan stage now holds the frozen outline, and K3 placed the same
+netlist in it. The loop rows are the worst slack of paths that start at the picker's ``pending``,
+``blocked`` and ``owned`` flops, read on the placed databases with placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - K0 (frozen)
+     - K1
+     - K2
+     - K3
+   * - logic cells
+     - 143,900
+     - 150,471
+     - 149,141
+     - 149,141
+   * - placed WNS, TNS at SS (ps)
+     - -33.7, -5,397
+     - -20.4, -2,247
+     - -14.2, -1,002
+     - -53.7, -14,748
+   * - loop into ``blocked``, ``out_valid`` (ps)
+     - -33.7, -28.3
+     - 
+     - 
+     - -53.0, -29.9
+
+In K3 the candidate's grant settles at 467 ps on the worst loop path, and buffering ``read_grant``
+to its loads across the placed picker (fanout 4, 13 and 25) takes it to 715 ps, so the loop ends
+where the frozen one did. The gain of the picker alone did not survive placement, and the spread
+between K2 and K3 (40 ps of WNS for 0.6% of outline) is larger than the difference between K0 and
+either of them. The path points to the distance between the picker's cells rather than to its
+gate levels, and the region trials L1 and L2 did not bring them closer.

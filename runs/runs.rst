@@ -590,6 +590,46 @@ each run is named by its commit.
      - 
      - 
      - Routing of the full design, run V1 (the stage's comment)
+   * - K0
+     - ``ae7cc16``
+     - synthesis (144,479 cells, 143,900 without buffers) and placement, eight threads, on a new machine: W5's figures again; tree without repair for a look at the gates
+     - -33.7
+     - -5,397
+     - -18.6
+     - 
+     - 
+     - 0.482 utilization
+     - Bank picker restructuring, grant from bank pairs
+   * - K1
+     - candidate picker, a bank compare per pair of reads (not committed)
+     - synthesis (150,471 logic cells, over the limit) and placement, four threads
+     - -20.4
+     - -2,247
+     - -18.3
+     - 
+     - 
+     - 0.490 utilization
+     - Bank picker restructuring, grant from bank pairs
+   * - K2
+     - candidate of ``pick-grant`` without automatic functions
+     - synthesis (149,141 logic cells) and placement in the outline of its own area, 426.0 x 220.4 um
+     - -14.2
+     - -1,002
+     - -18.9
+     - 
+     - 
+     - 0.489 utilization
+     - Bank picker restructuring, grant from bank pairs
+   * - K3
+     - ``bc36b60`` (branch ``pick-grant``)
+     - synthesis (149,141 logic cells) and placement in the frozen outline, 423.4 x 220.4 um
+     - -53.7
+     - -14,748
+     - -17.9
+     - 
+     - 
+     - 0.492 utilization
+     - Bank picker restructuring, grant from bank pairs
 
 The first detailed route to converge is D1's, and sign-off's drc check passed on it (on its
 default sample of windows). Before D1, the DRC column holds the router's own counts; its count

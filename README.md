@@ -35,7 +35,8 @@ with hold, slew and capacitance repair only, and is judged by the same checks
 (`runs/signoff_f2.rst`). Run V1, the newest, is F2's route after the threshold voltage stage
 (`make eco-vt`), which swaps cells between LVT and SLVT and moves no wire; sign-off now reads its
 `signoff.odb` (`runs/signoff_v1.rst`). Trials L1 and L2 held the bank picker in a placement
-region and made placed timing worse (`runs/placement.rst`). Trial G1 tried the repair on the global route instead
+region and made placed timing worse (`runs/placement.rst`), and runs K0 to K3 placed a candidate
+picker whose grant is built from bank pairs (`runs/picker.rst`). Trial G1 tried the repair on the global route instead
 (`runs/routing.rst`), `runs/setup_by_branch.rst` splits the setup misses of F1, F2 and V1 by clock
 branch, and `runs/idle_power.rst` splits R10's idle power by clock root and unit.
 
@@ -47,7 +48,7 @@ branch, and `runs/idle_power.rst` splits R10's idle power by clock root and unit
 | Index beat to first staging word | at most 17 cycles | 16 | `make latency` on W6 | met |
 | Bench on RTL, synthesized and routed netlists | all pass | 16 of 16 bench items; gatesim 24 of 24 | W6 | met |
 | Coverage | 90% lines and branches | 99.8% lines, 99.7% branches | M6, W6 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20; five survivors traced in the verification note | M6, W6 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20; five survivors traced in the verification note | M6, W6, and the function run of `fc0476f` | met |
 | Four-state reset check | no unknown control output | none | `make xcheck` on W6 | met |
 | Cells | 150,000 logic cells at most (1.5 x 100,000) | 144,479 (143,900 without buffers), 29,418 flops | W6 synthesis | met |
 | Outline | 2:1 at 48% starting utilization | 423.4 x 220.4 um (93,317 um2), 46.5% after the snap to the bump grid | W6 floorplan | met |
@@ -99,8 +100,15 @@ and the clocks check is open on the port skew of `clk_core`. Every miss stands i
   directions, so no clock offset between the picker's branches closes it
   (`runs/setup_by_branch.rst`). The cells on the worst path are SLVT now. A placement region for
   the picker made placed timing worse (trials L1 and L2), and making the late clock gates'
-  trees SLVT made hold worse (trial V2). The loop needs a change of its logic or a floorplan that
-  brings its sources and loads together, worth about 90 ps at SS; neither is made. Hold in the
+  trees SLVT made hold worse (trial V2). A change of the loop's logic (branch `pick-grant`,
+  commit `bc36b60`, runs K0 to K3 in `runs/picker.rst`) grants from the pairs of reads that share
+  a bank, decoded from the entry registers. A proof with ABC shows it equal to the frozen picker in
+  every state that keeps two invariants of the reachable ones, and on the picker alone without wires it gains 263 ps. Placed on the
+  chip it did not help: the loop into `blocked` read -53.0 ps against -33.7 ps for the frozen
+  picker, since buffering the earlier grant across the spread picker takes the gain back, and
+  sign-off's mutant draw caught 25 of 30 with it (85% needed). It stays off the main line. The
+  loop still needs about 90 ps at SS from a floorplan or placement that brings the picker's
+  sources and loads together. Hold in the
   bank picker (-19.9 ps at SS on 8 endpoints, -40.4 ps at FF on 372): the ECO meets it on its
   estimate and each full route lengthens it again, and swaps cannot add delay. Slew on 18 pins at
   SS (worst 337 ps) and one output over its capacitance, whose drivers are SLVT already and need
@@ -110,6 +118,9 @@ and the clocks check is open on the port skew of `clk_core`. Every miss stands i
   there and 20.2% at SS (100 C, where leakage is about nine times TT's), against 12.0% and 19.4%
   on F2 before the SLVT swaps; see `runs/idle_power.rst`, The corner. The SS figure is over the
   cap and stays listed as a weakness (`idle_power_slow_corner` in `signoff/pending`).
+- The floorplan stage holds the outline fixed at RTL freeze (423.4 by 220.4 um) and stops when a
+  netlist fills more of its core than the 48% starting utilization, so that the bump map stays as
+  committed.
 - Kadina is one flat level, so there is no flat timing across a hierarchy to write.
 - CI runs the flow with placement driven by wire length only and without setup repair, to save
   time; the physical runs use timing-driven placement, the stage's default. The flow runs beside
