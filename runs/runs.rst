@@ -592,7 +592,7 @@ each run is named by its commit.
      - Routing of the full design, run V1 (the stage's comment)
    * - K0
      - ``ae7cc16``
-     - synthesis (144,479 cells, 143,900 without buffers) and placement, eight threads, on a new machine: W5's figures again; tree without repair for a look at the gates
+     - synthesis (144,479 cells, 143,900 without buffers) and placement, eight threads, on a new machine: W5's figures again; the clock tree stage with its repair (eight threads, about 50 minutes) gave C10's figures again (setup -34.9 and -3,350 ps, hold -48.5 ps at SS and -54.9 ps at FF, 49,272 um2); the route stage (14 threads) routed it globally without overflow (2,314,290 um), and its detailed route had not ended when this row was written
      - -33.7
      - -5,397
      - -18.6

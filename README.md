@@ -103,8 +103,8 @@ and the clocks check is open on the port skew of `clk_core`. Every miss stands i
   trees SLVT made hold worse (trial V2). A change of the loop's logic (branch `pick-grant`,
   commit `bc36b60`, runs K0 to K3 in `runs/picker.rst`) grants from the pairs of reads that share
   a bank, decoded from the entry registers. A proof with ABC shows it equal to the frozen picker in
-  every state that keeps two invariants of the reachable ones, and on the picker alone without wires it gains 263 ps. Placed on the
-  chip it did not help: the loop into `blocked` read -53.0 ps against -33.7 ps for the frozen
+  every state that keeps two invariants of the reachable ones, and on the picker alone without
+  wires it gains 263 ps. Placed on the chip it did not help: the loop into `blocked` read -53.0 ps against -33.7 ps for the frozen
   picker, since buffering the earlier grant across the spread picker takes the gain back, and
   sign-off's mutant draw caught 25 of 30 with it (85% needed). It stays off the main line. The
   loop still needs about 90 ps at SS from a floorplan or placement that brings the picker's
@@ -124,10 +124,9 @@ and the clocks check is open on the port skew of `clk_core`. Every miss stands i
 - Kadina is one flat level, so there is no flat timing across a hierarchy to write.
 - CI runs the flow with placement driven by wire length only and without setup repair, to save
   time; the physical runs use timing-driven placement, the stage's default. The flow runs beside
-  the function checks. `.ci/run` in a clean clone of `8e5d47c` with `CI=true` and an empty
-  `HOME` passed all nine steps in 23 minutes 5 seconds, beside V1's clocks check. A first clone
-  of the same commit failed from the unit testbenches on, when the disk filled; the commits
-  after it change only the records, the pending list and this README.
+  the function checks. `.ci/run` in a clean clone of `585a04c` with `CI=true` and an empty
+  `HOME` passed all nine steps in 22 minutes 30 seconds, beside a clock tree run; the commit
+  after it changes only this README and the table of runs.
 
 ## Documents
 
