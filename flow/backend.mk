@@ -39,8 +39,17 @@ $(ROUTED_ODB): $(CTS_ODB) flow/route.tcl flow/repair.tcl $(FLOW_COMMON) $(SCAN_S
 $(ECO_ODB): $(ROUTED_ODB) flow/eco.tcl flow/repair.tcl $(FLOW_COMMON) $(SCAN_SDC)
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/eco.tcl,eco)
 
-$(FINAL_ODB): $(ECO_ODB) flow/eco_route.tcl $(FLOW_COMMON) $(SCAN_SDC)
+# HOLD_WIRES=1 routes only the nets that the ECO left without wires, every other wire held as it
+# is (flow/eco_held.tcl, then scripts/def_splice.py); otherwise every signal net is routed again.
+HOLD_WIRES ?= 0
+$(FINAL_ODB): $(ECO_ODB) flow/eco_route.tcl flow/eco_held.tcl scripts/def_splice.py $(FLOW_COMMON) $(SCAN_SDC)
+ifeq ($(HOLD_WIRES),1)
+	$(call run_stage,LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD) -no_init -exit flow/eco_held.tcl,eco_held)
+	$(call run_stage,$(PYTHON) scripts/def_splice.py $(FLOW_BUILD)/eco.def $(FLOW_BUILD)/eco_held.def $(FLOW_BUILD)/eco_spliced.def,def_splice)
+	$(call run_stage,HOLD_WIRES=1 $(OPENROAD) -no_init -exit flow/eco_route.tcl,eco_route)
+else
 	$(call run_stage,LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD) -no_init -exit flow/eco_route.tcl,eco_route)
+endif
 
 # The last ECO changes threshold voltage flavours only, on the routed wires; signoff.def, signoff.v
 # come with signoff.odb, which sign-off reads, and final.spef still holds its parasitics.

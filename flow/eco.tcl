@@ -143,4 +143,6 @@ close $stream
 
 global_connect
 write_db $build_dir/eco.odb
+# The held-wire ECO route (flow/eco_held.tcl) starts from the DEF.
+write_def $build_dir/eco.def
 stage_time eco $start

@@ -43,6 +43,7 @@ wait_flow() {
 
 # MODELS AND UNITS
 step model python3 model/test_model.py
+step def-splice python3 tests/def_splice/test_def_splice.py
 step units make units
 step latency make latency
 step xcheck make xcheck

@@ -147,7 +147,7 @@ OpenROAD, KLayout and Python 3 with NumPy, and the ASAP7 platform in `$FLOW_HOME
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, unit testbenches, the latency probe, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: model tests, the DEF splice tests, unit testbenches, the latency probe, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make units` | unit testbenches of the datapath units, BIST and register bridge |
 | `make model` | reference model tests and the cycle model report |
 | `make bench` | the top-level testbench under sign-off (`--only lock,design,bench`) |
