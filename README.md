@@ -21,24 +21,24 @@ The router ended with no violation.
 
 ## Targets and results
 
-Figures name their run (see `runs/runs.rst`). The RTL is frozen at commit `ae7cc16`. Run W6 is
-the last whole sign-off run, in both modes (`runs/signoff_w6.rst`), on a tree without timing
-repair. Run R10 is the routed layout of the repaired tree B8 (`runs/signoff_r10.rst`), and R12
-routes the tree C10 through the router's first three iterations (`runs/signoff_r12.rst`). Run D1
-takes R12's global route through the router to a route without violations (`runs/signoff_d1.rst`).
+Figures name their run (see Runs, the table of runs). The RTL is frozen at commit `ae7cc16`. Run W6 is
+the last whole sign-off run, in both modes (Whole sign-off run W6), on a tree without timing
+repair. Run R10 is the routed layout of the repaired tree B8 (Sign-off checks of run R10), and R12
+routes the tree C10 through the router's first three iterations (Sign-off checks of run R12). Run D1
+takes R12's global route through the router to a route without violations (Sign-off layout checks of run D1).
 The ECO stage repaired D1 on its extracted wires (run D1E); D1E's route, which kept the untouched
 nets' wires, stopped twice on `DRT-1231` without a result. Run F1 uses the ECO route stage as it
 now stands: the stage removes every signal wire of the repaired database and routes it
 again in full. F1 is judged by sign-off's slack, electrical, routing, drc, lvs and clocks
-checks (`runs/signoff_f1.rst`). Run F2 repeats the ECO on F1's route
+checks (Sign-off checks of run F1). Run F2 repeats the ECO on F1's route
 with hold, slew and capacitance repair only, and is judged by the same checks
-(`runs/signoff_f2.rst`). Run V1, the newest, is F2's route after the threshold voltage stage
+(Sign-off checks of run F2). Run V1, the newest, is F2's route after the threshold voltage stage
 (`make eco-vt`), which swaps cells between LVT and SLVT and moves no wire; sign-off now reads its
-`signoff.odb` (`runs/signoff_v1.rst`). Trials L1 and L2 held the bank picker in a placement
-region and made placed timing worse (`runs/placement.rst`), and runs K0 to K3 placed a candidate
-picker whose grant is built from bank pairs (`runs/picker.rst`). Trial G1 tried the repair on the global route instead
-(`runs/routing.rst`), `runs/setup_by_branch.rst` splits the setup misses of F1, F2 and V1 by clock
-branch, and `runs/idle_power.rst` splits R10's idle power by clock root and unit.
+`signoff.odb` (Sign-off checks of run V1). Trials L1 and L2 held the bank picker in a placement
+region and made placed timing worse (Placement of the full design), and runs K0 to K3 placed a candidate
+picker whose grant is built from bank pairs (Bank picker restructuring). Trial G1 tried the repair on the global route instead
+(Routing of the full design), Setup misses by clock branch splits the setup misses of F1, F2 and V1
+by clock branch, and Idle power: where it goes splits R10's idle power by clock root and unit.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -62,7 +62,7 @@ branch, and `runs/idle_power.rst` splits R10's idle power by clock root and unit
 | Clock tree | slew at most 60 ps at TT; port skew at most 50 ps | no flop clock pin over 60 ps at TT, worst 40.8 ps; port skew of `clk_core` 84.8 ps at SS (5 of 1,276 port registers over), 81.0 ps at TT (2), 78.7 ps at FF (2); `clk_reg` 11.6 ps against 250 ps; the reset synchronizer's second stage, clocked early on purpose, is listed as clocked apart | V1 (F2: the same within 0.04 ps; F1, the same tree routed before: 73.4 ps at SS, 56.3 ps at TT, 46.4 ps at FF) | slew met, port skew open |
 | Slew and capacitance | Liberty and SDC limits | 18 pins over 320 ps at SS (worst 337 ps), 12 at TT, 18 at FF; 1 output over its capacitance at every corner (26.35 fF at most, against 23.0 fF); every port meets a buffer | V1 (F2: 90, 14 and 18 pins, worst 354 ps; F1: 346, 80 and 81 pins) | open |
 | Detailed routing, DRC, LVS | clean | router converged in its eighth iteration (76,522, 15,362, 12,448, 458, 22, 3, 3, 0 violations; 3 hours 10 minutes at 14 threads, 1,981,758 um); sign-off's routing, drc and lvs checks pass every item (no marker, short or open; drc on its default sample of 198 of 989 windows) | F2, and V1 with the same wires (F1 and D1: the same, in 3 hours 12 and 3 hours 10 minutes) | met |
-| Idle power against sustained power | at most 15% | 12.2% at TT, where sign-off measures power (5.57 mW against 45.84 mW); 20.2% at SS (8.21 against 40.74 mW), printed beside it and not judged | `make check-power` on V1 with sign-off's parasitics of V1 (F2: 12.0% and 19.4%; F1: 12.1% and 19.4%); split by cell in `runs/idle_power.rst` | met at TT; SS over, listed |
+| Idle power against sustained power | at most 15% | 12.2% at TT, where sign-off measures power (5.57 mW against 45.84 mW); 20.2% at SS (8.21 against 40.74 mW), printed beside it and not judged | `make check-power` on V1 with sign-off's parasitics of V1 (F2: 12.0% and 19.4%; F1: 12.1% and 19.4%); split by cell in Idle power: where it goes | met at TT; SS over, listed |
 | IR drop, both rails fed only at their bumps | at most 5% | 1.71% (11.98 mV); maps by `make check-ir` | W6I (`signoff run --only ir` on W6 with the grid's sources) | met |
 | Floorplan, pin sides, bump map as used | as planned | pass | `make check-floorplan` in CI of `9f384c4` | met |
 | `signoff run --early` on the placed database | passes | pass (PARTIAL) | CI of `9f384c4` | met |
@@ -75,7 +75,7 @@ checks of V1, the newest routed layout (`--only slack,electrical,routing,lvs,drc
 clocks`), ended `SIGNOFF PARTIAL`: routing, drc and lvs pass, slack and electrical are open,
 and the clocks check is open on the port skew of `clk_core`. Every miss stands in `signoff/pending` with its figure.
 
-- RTL freeze is declared at commit `ae7cc16` (`doc/specification.rst`, RTL freeze). The outline
+- RTL freeze is declared at commit `ae7cc16` (specification, section RTL freeze). The outline
   is 423.4 by 220.4 um (93,317 um2), from the 48% starting utilization (runs W5 and W6).
   A later RTL change needs a reason from a report, a review finding or a failing test.
 - Closed: the full RTL at 16 lanes with every unit and macro, its bench on RTL and on the
@@ -98,10 +98,10 @@ and the clocks check is open on the port skew of `clk_core`. Every miss stands i
 - Open: setup at SS, -152.1 ps on 627 endpoints in the bank picker's pick loop. With ideal clocks
   the loop still misses by 86.7 ps on its logic and wires, and its control branch misses in both
   directions, so no clock offset between the picker's branches closes it
-  (`runs/setup_by_branch.rst`). The cells on the worst path are SLVT now. A placement region for
+  (Setup misses by clock branch). The cells on the worst path are SLVT now. A placement region for
   the picker made placed timing worse (trials L1 and L2), and making the late clock gates'
   trees SLVT made hold worse (trial V2). A change of the loop's logic (branch `pick-grant`,
-  commit `bc36b60`, runs K0 to K3 in `runs/picker.rst`) grants from the pairs of reads that share
+  commit `bc36b60`, runs K0 to K3 in Bank picker restructuring) grants from the pairs of reads that share
   a bank, decoded from the entry registers. A proof with ABC shows it equal to the frozen picker in
   every state that keeps two invariants of the reachable ones, and on the picker alone without
   wires it gains 263 ps. Placed on the chip it did not help: the loop into `blocked` read -53.0 ps against -33.7 ps for the frozen
@@ -116,7 +116,7 @@ and the clocks check is open on the port skew of `clk_core`. Every miss stands i
   F1 read 73.4, 56.3 and 46.4 ps on the same tree before F2's route).
 - Idle power is judged at the typical corner, where sign-off measures power: on V1 it is 12.2%
   there and 20.2% at SS (100 C, where leakage is about nine times TT's), against 12.0% and 19.4%
-  on F2 before the SLVT swaps; see `runs/idle_power.rst`, The corner. The SS figure is over the
+  on F2 before the SLVT swaps; see Idle power: where it goes, section The corner. The SS figure is over the
   cap and stays listed as a weakness (`idle_power_slow_corner` in `signoff/pending`).
 - The floorplan stage holds the outline fixed at RTL freeze (423.4 by 220.4 um) and stops when a
   netlist fills more of its core than the 48% starting utilization, so that the bump map stays as
@@ -130,12 +130,16 @@ and the clocks check is open on the port skew of `clk_core`. Every miss stands i
 
 ## Documents
 
-- `doc/specification.rst`: the design, units, pipeline and latency, memories, clocking and
+In `doc/`, in reStructuredText:
+
+- Kadina-HSN specification: the design, units, pipeline and latency, memories, clocking and
   resets, floorplan, power grid, scan and BIST.
-- `doc/interface.rst`: every port and register, and the outcome wherever requests meet.
-- `doc/design_review.rst`: the review findings with their fixes and the tests that cover them.
-- `doc/throughput_model.rst`: the cycle model, the sizes it fixed, and how the frozen RTL departs from it.
-- `runs/`: the table of runs and a record of each run that decided something.
+- Kadina-HSN interface: every port and register, and the outcome wherever requests meet.
+- Design review: the review findings with their fixes and the tests that cover them.
+- Throughput model: the cycle model, the sizes it fixed, and how the frozen RTL departs from it.
+- Verification: the benches, coverage, mutants and the project's own checks.
+
+In `runs/`: Runs, the table of runs, and a record of each run that decided something.
 
 ## Tools
 
