@@ -36,7 +36,7 @@ $(ROUTED_ODB): $(CTS_ODB) flow/route.tcl flow/repair.tcl $(FLOW_COMMON) $(SCAN_S
 
 # The ECO repairs the routed database on its extracted wires, and the ECO route routes what it
 # touched; final.def, final.v and final.spef come with final.odb.
-$(ECO_ODB): $(ROUTED_ODB) flow/eco.tcl flow/repair.tcl $(FLOW_COMMON) $(SCAN_SDC)
+$(ECO_ODB): $(ROUTED_ODB) flow/eco.tcl flow/repair.tcl flow/port_skew.tcl $(FLOW_COMMON) $(SCAN_SDC)
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/eco.tcl,eco)
 
 # HOLD_WIRES=1 routes only the nets that the ECO left without wires, every other wire held as it

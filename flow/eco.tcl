@@ -1,11 +1,13 @@
 source flow/common.tcl
 source flow/repair.tcl
+source flow/port_skew.tcl
 set start [clock seconds]
 set_thread_count $threads
 
 # ECO ON THE ROUTED DATABASE, REPAIR
-# Repairs the routed design on its extracted wires: a buffer on each port that meets logic directly,
-# slew and capacitance, setup and hold. Only the nets whose pins changed or moved lose their wires;
+# Repairs the routed design on its extracted wires: the clock pins of port registers far from the
+# mean arrival (flow/port_skew.tcl), a buffer on each port that meets logic directly, slew and
+# capacitance, setup and hold. Only the nets whose pins changed or moved lose their wires;
 # the ECO route stage (eco_route.tcl) routes them again.
 #
 # The guide for such a round opens and closes it with global_route -start_incremental and
@@ -65,6 +67,15 @@ corner_summary before $summary_file
 
 lassign [snapshot $block] nets_before insts_before
 puts "eco: [dict size $nets_before] signal nets, [dict size $insts_before] instances before the repair"
+
+# PORT REGISTER CLOCKS
+# ECO_PORT_SKEW=0 leaves the port registers' clock pins where the tree put them.
+set port_clock_moves {0 0 0}
+if {![info exists ::env(ECO_PORT_SKEW)] || $::env(ECO_PORT_SKEW)} {
+    # Registers more than 40 ps from the mean move, which leaves 10 ps of the 50 ps bar to the route.
+    set port_clock_moves [move_port_registers $block 40.0 10.0 BUFx2_ASAP7_75t_L]
+    corner_summary port_clocks $summary_file
+}
 
 # PORT BUFFERS
 set port_buffers [buffer_ports $block]
@@ -136,6 +147,9 @@ set touched [touched_nets $block $nets_before $nets_after $moved]
 puts "eco: [dict size $moved] instances new, resized or moved, [llength $touched] nets touched,\
  [destroy_wires $block $touched] wires removed"
 set stream [open $summary_file a]
+puts $stream "eco_port_clock_moves [lindex $port_clock_moves 0]"
+puts $stream "eco_port_clock_buffers [lindex $port_clock_moves 1]"
+puts $stream "eco_port_clock_left [lindex $port_clock_moves 2]"
 puts $stream "eco_port_buffers $port_buffers"
 puts $stream "eco_instances_changed [dict size $moved]"
 puts $stream "eco_nets_rerouted [llength $touched]"
