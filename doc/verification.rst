@@ -91,6 +91,12 @@ Other checks
   requires every control output and every gated clock to be known after the reset.
 - ``python3 model/test_model.py`` checks the reference model on hand-worked cases and the cycle
   model against it on random runs.
+- ``python3 tests/def_splice/test_def_splice.py`` (in CI) checks the script that splices the
+  nets routed by the held-wire ECO route into the repaired design's DEF, on two small DEF cases
+  in ``tests/cases``: the good case must replace exactly the one unwired net, and six bad cases
+  (a routed net without wiring, changed pins, a wrong section count, a net unknown to the base,
+  a wired net routed again, nothing to splice) must stop it. The tests were seen to fail on a
+  copy of the script that skips the pin comparison.
 
 Mutants
 -------
