@@ -33,6 +33,17 @@ set block [ord::get_db_block]
 set summary_file $report_dir/eco_held.txt
 file delete $summary_file
 
+# GLOBAL ROUTE OF EVERY NET
+# The global router does not count special wires against its capacity, so with the wires held first
+# it sent the open nets through full regions, and the detailed router of trial H0 was left with
+# 5,830 violations after three iterations, most of them shorts. Every signal net is
+# therefore routed globally while all are still ordinary nets, and the held ones drop their guides
+# when they become special.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+set_global_routing_layer_adjustment M2 $m2_adjustment
+global_route -congestion_iterations 30 -congestion_report_file $report_dir/eco_held_congestion.rpt -verbose
+
 # HELD WIRES
 # Each path shape of a net's wire becomes a box of a special wire on the same net: a segment keeps
 # its rectangle, end extensions included, and a via keeps its via and origin.
@@ -86,11 +97,7 @@ if {[llength $open_nets] == 0} {
     error "eco_held: no net to route in $def_in"
 }
 
-# ROUTE OF THE OPEN NETS
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
-set_global_routing_layer_adjustment M2 $m2_adjustment
-global_route -congestion_iterations 30 -congestion_report_file $report_dir/eco_held_congestion.rpt -verbose
+# DETAILED ROUTE OF THE OPEN NETS
 set drc_report $report_dir/eco_held_drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
