@@ -678,3 +678,73 @@ came more than 30 ps after the core clock's mean flop arrival (497.5 ps at SS), 
 -100,349 ps) and made hold worse at both corners (-19.9 to -27.6 ps at SS, -40.4 to -49.1 ps at
 FF); after the rest of the stage V2 read -152.1 ps, TNS -48,981 ps, hold -27.6 and -49.1 ps.
 The late branches stay as the tree built them, and ``VT_CLOCK`` is off by default.
+
+Run K0: the route stage repeated on a new machine
+-------------------------------------------------
+
+The databases of F2 and V1 were lost with the machine. K0 rebuilt the frozen RTL from synthesis
+(Bank picker restructuring, runs K0 to K3) and ran the route stage on its clock tree with 14
+threads and jemalloc. A first start ended with the session in the router's third iteration. The
+second start took the saved global route (``DETAILED_ONLY=1``) and repeated D1 exactly: the same
+violation counts in every iteration (76,034, 14,764, 12,226, 342, and none after the eighth),
+3 hours 12 minutes for the detailed route, and the same extracted figures:
+
+::
+
+    route slow setup_wns_ps -230.2 setup_tns_ps -88700.6 hold_wns_ps -125.1 hold_tns_ps -7120.0
+    route fast setup_wns_ps 54.0   setup_tns_ps 0.0      hold_wns_ps -116.3 hold_tns_ps -44862.6
+
+The flow therefore rebuilds D1's route from committed files at a fixed thread count.
+
+Run H1: the ECO with every untouched wire held
+----------------------------------------------
+
+Each ECO round so far either routed the whole design again (F1, F2), which moved setup at SS by
+tens of picoseconds, or kept the untouched wires as ordinary wires (D1E), which made the router
+visit the whole die in every iteration (70 minutes each at eight threads) and stop on
+``DRT-1231``. With ``HOLD_WIRES=1`` the ECO route works in three steps:
+
+- ``flow/eco_held.tcl`` reads the repaired design from ``eco.def`` in a scratch session, routes
+  the open nets globally while every net is still an ordinary net, then turns each wired net into
+  a special net whose shapes are its wires (segments with their end extensions, vias at their
+  origins) and routes only the open nets in detail, the held shapes being fixed to the router;
+- ``scripts/def_splice.py`` copies the new nets' wiring from that session's DEF into ``eco.def``,
+  leaving every other line alone, and stops on any net that it cannot account for;
+- the ECO route stage reads the spliced DEF and goes on with the fill, extraction and reports.
+
+On the flow's example design gcd, eight buffers inserted on a routed database left 16 nets open;
+the scratch session held 423 nets (5,037 shapes) and routed the 16 with no router marker in 11 s
+on one thread, and the spliced DEF read back with every net wired.
+
+H1's ECO ran the stage of ``7ddd551`` (as in ``079ff96``) on K0's route with 14 threads in 16 minutes. Its new first
+step moved the clock pins of port registers more than 40 ps from their mean arrival (499.6 ps at
+SS, worst 59.6 ps at ``u_record_ingest.lane1_valid``): 16 late registers went up their own buffer
+chains, 359 early ones in the drain's output registers (41 to 52 ps early) went behind 53 shared
+``BUFx2`` cells, and two picker registers (``u_bank_picker.owned[3]`` and ``[19]``, 58 and 56 ps
+late) were left, since their data pins had 2.6 and 29.1 ps of setup slack for a move of over
+60 ps. The repair that followed repeated D1E's:
+
+::
+
+    before         slow setup_wns_ps -230.2 setup_tns_ps -88700.6  hold_wns_ps -125.1 hold_tns_ps -7120.0
+    port_clocks    slow setup_wns_ps -230.2 setup_tns_ps -88667.5  hold_wns_ps -125.1 hold_tns_ps -7186.9
+    repair_design  slow setup_wns_ps -230.2 setup_tns_ps -104498.0 hold_wns_ps -125.1 hold_tns_ps -7198.3
+    repair_setup   slow setup_wns_ps -112.1 setup_tns_ps -66091.9  hold_wns_ps -125.1 hold_tns_ps -7198.3
+    repair_hold    slow setup_wns_ps -112.0 setup_tns_ps -66081.4  hold_wns_ps 7.0    hold_tns_ps 0.0
+    repair_hold    fast setup_wns_ps 64.3   setup_tns_ps 0.0       hold_wns_ps 5.0    hold_tns_ps 0.0
+
+It added 14 port buffers, 108 buffers for slew and capacitance and 4,360 hold buffers, and left
+9,116 nets open (4,548 cells new, resized or moved). These figures rest on the extraction of K0's
+route for the untouched nets and on no wire at all for the open ones.
+
+Trial H0 held the wires before the global route. The global router counts no special wire
+against its capacity, so it routed the open nets as if the die were empty (0.97% usage, against
+2.79% on M2 once the wires were counted), and the detailed router, bound to those guides, was
+left with 17,634, 6,256 and 5,830 violations after its first three iterations (11 minutes each),
+most of them shorts (1,634 on M2 and 813 on M4 after the third). H0 was stopped by hand. The
+scratch session now routes globally first, while the held nets are ordinary wired nets: the
+global router then routes only the 9,116 open nets (96,807 um, no overflow, as in D1E) around
+the wires that are there. H1's detailed route then read 7,276 violations after its first
+iteration (13 minutes, memory peaking at 46 GB) and 4,513 at 60% of its second. It had not ended
+when this record was written, so H1's extracted timing, its port skew and sign-off's checks of
+it are still to come; the ECO's figures above are estimates.

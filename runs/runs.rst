@@ -592,7 +592,7 @@ each run is named by its commit.
      - Routing of the full design, run V1 (the stage's comment)
    * - K0
      - ``ae7cc16``
-     - synthesis (144,479 cells, 143,900 without buffers) and placement, eight threads, on a new machine: W5's figures again; the clock tree stage with its repair (eight threads, about 50 minutes) gave C10's figures again (setup -34.9 and -3,350 ps, hold -48.5 ps at SS and -54.9 ps at FF, 49,272 um2); the route stage (14 threads) routed it globally without overflow (2,314,290 um), and its detailed route had not ended when this row was written
+     - synthesis (144,479 cells, 143,900 without buffers) and placement, eight threads, on a new machine: W5's figures again; the clock tree stage with its repair (eight threads, about 50 minutes) gave C10's figures again (setup -34.9 and -3,350 ps, hold -48.5 ps at SS and -54.9 ps at FF, 49,272 um2); the route stage (14 threads) routed it globally without overflow (2,314,290 um), and its detailed route, started again from the global route, repeated D1's exactly (eighth iteration clean, 3 hours 12 minutes; setup -230.2 ps, hold -125.1 ps extracted)
      - -33.7
      - -5,397
      - -18.6
@@ -630,6 +630,26 @@ each run is named by its commit.
      - 
      - 0.492 utilization
      - Bank picker restructuring, grant from bank pairs
+   * - H0
+     - ``ae7cc16``
+     - trial: H1's ECO database, wired nets held as special wires before the global route (stopped by hand)
+     - 
+     - 
+     - 
+     - 0 (guides blind to the held wires)
+     - 17,634, 6,256, 5,830 after three router iterations
+     - 
+     - Routing of the full design, run H1
+   * - H1
+     - ``ae7cc16``, flow of ``079ff96``
+     - ECO on K0's route (port register clocks, port buffers, slew, setup, hold), then the held-wire ECO route of the 9,116 open nets; the route had not ended when this row was written
+     - -112.0 (ECO estimate)
+     - -66,081
+     - +7.0 (FF +5.0), estimate
+     - 0
+     - 7,276 after the router's first iteration
+     - 
+     - Routing of the full design, run H1
 
 The first detailed route to converge is D1's, and sign-off's drc check passed on it (on its
 default sample of windows). Before D1, the DRC column holds the router's own counts; its count

@@ -39,6 +39,10 @@ region and made placed timing worse (Placement of the full design), and runs K0 
 picker whose grant is built from bank pairs (Bank picker restructuring). Trial G1 tried the repair on the global route instead
 (Routing of the full design), Setup misses by clock branch splits the setup misses of F1, F2 and V1
 by clock branch, and Idle power: where it goes splits R10's idle power by clock root and unit.
+The databases of F2 and V1 went with the machine. Run K0 rebuilt the frozen RTL and repeated D1's
+route exactly, and run H1, not finished when this README was written, takes K0's route through
+the ECO stage with a new route that holds every untouched wire (Routing of the full design, runs
+K0 and H1). No figure in the table below comes from H1.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -87,10 +91,16 @@ and the clocks check is open on the port skew of `clk_core`. Every miss stands i
   without overflow, and the flow's whole route to GDS: F1, F2 and V1 pass sign-off's routing,
   drc and lvs checks, as D1 did.
 - The flow ends with two ECO stages on the routed database. The first (`flow/eco.tcl`,
-  `flow/eco_route.tcl`) adds port buffers and repairs slew, capacitance, setup and hold on the
-  extracted wires, then removes every signal wire and routes the whole design again (3 hours
-  10 minutes at 14 threads in F2), since D1E's route with the untouched wires kept stopped twice
-  on `DRT-1231`. Each such route moved setup at SS by tens of picoseconds. The second
+  `flow/eco_route.tcl`) moves the clock pins of port registers far from their mean arrival, adds
+  port buffers and repairs slew, capacitance, setup and hold on the extracted wires. By default it
+  then removes every signal wire and routes the whole design again (3 hours 10 minutes at 14
+  threads in F2), since D1E's route with the untouched wires kept stopped twice on `DRT-1231`,
+  and each such route moved setup at SS by tens of picoseconds. With `HOLD_WIRES=1` it routes
+  only the open nets in a scratch session in which every other wire is a fixed shape, and splices
+  their wiring into the repaired DEF. On H1's 9,116 open nets the global route took 5 minutes
+  and each detailed iteration about 12 (D1E: 70 at eight threads); whether that route converges
+  and keeps the ECO's estimate (setup -112.0 ps at SS, hold +7.0 ps at SS and +5.0 ps at FF) is
+  not known yet. The second
   (`flow/eco_vt.tcl`, `make eco-vt`) swaps cells between LVT and SLVT only, on the failing setup
   paths and at the drivers of slew and capacitance misses, checks that no net, footprint or place
   changed, and writes `signoff.odb` in about 5 minutes. On F2 it gained 43.7 ps of setup at SS
@@ -113,7 +123,10 @@ and the clocks check is open on the port skew of `clk_core`. Every miss stands i
   estimate and each full route lengthens it again, and swaps cannot add delay. Slew on 18 pins at
   SS (worst 337 ps) and one output over its capacitance, whose drivers are SLVT already and need
   a larger cell, which moves wires. The port skew of `clk_core` (84.8 ps at SS, 81.0 ps at TT and 78.7 ps at FF against 50 ps;
-  F1 read 73.4, 56.3 and 46.4 ps on the same tree before F2's route).
+  F1 read 73.4, 56.3 and 46.4 ps on the same tree before F2's route). On K0's route the ECO's
+  new first step moved 16 late port registers up their own buffer chains and put 359 early ones
+  behind 53 buffers, and left two picker registers 58 and 56 ps late for lack of setup slack; its
+  effect on the routed port skew is not measured yet.
 - Idle power is judged at the typical corner, where sign-off measures power: on V1 it is 12.2%
   there and 20.2% at SS (100 C, where leakage is about nine times TT's), against 12.0% and 19.4%
   on F2 before the SLVT swaps; see Idle power: where it goes, section The corner. The SS figure is over the
@@ -124,9 +137,10 @@ and the clocks check is open on the port skew of `clk_core`. Every miss stands i
 - Kadina is one flat level, so there is no flat timing across a hierarchy to write.
 - CI runs the flow with placement driven by wire length only and without setup repair, to save
   time; the physical runs use timing-driven placement, the stage's default. The flow runs beside
-  the function checks. `.ci/run` in a clean clone of `585a04c` with `CI=true` and an empty
-  `HOME` passed all nine steps in 22 minutes 30 seconds, beside a clock tree run; the commit
-  after it changes only this README and the table of runs.
+  the function checks. `.ci/run` in a clean clone of `7ddd551` with `CI=true` and an empty
+  `HOME` passed all ten steps in 80 minutes at the lowest priority beside K0's detailed route
+  (`585a04c`: nine steps in 22 minutes 30 seconds beside a clock tree run). The commits after it
+  change the held-wire route's order of steps, the records and this README.
 
 ## Documents
 
