@@ -744,7 +744,29 @@ left with 17,634, 6,256 and 5,830 violations after its first three iterations (1
 most of them shorts (1,634 on M2 and 813 on M4 after the third). H0 was stopped by hand. The
 scratch session now routes globally first, while the held nets are ordinary wired nets: the
 global router then routes only the 9,116 open nets (96,807 um, no overflow, as in D1E) around
-the wires that are there. H1's detailed route then read 7,276 violations after its first
-iteration (13 minutes, memory peaking at 46 GB) and 4,513 at 60% of its second. It had not ended
-when this record was written, so H1's extracted timing, its port skew and sign-off's checks of
-it are still to come; the ECO's figures above are estimates.
+the wires that are there. H1's detailed route then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iterations
+     - Time
+     - Violations at their ends
+   * - first and second
+     - 13 and 14 min
+     - 7,276 and 1,534
+   * - third to eighth
+     - 3 min down to 1 min each
+     - 1,151, 264, 162, 148, 143, 134
+   * - ninth to 23rd
+     - about 1 min each
+     - 131 to 124 (twelfth to 17th), then 198 falling to 152
+
+Memory peaked at 46 GB in the first iteration. From the twelfth iteration on the count no longer
+fell. The last table lists 71 shorts, 57 end-of-line keep-outs and 16 end-of-line spacings on M2
+and three markers on M3, all between new wires and their neighbours. That the markers stay
+because the router cannot move the held wires beside them is likely but was not traced; if so, the
+held nets in those markers need their wires removed and routed with the open nets, as for a pin
+without access point. The route had not ended when this record was written. H1's extracted
+timing, its port skew and sign-off's checks of it are still to come, and the ECO's figures above
+are estimates.

@@ -647,7 +647,7 @@ each run is named by its commit.
      - -66,081
      - +7.0 (FF +5.0), estimate
      - 0
-     - 7,276 after the router's first iteration
+     - 7,276 after the router's first iteration, 124 to 198 from the twelfth to the 23rd
      - 
      - Routing of the full design, run H1
 

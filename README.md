@@ -98,9 +98,10 @@ and the clocks check is open on the port skew of `clk_core`. Every miss stands i
   and each such route moved setup at SS by tens of picoseconds. With `HOLD_WIRES=1` it routes
   only the open nets in a scratch session in which every other wire is a fixed shape, and splices
   their wiring into the repaired DEF. On H1's 9,116 open nets the global route took 5 minutes
-  and each detailed iteration about 12 (D1E: 70 at eight threads); whether that route converges
-  and keeps the ECO's estimate (setup -112.0 ps at SS, hold +7.0 ps at SS and +5.0 ps at FF) is
-  not known yet. The second
+  and the detailed router's first two iterations 13 and 14 minutes (D1E: 70 each at eight
+  threads), but from its twelfth iteration on it stayed between 124 and 198 violations on M2,
+  near held wires. Whether the route ends clean and keeps the ECO's estimate (setup -112.0 ps at
+  SS, hold +7.0 ps at SS and +5.0 ps at FF) is not known yet. The second
   (`flow/eco_vt.tcl`, `make eco-vt`) swaps cells between LVT and SLVT only, on the failing setup
   paths and at the drivers of slew and capacitance misses, checks that no net, footprint or place
   changed, and writes `signoff.odb` in about 5 minutes. On F2 it gained 43.7 ps of setup at SS
@@ -137,10 +138,10 @@ and the clocks check is open on the port skew of `clk_core`. Every miss stands i
 - Kadina is one flat level, so there is no flat timing across a hierarchy to write.
 - CI runs the flow with placement driven by wire length only and without setup repair, to save
   time; the physical runs use timing-driven placement, the stage's default. The flow runs beside
-  the function checks. `.ci/run` in a clean clone of `7ddd551` with `CI=true` and an empty
-  `HOME` passed all ten steps in 80 minutes at the lowest priority beside K0's detailed route
-  (`585a04c`: nine steps in 22 minutes 30 seconds beside a clock tree run). The commits after it
-  change the held-wire route's order of steps, the records and this README.
+  the function checks. `.ci/run` in a clean clone of `e2a341d` with `CI=true` and an empty
+  `HOME` passed all ten steps in 43 minutes 42 seconds beside H1's detailed route (`7ddd551`:
+  ten steps in 80 minutes at the lowest priority beside K0's route; `585a04c`: nine steps in 22
+  minutes 30 seconds). The commit after it changes only the records and this README.
 
 ## Documents
 
