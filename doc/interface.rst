@@ -188,7 +188,9 @@ Index port
 A warp is four index beats, lanes 0 to 7 first, all with the same ``idx_warp``. An index beat may
 name a record whose beat was accepted in an earlier cycle, on either lane. The warp's records are
 packed contiguously from word 0 in lane order over its active lanes. A warp has at most 128 words,
-so 16 drain beats. Warps drain in the order of their index lists.
+so 16 drain beats. Warps drain in the order of their index lists. A lane may name fewer words than
+its record holds, and then the record's first words are packed. Words beyond the record's own are
+undefined.
 
 Drain port
 ----------
@@ -240,7 +242,9 @@ Registers
      - RO
      - ``0x00000000``
      - [0] busy (records queued, warps in flight or drain beats pending), [1] BIST running,
-       [2] BIST done, [3] BIST start refused
+       [2] BIST done, set at the end of a run, cleared by the next accepted start, [3] BIST start
+       refused. A warp is in flight from its first accepted index beat until its last drain beat
+       is taken.
    * - ``0x0C``
      - ``WARP_COUNT``
      - RW
@@ -250,18 +254,22 @@ Registers
      - ``ERROR_COUNT``
      - RW
      - 0
-     - Index beats whose ``idx_warp`` differs from the first beat of their warp, wraps at 2^32
+     - Index beats whose ``idx_warp`` differs from the first beat of their warp, wraps at 2^32.
+       A beat is counted between its acceptance and the offer of its warp's last drain beat.
    * - ``0x14``
      - ``BIST_CONTROL``
      - RW
      - 0
      - [11:0] macro select (bits 0 to 7 buffer banks 0 to 7, bits 8 to 11 staging macros 0 to 3),
-       [16] start (write 1 to start, reads 0)
+       [16] start (write 1 to start, reads 0). A start with no macro selected runs its full length
+       and sets no fail flag.
    * - ``0x18``
      - ``BIST_RESULT``
      - RO
      - 0
      - [11:0] fail flag of each macro in the last BIST run
+
+Bits not listed read 0 and ignore writes.
 
 An index beat whose warp ID differs from its warp's first beat is processed with the first beat's
 warp ID and counted in ``ERROR_COUNT``.
@@ -289,19 +297,25 @@ Where requests meet
    * - Register write and a hardware increment of ``WARP_COUNT`` or ``ERROR_COUNT`` in one cycle
      - The register takes the written value plus the increment, so no event is lost.
    * - Register write to ``BIST_CONTROL`` with start while BIST runs
-     - The start is ignored, the select field is written and used by the next run.
-   * - BIST start while records are queued, warps are in flight or drain beats are pending
-     - Refused: nothing runs, ``STATUS[3]`` is set until the next accepted start.
-       The software must stop traffic and wait for ``STATUS[0]`` to clear first.
-   * - BIST start while idle
-     - Accepted: every ready is low until BIST ends, ``STATUS[1]`` is high while it runs and
-       ``STATUS[2]`` is set at the end. Records in the buffer are lost.
+     - The start is ignored and sets ``STATUS[3]``. The select field is written and used by the
+       next run.
+   * - BIST start during traffic
+     - A start first lowers the ready outputs. If they fall at edge F, the start is judged on the
+       state after edge F+3. It is refused if records are then queued, a warp is in flight or
+       drain beats are pending, and the readies rise again. Nothing runs, and ``STATUS[3]`` is set
+       until the next accepted start. Otherwise it is accepted as below. The software must stop
+       traffic and wait for ``STATUS[0]`` to clear first.
+   * - BIST start accepted
+     - Every ready is low until BIST ends, ``STATUS[1]`` is high while it runs and ``STATUS[2]``
+       is set at the end. Records in the buffer are lost, and so are records taken before the
+       readies fell.
    * - ``CONTROL`` port enable cleared in mid-warp
      - The ready outputs drop from the next cycle. Work already accepted completes and drains.
    * - ``rst_core_n`` alone
      - The core datapath, the register file and both halves of the register bridge are reset.
-       Records, warps and drain beats in flight are lost. Ready outputs, ``drain_valid`` and
-       ``reg_ack`` stay low until the reset and its synchronized copies are released.
+       Records in the buffer, and records, warps and drain beats in flight, are lost. Ready
+       outputs, ``drain_valid`` and ``reg_ack`` stay low until the reset and its synchronized
+       copies are released.
    * - ``rst_reg_n`` alone
      - Both halves of the register bridge are reset and a register access in flight is lost
        (a write may or may not have taken effect). Ready outputs and ``reg_ack`` are low until

@@ -349,7 +349,7 @@ Throughput
 ----------
 
 At 16 lanes the block must sustain 6.4 words a cycle, which is one warp of two-word records
-(64 words, four lines) every 10 cycles. The eight banks give up to 16 words a cycle and the
+(64 words, four lines) every 10 cycles. The rate is stated for warps of two-word records. The eight banks give up to 16 words a cycle and the
 drain gives 8. The cycle model (throughput model note) sets the window (24 records), the line
 buffer count (8) and the queue depth (2). On random slots it gives 8.04 cycles a warp from a
 preloaded buffer and 9.65 in the throughput run. In the model a line buffer comes back to the

@@ -23,7 +23,8 @@ Workloads
 
 Every figure is for warps of 32 two-word records on random slots, with the
 drain always ready. Cycles per warp are measured between the accepted
-``drain_last`` beats of the first and the last warp. Each figure is the mean
+``drain_last`` beats of the first and the last warp, divided by the number of warps less one.
+Each figure is the mean
 of seeds 1 to 5.
 
 * Preloaded: 32 warps read from a full buffer (1,024 records). No record lane

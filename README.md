@@ -67,7 +67,7 @@ K0 and H1). No figure in the table below comes from H1.
 | Slew and capacitance | Liberty and SDC limits | 18 pins over 320 ps at SS (worst 337 ps), 12 at TT, 18 at FF; 1 output over its capacitance at every corner (26.35 fF at most, against 23.0 fF); every port meets a buffer | V1 (F2: 90, 14 and 18 pins, worst 354 ps; F1: 346, 80 and 81 pins) | open |
 | Detailed routing, DRC, LVS | clean | router converged in its eighth iteration (76,522, 15,362, 12,448, 458, 22, 3, 3, 0 violations; 3 hours 10 minutes at 14 threads, 1,981,758 um); sign-off's routing, drc and lvs checks pass every item (no marker, short or open; drc on its default sample of 198 of 989 windows) | F2, and V1 with the same wires (F1 and D1: the same, in 3 hours 12 and 3 hours 10 minutes) | met |
 | Idle power against sustained power | at most 15% | 12.2% at TT, where sign-off measures power (5.57 mW against 45.84 mW); 20.2% at SS (8.21 against 40.74 mW), printed beside it and not judged | `make check-power` on V1 with sign-off's parasitics of V1 (F2: 12.0% and 19.4%; F1: 12.1% and 19.4%); split by cell in Idle power: where it goes | met at TT; SS over, listed |
-| IR drop, both rails fed only at their bumps | at most 5% | 1.71% (11.98 mV); maps by `make check-ir` | W6I (`signoff run --only ir` on W6 with the grid's sources) | met |
+| IR drop, both rails fed only at their bumps | at most 2.4% at the peak power (3% at 1.25 times it) | 1.71% (11.98 mV); maps by `make check-ir` | W6I (`signoff run --only ir` on W6 with the grid's sources) | met |
 | Floorplan, pin sides, bump map as used | as planned | pass | `make check-floorplan` in CI of `9f384c4` | met |
 | `signoff run --early` on the placed database | passes | pass (PARTIAL) | CI of `9f384c4` | met |
 
