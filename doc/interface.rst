@@ -5,7 +5,8 @@ Kadina has two record lanes and an index port on its west edge, the drain port o
 and the register port, scan, clocks and resets on its south edge. Every streaming port is a
 valid/ready port: a transfer happens on a rising ``clk_core`` edge at which both valid and
 ready are high. A sender must hold valid and the payload stable until the transfer. Every
-output of the block comes straight from a flop.
+output of the block comes from a flop. The ready outputs, ``drain_valid`` and ``reg_ack`` also
+pass one gate that a reset closes as it asserts (see `Outputs in reset`_).
 
 Ports
 -----
@@ -313,14 +314,15 @@ Where requests meet
      - The ready outputs drop from the next cycle. Work already accepted completes and drains.
    * - ``rst_core_n`` alone
      - The core datapath, the register file and both halves of the register bridge are reset.
-       Records in the buffer, and records, warps and drain beats in flight, are lost. Ready
-       outputs, ``drain_valid`` and ``reg_ack`` stay low until the reset and its synchronized
-       copies are released.
+       Records in the buffer, and records, warps and drain beats in flight, are lost. The ready
+       outputs, ``drain_valid`` and ``reg_ack`` fall at once and stay low until the reset and its
+       synchronized copies are released.
    * - ``rst_reg_n`` alone
      - Both halves of the register bridge are reset and a register access in flight is lost
-       (a write may or may not have taken effect). Ready outputs and ``reg_ack`` are low until
-       the reset and its copies are released. The datapath and the registers keep their state
-       and drain beats continue.
+       (a write may or may not have taken effect). ``reg_ack`` falls at once. ``rec0_ready``,
+       ``rec1_ready`` and ``idx_ready`` fall at the third ``clk_core`` edge after ``rst_reg_n``
+       falls, so a transfer at the first two edges is processed. The datapath and the registers
+       keep their state and drain beats continue.
    * - Both resets together
      - As ``rst_core_n`` alone. Either order of release is allowed.
 
@@ -329,6 +331,37 @@ Reset timing
 
 Each reset must be held low for at least 20 ns with both clocks running. After the release, the
 first transfer on a port can happen on the first edge at which its ready is high. ``rec0_ready``,
-``rec1_ready`` and ``idx_ready`` rise three ``clk_core`` edges after ``rst_core_n`` rises, and
-``reg_req`` is served once the register half leaves reset, three ``clk_reg`` edges after the later
-of the two resets rises.
+``rec1_ready`` and ``idx_ready`` rise three ``clk_core`` edges after the later of the two resets
+rises, and ``reg_req`` is served once the register half leaves reset, three ``clk_reg`` edges
+after the later of the two resets rises.
+
+Outputs in reset
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - ``rst_core_n`` asserts
+     - ``rst_reg_n`` alone asserts
+   * - ``rec0_ready``, ``rec1_ready``, ``idx_ready``
+     - Fall at once, without a clock edge
+     - Fall at the third ``clk_core`` edge after ``rst_reg_n`` falls
+   * - ``drain_valid``
+     - Falls at once
+     - Not affected
+   * - ``drain_warp``, ``drain_offset``, ``drain_mask``, ``drain_last``, ``drain_data``
+     - Change only at ``clk_core`` edges
+     - Not affected
+   * - ``reg_ack``
+     - Falls at once
+     - Falls at once
+   * - ``reg_rdata``
+     - Changes only at ``clk_reg`` edges
+     - Changes only at ``clk_reg`` edges
+
+An output that falls at once can fall shortly before an edge, and the other side of the port,
+sampling it through a long path, then counts a transfer that the block did not make. This happens only where the
+reset also clears the logic behind the port, so that the transfer is lost with the rest of that
+logic's state. ``rst_reg_n`` clears nothing behind the record lanes and the index port, so it
+reaches their ready flops through a two-flop synchronizer and closes them at a ``clk_core`` edge.

@@ -400,9 +400,10 @@ Resets
 ~~~~~~
 
 Each reset asserts asynchronously and is released through a two-flop reset synchronizer in its
-own domain. The synchronizer flops are the only flops with an asynchronous reset and are kept
-off the scan chains. Every other control flop has a synchronous reset, and datapath registers
-have none.
+own domain. The reset synchronizer flops are the only flops with an asynchronous reset and are
+kept off the scan chains. Every other control flop has a synchronous reset, except the two flops
+of the port reset below, which take ``rst_reg_n`` at their data input. Datapath registers have
+none.
 
 .. list-table::
    :header-rows: 1
@@ -412,19 +413,27 @@ have none.
      - Clears
    * - Core reset
      - ``rst_core_n``
-     - The core datapath and its control, the register file
+     - The core datapath and its control, the register file. Masks the ready outputs and
+       ``drain_valid`` as it asserts
    * - Core bridge reset
      - ``rst_core_n`` and ``rst_reg_n``
-     - The core half of the register bridge, and holds every ready low
+     - The core half of the register bridge
    * - Register reset
      - ``rst_core_n`` and ``rst_reg_n``
-     - The register half of the register bridge, and holds ``reg_ack`` low
+     - The register half of the register bridge. Masks ``reg_ack`` as it asserts
+   * - Port reset (``u_port_reset_sync``)
+     - ``rst_reg_n``
+     - Nothing. Closes the ready flops of the record lanes and the index port
 
 A reset of one domain alone thus also resets the other domain's half of the register bridge,
 so that both halves return to idle together. ``rst_reg_n`` alone does not clear the core
-datapath or the registers, and traffic in flight continues. While either reset or its
-synchronized copy is active, no port accepts a transfer (``rec0_ready``, ``rec1_ready``,
-``idx_ready`` and ``reg_ack`` are low). ``drain_valid`` is low while the core reset is active.
+datapath or the registers, and traffic in flight continues. While the core reset is active, no
+streaming port accepts a transfer and ``drain_valid`` is low. While the register reset is
+active, ``reg_ack`` is low. The port reset is a two-flop synchronizer of plain flops, so it
+asserts and releases at ``clk_core`` edges, and the record lanes and the index port close at
+the third ``clk_core`` edge after ``rst_reg_n`` falls. A transfer at the first two edges is
+processed, since nothing behind these ports is reset. The interface gives each output's
+behaviour as each reset asserts.
 
 Each reset must be held low for at least 20 ns (four ``clk_reg`` periods) with both clocks
 running. This covers the register half's synchronous clear (one ``clk_reg`` edge after the

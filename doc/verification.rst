@@ -51,10 +51,31 @@ Bench runs
    * - ``+test=reset``
      - Each reset alone in mid-traffic and an access in the first cycle after each reset ends. A
        request raised at a reset release, or held through a core reset, must be acknowledged
-       within two ``clk_reg`` edges of a clean transfer's length.
+       within two ``clk_reg`` edges of a clean transfer's length. Then two cases with a sender
+       that sees the ready outputs through 300 ps of wire, in which ``rst_reg_n`` alone falls
+       100 ps before a take edge: six warps of four empty index beats, the reset ahead of beat 2
+       of warp 3, must take 24 beats and drain six warps with ``ERROR_COUNT`` 0 and ``STATUS`` 0,
+       and a record written again to slot 5 on lane 0, the reset ahead of its take, must be the
+       one that a warp then drains.
    * - ``+test=reset_min``
      - Both resets at 20 ns, alone and together, from a random start and in each cycle of a
        register transfer.
+
+In every run the bench checks that the readies are low after each edge at which ``rst_core_n``
+is low and from the third edge after ``rst_reg_n`` falls, and, 2 ps after a reset falls, that
+``reg_ack`` is low and, for ``rst_core_n``, that the readies and ``drain_valid`` are low. The two
+delay cases of ``+test=reset`` fail on the RTL of ``ae7cc16``, each also when run alone
+(``+test=reset_delay +case=1`` or ``+case=2``): the index case with a warp that never drains
+("traffic not finished after 3000 edges", one warp in flight), the record
+case with "drain warp 35 offset 0 word 0 is aaaaaaaa00000000,
+expected bbbbbbbb00000000". They also fail on a copy of the new RTL with the core bridge reset
+put back in the port masks. A copy without the port reset fails ``reset``, ``reset_min`` and
+the delay cases with "ready high under reset", and one with a third synchronizer flop fails at
+exactly the third edge. A copy without the core reset mask fails with "port still open just
+after rst_core_n fell". The index case shows its miss only as the timeout, since the scoreboard
+has no check of its own for a beat that the sender counted and the block dropped. After a
+release of ``rst_reg_n`` alone the bench checks only that the offers are taken within eight
+edges, not the exact edge at which the readies rise.
 
 In both reset runs the bench also checks the edge at which the readies rise after a release of
 ``rst_core_n`` alone: exactly three ``clk_core`` edges after it rises, as the interface gives

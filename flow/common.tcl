@@ -45,14 +45,41 @@ proc read_constraints {sdc} {
 }
 
 # Unconstrained endpoints, unclocked registers and combinational loops stop the stage.
+# The first stage of the port reset synchronizer takes rst_reg_n, which has no input delay, at its
+# D pin, so check_setup lists it as unconstrained although set_max_delay bounds its path. An
+# endpoint listed so passes only where report_checks times its path under such a bound.
 proc check_constrained {report} {
     tee -variable log { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock }
     tee -variable unconstrained { report_checks -unconstrained -path_delay max -group_path_count 1 -format end }
+
+    set kept {}
+    set bounded {}
+    set listing 0
+    foreach line [split $log "\n"] {
+        if {[regexp {^Warning: There (?:is|are) \d+ unconstrained endpoints?\.$} $line]} {
+            set listing 1
+            continue
+        }
+        if {$listing && [regexp {^\s+(\S+)$} $line -> pin]} {
+            tee -variable path [list report_checks -to [get_pins $pin] -path_delay max -format end]
+            if {[regexp {max_delay/setup group path delay} $path]} {
+                lappend bounded $pin
+            } else {
+                lappend kept "unconstrained endpoint $pin"
+            }
+            continue
+        }
+        set listing 0
+        lappend kept $line
+    }
+    set remaining [join $kept "\n"]
+
     set stream [open $report w]
     puts $stream $log
     puts $stream $unconstrained
+    puts $stream "endpoints bounded by set_max_delay alone: [llength $bounded] [join $bounded { }]"
     close $stream
-    if {[regexp -line {^\[WARNING STA-\d+\]} $log] || [regexp {unconstrained|Warning} $log]} {
+    if {[regexp -line {^\[WARNING STA-\d+\]} $remaining] || [regexp {unconstrained|Warning} $remaining]} {
         error "check_setup is not clean, see $report"
     }
 }

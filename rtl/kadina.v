@@ -79,14 +79,26 @@ module kadina #(
     );
 
     // PORT ENABLE
+    // The register reset clears nothing behind the record lanes and the index port. It reaches their
+    // ready flops only through a synchronizer, so they close at a clk_core edge and the sender and the
+    // take logic see the same ready.
+    wire reg_reset_released;
     wire port_enable;
     wire bist_busy;
-    wire accept_enable = port_enable & ~bist_busy & ~rst_bridge_core;
 
-    // The reset synchronizers assert asynchronously, so the ready flops are masked at the ports until
-    // their next edge. The same mask on the valid inputs keeps the units from taking a transfer that
-    // the sender saw refused.
-    wire ports_open = ~rst_bridge_core;
+    kadina_sync u_port_reset_sync (
+        .clk (clk_core),
+        .rst (1'b0),
+        .d   (rst_reg_n),
+        .q   (reg_reset_released)
+    );
+
+    wire accept_enable = port_enable & ~bist_busy & reg_reset_released;
+
+    // The core reset clears the logic behind every streaming port and asserts asynchronously, so the
+    // ready flops and drain_valid are masked at the ports until their next edge. The same mask on the
+    // valid inputs keeps the units from taking a transfer that the sender saw refused.
+    wire ports_open = ~rst_core;
     wire rec0_offered = rec0_valid & ports_open;
     wire rec1_offered = rec1_valid & ports_open;
     wire idx_offered = idx_valid & ports_open;

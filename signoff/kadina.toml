@@ -35,14 +35,14 @@ reason = "scan flops are swapped in and stitched into sixteen chains after globa
 # CLOCK OFFSETS
 [[timing.offset]]
 name = ["u_reset_core.second_stage"]
-reason = "the output stage of the core reset synchronizer is clocked about 250 ps ahead of the core registers, because it drives clock gate enables, which are clocked ahead of their registers; its only port path is the asynchronous assertion from rst_core_n, which the constraints bound by a maximum delay that ignores clock latency, so its clock arrival takes nothing from a port budget"
+reason = "the output stage of the core reset synchronizer is clocked about 250 ps ahead of the core registers, because it drives clock gate enables, which are clocked ahead of their registers. Its input is the asynchronous assertion from rst_core_n, which the constraints bound by a maximum delay that ignores clock latency. Its output masks rec0_ready, rec1_ready, idx_ready and drain_valid and the valid inputs behind them, and at its release edge it opens those masks while the ready flops and the drain_valid flop are still held low, so no port transfer is launched or captured by its clock. An early launch only adds setup margin to those output paths, and their hold is timed and repaired like any other path"
 
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through a two-flop reset synchronizer in every domain that it clears"
+reason = "each reset asserts asynchronously and is released through a two-flop reset synchronizer in every domain that it clears. rst_reg_n also enters clk_core through a two-flop synchronizer of plain flops (u_port_reset_sync), which closes the ready flops of the record lanes and the index port at a clk_core edge and clears nothing"
 
 [[crossing]]
 scheme = "synchroniser"

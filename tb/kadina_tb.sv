@@ -134,7 +134,7 @@ module kadina_tb;
 
   int unsigned cycle = 0;
   bit core_reset_at_edge = 1'b1;
-  bit any_reset_at_edge = 1'b1;
+  int reg_reset_edges = 0;                  // clk_core edges since rst_reg_n fell, 0 while it is high
   bit core_reset_flushed = 1'b0;
 
   logic [63:0] slot_data [SLOTS][4];
@@ -182,6 +182,7 @@ module kadina_tb;
   bit  stall_check = 1'b1;
   int  stall_cycles = 0;
   int  ready_reopen_limit = 0;              // edge by which the offers at a release must be taken
+  real ready_path_ns = 0.002;               // wire from the ready pins to the sender's flops
   int  reopen_records = 0;
   int  reopen_beats = 0;
   bit  checks_armed = 1'b0;
@@ -224,7 +225,7 @@ module kadina_tb;
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
     core_reset_at_edge <= !rst_core_n;
-    any_reset_at_edge <= !rst_core_n || !rst_reg_n;
+    reg_reset_edges <= rst_reg_n ? 0 : reg_reset_edges + 1;
   end
 
   // RANDOM HELPERS
@@ -445,8 +446,12 @@ module kadina_tb;
     end
     if (cycle >= 4)
       checks_armed = 1'b1;
-    if (checks_armed && any_reset_at_edge && (rec0_ready || rec1_ready || idx_ready))
-      fail($sformatf("ready high under reset (rec0 %0d rec1 %0d idx %0d)", rec0_ready, rec1_ready, idx_ready));
+
+    // The register reset reaches the ready flops through a two-flop synchronizer, so the
+    // readies may stay high at the first two edges after rst_reg_n falls.
+    if (checks_armed && (core_reset_at_edge || reg_reset_edges >= 3) && (rec0_ready || rec1_ready || idx_ready))
+      fail($sformatf("ready high under reset (rec0 %0d rec1 %0d idx %0d, %0d edges into the register reset)",
+                     rec0_ready, rec1_ready, idx_ready, reg_reset_edges));
     if (checks_armed && core_reset_at_edge && drain_valid)
       fail("drain_valid high under core reset");
     if (ports_closed && (rec0_ready || rec1_ready || idx_ready))
@@ -530,14 +535,30 @@ module kadina_tb;
     snap_drain_data = drain_data;
   endtask
 
-  // The block may drop its readies and drain_valid as soon as a reset falls, between edges,
-  // so the snapshot is taken again just after each reset assertion.
+  // RESET ASSERTION
+  // The core reset drops the readies and drain_valid between edges, and either reset drops
+  // reg_ack. The sender sees a drop ready_path_ns later, and only if no rising clk_core edge
+  // came first: at that edge it has already counted the transfer, as its own flop would.
+  int unsigned assert_cycle = 0;
+
   always @(negedge rst_core_n or negedge rst_reg_n) begin
     #0.002;
-    snap_rec_ready[0] = snap_rec_ready[0] && rec0_ready;
-    snap_rec_ready[1] = snap_rec_ready[1] && rec1_ready;
-    snap_index_ready = snap_index_ready && idx_ready;
-    snap_drain_valid = snap_drain_valid && drain_valid;
+    if (!rst_core_n && (rec0_ready || rec1_ready || idx_ready || drain_valid))
+      fail($sformatf("port still open just after rst_core_n fell (rec0 %0d rec1 %0d idx %0d drain_valid %0d)",
+                     rec0_ready, rec1_ready, idx_ready, drain_valid));
+    if (reg_ack)
+      fail("reg_ack still high just after a reset assertion");
+  end
+
+  always @(negedge rst_core_n or negedge rst_reg_n) begin
+    assert_cycle = cycle;
+    #(ready_path_ns);
+    if (cycle == assert_cycle) begin
+      snap_rec_ready[0] = snap_rec_ready[0] && rec0_ready;
+      snap_rec_ready[1] = snap_rec_ready[1] && rec1_ready;
+      snap_index_ready = snap_index_ready && idx_ready;
+      snap_drain_valid = snap_drain_valid && drain_valid;
+    end
   end
 
   // READIES AFTER A CORE RESET
@@ -2029,6 +2050,7 @@ module kadina_tb;
     measure_reg_latency();
     core_reset_mid_traffic();
     reg_reset_mid_access();
+    run_reset_delay();
     /*verilator unroll_disable*/
     for (int w = 0; w < 3; w++)
       queue_random_warp(70, -1);
@@ -2164,6 +2186,172 @@ module kadina_tb;
       queue_random_warp(70, -1);
   endtask
 
+  // RESET_DELAY
+  // The sender sees the ready pins through SENDER_PATH_NS of wire, and rst_reg_n falls
+  // RESET_LEAD_NS before a rising edge at which a transfer is offered with its ready high.
+  // The sender counts that transfer, so the block must take it as well.
+
+  localparam real SENDER_PATH_NS = 0.3;     // within the 450 ps allowed outside the block
+  localparam real RESET_LEAD_NS = 0.1;
+  localparam int  DELAY_SLOT = 5;
+  localparam int  OFFER_TIMEOUT = 200;      // falling clk_core edges to reach the offer
+
+  int selected_case = 0;                    // 0 runs both cases
+
+  function automatic void queue_record_on(input int lane, input int s, input int size, input logic [255:0] data);
+    record_t item;
+    item.slot = 10'(s);
+    item.size = 2'(size);
+    item.data = data;
+    item.gap = 16'd0;
+    lane_queue[lane].push_back(item);
+    slot_pending[s]++;
+    slot_lock[s]++;
+  endfunction
+
+  function automatic logic [255:0] marked_record(input logic [31:0] mark);
+    logic [255:0] data;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++)
+      data[64 * k +: 64] = {mark, 32'(k)};
+    return data;
+  endfunction
+
+  // Moves to RESET_LEAD_NS before the next rising clk_core edge, after the engine has driven
+  // the inputs for that edge.
+  task automatic lead_next_edge();
+    @(negedge clk_core);
+    #(period_ns / 2.0 - RESET_LEAD_NS);
+  endtask
+
+  task automatic hold_reg_reset();
+    if (reg_busy)
+      fail("bench has a register access running at the register reset");
+    rst_reg_n = 1'b0;
+    #(RESET_MIN_NS);
+    @(negedge clk_reg);
+    #0.2;
+    rst_reg_n = 1'b1;
+  endtask
+
+  task automatic start_delay_case();
+    reg_store(ADDR_ERROR_COUNT, 32'h0);
+    expected_error_count = 32'h0;
+    reg_expect(ADDR_WARP_COUNT, expected_warp_count, '1);
+  endtask
+
+  task automatic end_delay_case(input int first_drained, input int warps);
+    if (warps_drained - first_drained != warps)
+      fail($sformatf("scoreboard saw %0d warps drained, expected %0d", warps_drained - first_drained, warps));
+    reg_expect(ADDR_WARP_COUNT, expected_warp_count, '1);
+    reg_expect(ADDR_ERROR_COUNT, expected_error_count, '1);
+    reg_expect(ADDR_STATUS, 32'h0, '1);
+  endtask
+
+  // Six warps of four empty index beats, back to back, with the reset ahead of beat 2 of warp 3.
+  task automatic delay_case_index();
+    logic [5:0] first_warp;
+    int first_beat;
+    int first_drained;
+    int first_drain_beat;
+    int count;
+    bit offered;
+
+    start_delay_case();
+    first_beat = beats_accepted;
+    first_drained = warps_drained;
+    first_drain_beat = drain_beats;
+    first_warp = random_warp_id();
+    /*verilator unroll_disable*/
+    for (int w = 0; w < 6; w++) begin
+      clear_plan();
+      queue_warp(first_warp + 6'(w));
+    end
+
+    // beat 2 of warp 3 offered with idx_ready high
+    count = 0;
+    do begin
+      lead_next_edge();
+      offered = beats_accepted - first_beat == 14 && index_busy && snap_index_ready &&
+                index_item.warp == first_warp + 6'd3;
+      count++;
+    end while (!offered && beats_accepted - first_beat <= 14 && count < OFFER_TIMEOUT);
+    if (!offered)
+      fail($sformatf("bench did not reach beat 2 of warp 3 offered with idx_ready high (%0d beats taken)",
+                     beats_accepted - first_beat));
+    hold_reg_reset();
+
+    wait_idle(3000);
+    if (beats_accepted - first_beat != 24)
+      fail($sformatf("sender saw %0d index beats taken, expected 24", beats_accepted - first_beat));
+    if (drain_beats - first_drain_beat != 6)
+      fail($sformatf("scoreboard saw %0d drain beats, expected one for each empty warp", drain_beats - first_drain_beat));
+    end_delay_case(first_drained, 6);
+    $display("reset_delay: 24 index beats across the register reset, 6 warps drained");
+  endtask
+
+  // Record B overwrites record A in one slot, with the reset ahead of the edge that first
+  // offers B, and a warp then reads the slot.
+  task automatic delay_case_record();
+    logic [255:0] record_a;
+    logic [255:0] record_b;
+    int first_record;
+    int first_drained;
+    int count;
+    bit offered;
+
+    start_delay_case();
+    record_a = marked_record(32'hAAAAAAAA);
+    record_b = marked_record(32'hBBBBBBBB);
+    if (!slot_free(DELAY_SLOT))
+      fail($sformatf("bench found slot %0d in use before the record case", DELAY_SLOT));
+    first_drained = warps_drained;
+
+    // record A, written and settled; no warp reads it
+    queue_record_on(0, DELAY_SLOT, 1, record_a);
+    slot_lock[DELAY_SLOT]--;
+    wait_records(100);
+    reg_expect(ADDR_STATUS, 32'h0, '1);
+
+    // record B offered on lane 0 with rec0_ready high
+    first_record = records_accepted;
+    queue_record_on(0, DELAY_SLOT, 1, record_b);
+    count = 0;
+    do begin
+      lead_next_edge();
+      offered = records_accepted == first_record && lane_busy[0] && lane_item[0].data == record_b && snap_rec_ready[0];
+      count++;
+    end while (!offered && records_accepted == first_record && count < OFFER_TIMEOUT);
+    if (!offered)
+      fail("bench did not reach record B offered on lane 0 with rec0_ready high");
+    hold_reg_reset();
+    wait_records(100);
+    if (slot_data[DELAY_SLOT][0] !== record_b[63:0] || slot_data[DELAY_SLOT][1] !== record_b[127:64])
+      fail($sformatf("sender did not count record B as taken into slot %0d", DELAY_SLOT));
+
+    // one lane reads the slot, and the drain must carry B
+    clear_plan();
+    plan_active[0] = 1'b1;
+    plan_kind[0] = KIND_RESERVED;
+    plan_slot[0] = DELAY_SLOT;
+    plan_size[0] = 1;
+    queue_warp(random_warp_id());
+    wait_idle(3000);
+    end_delay_case(first_drained, 1);
+    $display("reset_delay: slot %0d drained record B after the register reset", DELAY_SLOT);
+  endtask
+
+  task automatic run_reset_delay();
+    if (selected_case < 0 || selected_case > 2)
+      fail($sformatf("unknown case %0d", selected_case));
+    drain_mode = 0;
+    ready_path_ns = SENDER_PATH_NS;
+    if (selected_case != 2)
+      delay_case_index();
+    if (selected_case != 1)
+      delay_case_record();
+  endtask
+
   // VECTORS
   // Formats as written by model/vectors.py. Records: wait_drained[7:0], lane[3:0], slot[11:0],
   // size[3:0], data[255:0]. Index beats: wait_records[15:0], warp[7:0], active[7:0], slot[79:0],
@@ -2293,6 +2481,7 @@ module kadina_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("mem_fault=%s", mem_fault));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("case=%d", selected_case));
     void'($urandom(seed + test_name.len()));
     $display("kadina_tb: test=%s period_ns=%.3f", test_name, period_ns);
 
@@ -2318,6 +2507,7 @@ module kadina_tb;
       "bist":       run_bist();
       "reset":      run_reset();
       "reset_min":  run_reset_min();
+      "reset_delay": run_reset_delay();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
