@@ -546,6 +546,11 @@ which 579 are buffers, and 29,418 flops. Its outline, from the 48% starting util
 423.4 by 220.4 um (93,317 um2, runs W5 and W6). Earlier text gave the outline of the first
 synthesis (420.4 by 220.4 um) for it.
 
+The RTL changed once after the freeze, at commit ``4e3aab8``, for a failing test: with
+``rst_reg_n`` alone the ready outputs fell between edges, and a sender that samples them through
+300 ps counted a beat that the block refused (Resets, and the port reset record). Its synthesis
+(run N1) gives 144,490 cells, of which 579 are buffers, and 29,420 flops, in the same outline.
+
 A later RTL change needs a reason from a report, a review finding or a failing test. The pick
 loop's miss in sign-off's slack check of run V1 was one. A candidate picker that grants from the
 pairs of reads sharing a bank was proved equal to the frozen one but did not improve the placed

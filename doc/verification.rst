@@ -81,8 +81,9 @@ In both reset runs the bench also checks the edge at which the readies rise afte
 ``rst_core_n`` alone: exactly three ``clk_core`` edges after it rises, as the interface gives
 (1 release in ``reset``, 8 in ``reset_min``). A copy of the RTL whose ports open two edges late
 fails both runs with "readies still low three clk_core edges after rst_core_n rose". The check
-was written for survivor 12 below and does not catch it, because the ports follow the bridge's
-own reset synchronizer.
+was written for survivor 12 below. It catches it since ``4e3aab8``, where the ports follow the
+core reset synchronizer: a copy made by hand with that stage's clock inverted fails both runs
+with "readies rose 2 clk_core edges after rst_core_n rose, expected 3".
 
 Other checks
 ------------
@@ -197,6 +198,11 @@ have not yet been run on the netlists (gatesim).
 On the RTL and bench of ``fc0476f`` the draw again caught 26 of 30 and 19 of 20 in control, with
 the same survivors (12, 16, 24 and 25, and 93 in control), and measured 99.8% of lines and 99.7%
 of branches.
+
+On the RTL and bench of ``4e3aab8`` (the port reset synchronizer and the two delay cases of
+``+test=reset``) the draw caught 27 of 30 (90%) and 19 of 20 in control (95%), with 99.8% of
+lines and 99.7% of branches covered. Survivor 12 is now caught by ``+test=reset``, and 16, 24,
+25 and 93 remain, with the findings above.
 
 Sign-off's mutant check reads the RTL with Slang, which keeps the arguments of a static Verilog
 function as module state. In that reading the bank picker's ``read_flag``, ``owns`` and

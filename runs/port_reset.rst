@@ -1,0 +1,72 @@
+Port reset: the register reset at the record lanes and the index port
+=====================================================================
+
+Cause
+-----
+
+Up to ``ae7cc16`` the core bridge reset (``u_reset_bridge_core``, fed by ``rst_core_n &
+rst_reg_n``) masked ``rec0_ready``, ``rec1_ready`` and ``idx_ready`` and the valid inputs in
+front of the take logic, without a flop. It asserts asynchronously, so with ``rst_reg_n`` alone
+the readies fell between edges. A sender that samples the readies through 300 ps of wire (the
+constraints allow 450 ps outside the block on the index port) and sees ``rst_reg_n`` fall 100 ps
+before an edge still counts the beat at that edge, while the block has already refused it. The
+masked valids also drive the clock gate enables of the ingest lane registers and of expander
+stage 0, which are clocked 150 to 250 ps ahead of their flops, so the gate and the valid flop
+could disagree as well. ``rst_reg_n`` clears nothing behind these ports, so the beat was lost
+or, for the index port, the four-beat framing slipped. The bench re-sampled the readies 2 ps
+after a reset fell, which is a sender with no wire, and never saw it.
+
+Fix
+---
+
+Commit ``4e3aab8`` takes ``rst_reg_n`` into ``clk_core`` through a two-flop synchronizer of
+plain flops (``u_port_reset_sync``), whose output gates the next state of the ready flops of the
+record lanes and the index port. The combinational masks on the readies, the valids and
+``drain_valid`` now use the core reset alone, which clears the logic behind those ports. With
+``rst_reg_n`` alone the readies fall at the third ``clk_core`` edge after it falls, and a beat
+taken at the first two edges is processed. They still rise three edges after the later reset
+rises. Synthesis gives 144,490 cells (143,911 without buffers) and 29,420 flops, 11 cells and the
+two synchronizer flops more than W5.
+
+The synchronizer's first stage takes ``rst_reg_n``, which has no input delay, at its D pin.
+The flow's own check of ``check_setup`` stopped the floorplan stage on it:
+
+::
+
+    Warning: There is 1 unconstrained endpoint.
+      u_port_reset_sync.meta$_SDFF_PP0_/D
+
+``set_max_delay -ignore_clock_latency 1000`` from the reset ports bounds the path (961 ps of
+slack in the synthesized netlist), and sign-off's constrained check passes it in an early run on
+that netlist, with the note "timed by set_max_delay alone, with no port budget: rst_core_n,
+rst_reg_n". The stage check now passes an endpoint that ``check_setup`` lists as unconstrained
+only where ``report_checks`` times it in the path delay group, and it stops the stage when the
+reset bound is removed from the SDC.
+
+Tests
+-----
+
+``+test=reset`` gained two cases with a 300 ps ready path and ``rst_reg_n`` falling 100 ps before
+a take edge (Verification, Top-level testbench). The bench's ready-under-reset check follows the
+new rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL of ``ae7cc16``
+     - RTL of ``4e3aab8``
+   * - ``+test=reset`` (bench of ``4e3aab8``)
+     - fails: "traffic not finished after 3000 edges (lanes 0/0, beats 0, warps in flight 1, next
+       drain beat 0)"
+     - passes: "24 index beats across the register reset, 6 warps drained", "slot 5 drained
+       record B after the register reset"
+   * - record case alone (``+test=reset_delay +case=2``)
+     - fails: "drain warp 35 offset 0 word 0 is aaaaaaaa00000000, expected bbbbbbbb00000000"
+     - passes
+   * - ``+test=reset`` and ``+test=reset_min``, bench of ``21538bb``
+     - pass
+     - fail: "ready high under reset (rec0 1 rec1 1 idx 1)", the old rule
+   * - the other ten runs
+     - pass
+     - pass, with the same figures (9.95 and 17.81 cycles a warp)
