@@ -70,3 +70,56 @@ new rule.
    * - the other ten runs
      - pass
      - pass, with the same figures (9.95 and 17.81 cycles a warp)
+
+Run N1: the layout of ``4e3aab8``
+---------------------------------
+
+N1 takes ``4e3aab8`` from synthesis through the flow of ``e464eab`` by make, with 12 threads up
+to the scan stage and 14 from the clock tree on. A synthesis of the committed tree in a fresh
+folder gave the same netlist byte for byte. The floorplan holds the outline of the freeze
+(423.4 by 220.4 um, 46.5% starting utilization).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - W5 (``ae7cc16``)
+     - N1 (``4e3aab8``)
+   * - placed WNS, SS, before scan (ps)
+     - -33.7
+     - -60.6
+   * - placed TNS (ps)
+     - -5,397
+     - -17,099.6
+   * - instances after placement
+     - 167,151
+     - 167,378
+   * - utilization after placement
+     - 48.2%
+     - 48.2%
+   * - scan stage, functional WNS, SS (ps)
+     - -0.2
+     - -14.2
+   * - scan stage, functional TNS (ps)
+     - -0.4
+     - -227.2
+   * - scan stage time
+     - 
+     - 58 minutes (12 threads)
+   * - chains
+     - 15 of 1,955 or 1,956 flops, one of 83
+     - 15 of 1,955 or 1,956 flops, one of 83
+
+The worst placed path of N1 runs from ``u_bank_picker.pending[7]`` to
+``u_bank_picker.row_open[2]``, in the pick loop that limits every run of the design. The
+netlist differs from W5's by the two flops and 11 cells, the placement differs with it, and the
+loop came out 27 ps worse. The scan stage's setup repair brought it to -14.2 ps on
+``u_bank_picker.blocked[52]``, inside the placement target of -50 ps, in 58 minutes against
+W3's 26 at four threads. Most of it went to repairing 722 endpoints from -110.5 ps once
+the chains were stitched.
+
+Sign-off's crossings, structure, equiv, rtl and gatesim checks were run on N1's placed database
+before scan (``--only crossings,structure,equiv,rtl,gatesim`` from a worktree of ``e464eab``
+whose ``signoff.odb`` is N1's ``place.odb``). Crossings passed 8 of 8 items, so the port reset
+synchronizer has the structure of the reset scheme, and equiv passed 6 of 6. Structure failed
+only on the 16 scan inputs and outputs, which that database has not yet stitched.

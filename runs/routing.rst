@@ -767,6 +767,8 @@ fell. The last table lists 71 shorts, 57 end-of-line keep-outs and 16 end-of-lin
 and three markers on M3, all between new wires and their neighbours. That the markers stay
 because the router cannot move the held wires beside them is likely but was not traced; if so, the
 held nets in those markers need their wires removed and routed with the open nets, as for a pin
-without access point. The route had not ended when this record was written. H1's extracted
-timing, its port skew and sign-off's checks of it are still to come, and the ECO's figures above
-are estimates.
+without access point. The machine was replaced while the route ran, and H1's databases went with
+it. The last count read was 177 violations, near the 30th iteration, so the route was not
+converging. H1 has no extracted timing, port skew or sign-off figure, and the ECO's figures above
+remain estimates. It was not repeated, since the RTL changed (port reset record) and run N1 lays
+the design out again from synthesis.

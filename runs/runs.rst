@@ -640,14 +640,24 @@ each run is named by its commit.
      - 17,634, 6,256, 5,830 after three router iterations
      - 
      - Routing of the full design, run H1
+   * - N1
+     - ``4e3aab8``, flow of ``e464eab``
+     - synthesis (144,490 cells, 29,420 flops), placement and the scan stage (12 threads), then the clock tree and route stages (14 threads), by make; the clock tree stage was running when this row was written
+     - -14.2 (scan stage; -60.6 placed before it)
+     - -227
+     - -7.6 (scan stage)
+     - 
+     - 
+     - 
+     - Port reset, run N1
    * - H1
      - ``ae7cc16``, flow of ``079ff96``
-     - ECO on K0's route (port register clocks, port buffers, slew, setup, hold), then the held-wire ECO route of the 9,116 open nets; the route had not ended when this row was written
+     - ECO on K0's route (port register clocks, port buffers, slew, setup, hold), then the held-wire ECO route of the 9,116 open nets; the route ended with the machine, not converging
      - -112.0 (ECO estimate)
      - -66,081
      - +7.0 (FF +5.0), estimate
      - 0
-     - 7,276 after the router's first iteration, 124 to 198 from the twelfth to the 23rd
+     - 7,276 after the router's first iteration, 124 to 198 from the twelfth to the 23rd, 177 near the 30th
      - 
      - Routing of the full design, run H1
 

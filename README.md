@@ -10,7 +10,7 @@ about 145,000 (see the specification, Size).
 
 ![Routed design](doc/images/routed.png)
 
-The routed layout of run V1, which is run F2's (the frozen RTL of commit `ae7cc16`, clock tree
+The routed layout of run V1, which is run F2's (the RTL of commit `ae7cc16`, before the port reset change, clock tree
 C10; F1's route repaired for hold, slew and capacitance by the ECO stage and routed again in full
 by the ECO route stage of `71c97b1`, 423.4 x 220.4 um) with threshold voltage swaps only, so
 that the picture drawn from V1's GDS equals F2's byte for byte. It is drawn from the GDS by `scripts/gds_picture.py`
@@ -21,7 +21,11 @@ The router ended with no violation.
 
 ## Targets and results
 
-Figures name their run (see Runs, the table of runs). The RTL is frozen at commit `ae7cc16`. Run W6 is
+Figures name their run (see Runs, the table of runs). The RTL was frozen at commit `ae7cc16` and
+changed once since, at `4e3aab8`: the register reset now reaches the record lanes and the index
+port through a synchronizer and closes their readies at a clock edge (Port reset: the register
+reset at the record lanes and the index port). The function figures below are of `4e3aab8`, and
+every layout and sign-off figure before run N1 is of `ae7cc16`. Run W6 is
 the last whole sign-off run, in both modes (Whole sign-off run W6), on a tree without timing
 repair. Run R10 is the routed layout of the repaired tree B8 (Sign-off checks of run R10), and R12
 routes the tree C10 through the router's first three iterations (Sign-off checks of run R12). Run D1
@@ -39,24 +43,26 @@ region and made placed timing worse (Placement of the full design), and runs K0 
 picker whose grant is built from bank pairs (Bank picker restructuring). Trial G1 tried the repair on the global route instead
 (Routing of the full design), Setup misses by clock branch splits the setup misses of F1, F2 and V1
 by clock branch, and Idle power: where it goes splits R10's idle power by clock root and unit.
-The databases of F2 and V1 went with the machine. Run K0 rebuilt the frozen RTL and repeated D1's
-route exactly, and run H1, not finished when this README was written, takes K0's route through
-the ECO stage with a new route that holds every untouched wire (Routing of the full design, runs
-K0 and H1). No figure in the table below comes from H1.
+The databases of F2 and V1 went with the machine. Run K0 rebuilt `ae7cc16` and repeated D1's
+route exactly, and run H1 took K0's route through the ECO stage with a new route that holds every
+untouched wire (Routing of the full design, runs K0 and H1). The machine was replaced again before
+H1's route ended, and no figure in the table below comes from it. Run N1 lays out `4e3aab8` from
+synthesis with the flow of `e464eab` (Port reset record, run N1). No layout of `4e3aab8` has been
+through sign-off yet.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| Warp rate, `+test=throughput` | at most 10 cycles a warp | 9.95 | W6 (bench in the whole run); CI of `9f384c4` | met |
-| Endless stream, `+test=stream` | shown beside the target | 17.81 cycles a warp | W6 | lane-bound, see specification |
-| Sustained one warp every 10 cycles, `+test=sustained` | passes | passes | W6 | met |
-| Index beat to first staging word | at most 17 cycles | 16 | `make latency` on W6 | met |
-| Bench on RTL, synthesized and routed netlists | all pass | 16 of 16 bench items; gatesim 24 of 24 | W6 | met |
-| Coverage | 90% lines and branches | 99.8% lines, 99.7% branches | M6, W6 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20; five survivors traced in the verification note | M6, W6, and the function run of `fc0476f` | met |
-| Four-state reset check | no unknown control output | none | `make xcheck` on W6 | met |
-| Cells | 150,000 logic cells at most (1.5 x 100,000) | 144,479 (143,900 without buffers), 29,418 flops | W6 synthesis | met |
+| Warp rate, `+test=throughput` | at most 10 cycles a warp | 9.95 | function run of `4e3aab8` (and W6) | met |
+| Endless stream, `+test=stream` | shown beside the target | 17.81 cycles a warp | function run of `4e3aab8` (and W6) | lane-bound, see specification |
+| Sustained one warp every 10 cycles, `+test=sustained` | passes | passes | function run of `4e3aab8` (and W6) | met |
+| Index beat to first staging word | at most 17 cycles | 16 | `make latency` on `4e3aab8` (and W6) | met |
+| Bench on RTL, synthesized and routed netlists | all pass | 16 of 16 bench items on RTL (function run of `4e3aab8`); gatesim 24 of 24 on the netlists of `ae7cc16` (W6), not run on `4e3aab8` | function run of `4e3aab8`, W6 | met on RTL; netlists of `4e3aab8` open |
+| Coverage | 90% lines and branches | 99.8% lines, 99.7% branches | function run of `4e3aab8` (and M6, W6) | met |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; four survivors traced in the verification note | function run of `4e3aab8` (M6, W6 and `fc0476f`: 26 of 30) | met |
+| Four-state reset check | no unknown control output | none | `make xcheck` on `4e3aab8` (and W6) | met |
+| Cells | 150,000 logic cells at most (1.5 x 100,000) | 144,490 (143,911 without buffers), 29,420 flops | N1 synthesis (W6: 144,479 and 29,418) | met |
 | Outline | 2:1 at 48% starting utilization | 423.4 x 220.4 um (93,317 um2), 46.5% after the snap to the bump grid | W6 floorplan | met |
-| Placed setup at SS, 1.0 ns, scan flops in | WNS no worse than -50 ps | -0.2 ps after scan stitching, -33.7 ps placed before it | W5, W6 | met |
+| Placed setup at SS, 1.0 ns, scan flops in | WNS no worse than -50 ps | -14.2 ps after scan stitching, -60.6 ps placed before it (W5 and W6: -0.2 and -33.7 ps) | N1 | met |
 | Equivalence, routed netlist to synthesized netlist and RTL | proved | pass; 7 of 91,185 RTL compare points by 20,000 random cycles | W6 | met |
 | Scan shift through every chain | intact | pass, 16 chains, 83 to 1,956 flops, 29,412 flops | `make check-scan` on V1 (and F2, F1, R10) | met |
 | SLVT share | at most 28% | 7.05% (13,489 of 191,215 cells) | `make check-slvt` on V1 (F2: 4.57%; F1: 4.51%) | met |
@@ -78,15 +84,20 @@ lvs, slack, clocks, electrical, ir (on stale power sources; W6I passes) and reco
 checks of V1, the newest routed layout (`--only slack,electrical,routing,lvs,drc` and `--only
 clocks`), ended `SIGNOFF PARTIAL`: routing, drc and lvs pass, slack and electrical are open,
 and the clocks check is open on the port skew of `clk_core`. Every miss stands in `signoff/pending` with its figure.
+These sign-off figures are of `ae7cc16`. The RTL of `4e3aab8` passes sign-off's function group
+(lock, design, bench, coverage, mutants); its layout (run N1) has not been through sign-off.
 
-- RTL freeze is declared at commit `ae7cc16` (specification, section RTL freeze). The outline
+- RTL freeze was declared at commit `ae7cc16` (specification, section RTL freeze), and the RTL
+  changed once since, at `4e3aab8`, for a failing test: with `rst_reg_n` alone a sender that
+  sees the readies through 300 ps counted beats that the block refused. The outline
   is 423.4 by 220.4 um (93,317 um2), from the 48% starting utilization (runs W5 and W6).
   A later RTL change needs a reason from a report, a review finding or a failing test.
-- Closed: the full RTL at 16 lanes with every unit and macro, its bench on RTL and on the
-  synthesized and routed netlists, coverage and mutants, the warp rate (9.95 cycles a warp), the
+- Closed: the full RTL at 16 lanes with every unit and macro, its bench on RTL (and on the
+  synthesized and routed netlists of `ae7cc16`), coverage and mutants, the warp rate (9.95 cycles a warp), the
   reference and cycle models, the latency probe, the four-state reset check, the size bar,
   equivalence of the routed netlist, scan shift through all 16 chains of the routed netlist, the
-  constraints of both modes (sdc, constrained, exceptions and crossings pass in W6), placement,
+  constraints of both modes (sdc, constrained, exceptions and crossings pass in W6; sdc,
+  constrained and exceptions also in an early run on the synthesis of `4e3aab8`), placement,
   macros, the supply grid's connections and static drop, the SLVT share, global routing
   without overflow, and the flow's whole route to GDS: F1, F2 and V1 pass sign-off's routing,
   drc and lvs checks, as D1 did.
@@ -100,8 +111,9 @@ and the clocks check is open on the port skew of `clk_core`. Every miss stands i
   their wiring into the repaired DEF. On H1's 9,116 open nets the global route took 5 minutes
   and the detailed router's first two iterations 13 and 14 minutes (D1E: 70 each at eight
   threads), but from its twelfth iteration on it stayed between 124 and 198 violations on M2,
-  near held wires. Whether the route ends clean and keeps the ECO's estimate (setup -112.0 ps at
-  SS, hold +7.0 ps at SS and +5.0 ps at FF) is not known yet. The second
+  near held wires, and H1 ended with the machine before its route did. Whether such a route ends
+  clean and keeps the ECO's estimate (setup -112.0 ps at SS, hold +7.0 ps at SS and +5.0 ps at
+  FF) is not known. The second
   (`flow/eco_vt.tcl`, `make eco-vt`) swaps cells between LVT and SLVT only, on the failing setup
   paths and at the drivers of slew and capacitance misses, checks that no net, footprint or place
   changed, and writes `signoff.odb` in about 5 minutes. On F2 it gained 43.7 ps of setup at SS
@@ -138,10 +150,10 @@ and the clocks check is open on the port skew of `clk_core`. Every miss stands i
 - Kadina is one flat level, so there is no flat timing across a hierarchy to write.
 - CI runs the flow with placement driven by wire length only and without setup repair, to save
   time; the physical runs use timing-driven placement, the stage's default. The flow runs beside
-  the function checks. `.ci/run` in a clean clone of `e2a341d` with `CI=true` and an empty
-  `HOME` passed all ten steps in 43 minutes 42 seconds beside H1's detailed route (`7ddd551`:
-  ten steps in 80 minutes at the lowest priority beside K0's route; `585a04c`: nine steps in 22
-  minutes 30 seconds). The commit after it changes only the records and this README.
+  the function checks. `.ci/run` in a clean clone of `e464eab` with `CI=true` and an empty
+  `HOME` passed all ten steps in 36 minutes 18 seconds at the lowest priority beside N1's scan
+  stage (`e2a341d`: 43 minutes 42 seconds beside H1's route). The commits after it change only
+  the records and this README.
 
 ## Documents
 
