@@ -109,6 +109,27 @@ folder gave the same netlist byte for byte. The floorplan holds the outline of t
    * - chains
      - 15 of 1,955 or 1,956 flops, one of 83
      - 15 of 1,955 or 1,956 flops, one of 83
+   * - after the clock tree stage, setup SS, WNS and TNS (ps)
+     - -34.9, -3,350 (C10)
+     - -39.7, -2,020
+   * - after the clock tree stage, hold SS and FF (ps)
+     - -48.5, -54.9 (C10)
+     - -31.2, -47.9
+   * - cell area after the clock tree stage
+     - 49,272 um2 (C10)
+     - 49,321 um2
+   * - clock tree stage time
+     - about 50 minutes (eight threads)
+     - 37 minutes (14 threads)
+   * - global route
+     - no overflow, 2,314,290 um (K0)
+     - no overflow, 2,308,435 um
+   * - at the global route, setup SS, WNS and TNS (ps)
+     - -234.8, -91,954 (R12, the same tree as D1 and K0)
+     - -139.6, -61,261
+   * - at the global route, hold SS and FF (ps)
+     - -123.4, -113.9 (R12)
+     - -85.8, -85.3
 
 The worst placed path of N1 runs from ``u_bank_picker.pending[7]`` to
 ``u_bank_picker.row_open[2]``, in the pick loop that limits every run of the design. The
@@ -120,6 +141,27 @@ the chains were stitched.
 
 Sign-off's crossings, structure, equiv, rtl and gatesim checks were run on N1's placed database
 before scan (``--only crossings,structure,equiv,rtl,gatesim`` from a worktree of ``e464eab``
-whose ``signoff.odb`` is N1's ``place.odb``). Crossings passed 8 of 8 items, so the port reset
-synchronizer has the structure of the reset scheme, and equiv passed 6 of 6. Structure failed
-only on the 16 scan inputs and outputs, which that database has not yet stitched.
+whose ``signoff.odb`` is N1's ``place.odb``):
+
+::
+
+    FAIL  structure    5 of 7 items passed, 61 s
+            fail constant_output: 16 constant outputs ... scan_out[0], ...
+            fail unread_input: 16 unread inputs ... scan_in[0], ...
+    PASS  equiv        6 of 6 items passed, 104 s
+    PASS  crossings    8 of 8 items passed, 190 s
+    PASS  gatesim      24 of 24 items passed, 509 s
+    PASS  rtl          7 of 7 items passed, 1391 s
+            note: not a full proof: 7 of 91191 compare points rest on 20000 random cycles
+
+The port reset synchronizer thus has the structure of the reset scheme, the bench with the new
+cases passes on the synthesized and placed netlists, and the placed netlist matches the RTL of
+``4e3aab8``. Structure failed only on the 16 scan inputs and outputs, which that database has not
+yet stitched; it is to be run again on the routed one.
+
+At the global route N1's worst path is again the pick loop (``u_bank_picker.pending[29]`` to
+``in_dest[28]``, -139.6 ps), 95 ps better than R12's on the tree of the frozen RTL. Why the new
+placement and tree gain there was not traced. The detailed route started at 20:35 with 14
+threads; it was still running when this record was written, so N1 has no extracted timing yet,
+and the ECO, the threshold voltage stage and sign-off's slack, clocks, electrical, routing, drc,
+lvs and structure checks of ``4e3aab8``'s layout remain to be run.

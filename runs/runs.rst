@@ -642,13 +642,13 @@ each run is named by its commit.
      - Routing of the full design, run H1
    * - N1
      - ``4e3aab8``, flow of ``e464eab``
-     - synthesis (144,490 cells, 29,420 flops), placement and the scan stage (12 threads), then the clock tree and route stages (14 threads), by make; the clock tree stage was running when this row was written
-     - -14.2 (scan stage; -60.6 placed before it)
-     - -227
-     - -7.6 (scan stage)
+     - synthesis (144,490 cells, 29,420 flops), placement and the scan stage (12 threads), then the clock tree and route stages (14 threads), by make; global route without overflow (2,308,435 um), the detailed route running when this row was written
+     - -139.6 at the global route (-39.7 after the tree, -14.2 after the scan stage)
+     - -61,261
+     - -85.8 (FF -85.3) at the global route
+     - 0
      - 
-     - 
-     - 
+     - 49,321
      - Port reset, run N1
    * - H1
      - ``ae7cc16``, flow of ``079ff96``

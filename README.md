@@ -47,8 +47,10 @@ The databases of F2 and V1 went with the machine. Run K0 rebuilt `ae7cc16` and r
 route exactly, and run H1 took K0's route through the ECO stage with a new route that holds every
 untouched wire (Routing of the full design, runs K0 and H1). The machine was replaced again before
 H1's route ended, and no figure in the table below comes from it. Run N1 lays out `4e3aab8` from
-synthesis with the flow of `e464eab` (Port reset record, run N1). No layout of `4e3aab8` has been
-through sign-off yet.
+synthesis with the flow of `e464eab` (Port reset record, run N1): placed, scan-stitched, its tree
+built and routed globally without overflow (setup at SS -139.6 ps and hold -85.8 ps at the global
+route, against -234.8 and -123.4 ps for the frozen RTL's tree in R12), its detailed route running
+when this README was written. No layout of `4e3aab8` has been through sign-off yet.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -56,14 +58,14 @@ through sign-off yet.
 | Endless stream, `+test=stream` | shown beside the target | 17.81 cycles a warp | function run of `4e3aab8` (and W6) | lane-bound, see specification |
 | Sustained one warp every 10 cycles, `+test=sustained` | passes | passes | function run of `4e3aab8` (and W6) | met |
 | Index beat to first staging word | at most 17 cycles | 16 | `make latency` on `4e3aab8` (and W6) | met |
-| Bench on RTL, synthesized and routed netlists | all pass | 16 of 16 bench items on RTL (function run of `4e3aab8`); gatesim 24 of 24 on the netlists of `ae7cc16` (W6), not run on `4e3aab8` | function run of `4e3aab8`, W6 | met on RTL; netlists of `4e3aab8` open |
+| Bench on RTL, synthesized and routed netlists | all pass | 16 of 16 bench items on RTL (function run of `4e3aab8`); gatesim 24 of 24 on the synthesized and placed netlists of `4e3aab8` (N1) and on W6's | function run of `4e3aab8`, N1 placed, W6 | met on RTL and N1's placed netlist; N1's routed netlist not yet run |
 | Coverage | 90% lines and branches | 99.8% lines, 99.7% branches | function run of `4e3aab8` (and M6, W6) | met |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; four survivors traced in the verification note | function run of `4e3aab8` (M6, W6 and `fc0476f`: 26 of 30) | met |
 | Four-state reset check | no unknown control output | none | `make xcheck` on `4e3aab8` (and W6) | met |
 | Cells | 150,000 logic cells at most (1.5 x 100,000) | 144,490 (143,911 without buffers), 29,420 flops | N1 synthesis (W6: 144,479 and 29,418) | met |
 | Outline | 2:1 at 48% starting utilization | 423.4 x 220.4 um (93,317 um2), 46.5% after the snap to the bump grid | W6 floorplan | met |
 | Placed setup at SS, 1.0 ns, scan flops in | WNS no worse than -50 ps | -14.2 ps after scan stitching, -60.6 ps placed before it (W5 and W6: -0.2 and -33.7 ps) | N1 | met |
-| Equivalence, routed netlist to synthesized netlist and RTL | proved | pass; 7 of 91,185 RTL compare points by 20,000 random cycles | W6 | met |
+| Equivalence, routed netlist to synthesized netlist and RTL | proved | pass; 7 of 91,185 RTL compare points by 20,000 random cycles (W6); on N1's placed netlist of `4e3aab8`, 7 of 91,191 | W6, N1 placed | met on W6; N1's routed netlist not yet checked |
 | Scan shift through every chain | intact | pass, 16 chains, 83 to 1,956 flops, 29,412 flops | `make check-scan` on V1 (and F2, F1, R10) | met |
 | SLVT share | at most 28% | 7.05% (13,489 of 191,215 cells) | `make check-slvt` on V1 (F2: 4.57%; F1: 4.51%) | met |
 | Global routing | no overflow | 0 overflow, 2,304,375 um | R9 (R10 routes its global route) | met |
