@@ -65,17 +65,20 @@ In every run the bench checks that the readies are low after each edge at which 
 is low and from the third edge after ``rst_reg_n`` falls, and, 2 ps after a reset falls, that
 ``reg_ack`` is low and, for ``rst_core_n``, that the readies and ``drain_valid`` are low. The two
 delay cases of ``+test=reset`` fail on the RTL of ``ae7cc16``, each also when run alone
-(``+test=reset_delay +case=1`` or ``+case=2``): the index case with a warp that never drains
-("traffic not finished after 3000 edges", one warp in flight), the record
-case with "drain warp 35 offset 0 word 0 is aaaaaaaa00000000,
-expected bbbbbbbb00000000". They also fail on a copy of the new RTL with the core bridge reset
-put back in the port masks. A copy without the port reset fails ``reset``, ``reset_min`` and
-the delay cases with "ready high under reset", and one with a third synchronizer flop fails at
-exactly the third edge. A copy without the core reset mask fails with "port still open just
-after rst_core_n fell". The index case shows its miss only as the timeout, since the scoreboard
-has no check of its own for a beat that the sender counted and the block dropped. After a
-release of ``rst_reg_n`` alone the bench checks only that the offers are taken within eight
-edges, not the exact edge at which the readies rise.
+(``+test=reset_delay +case=1`` or ``+case=2``). The index case fails with a warp that never
+drains ("traffic not finished after 3000 edges", one warp in flight), and the record case with
+"drain warp 35 offset 0 word 0 is aaaaaaaa00000000, expected bbbbbbbb00000000". Both also fail
+on a copy of ``4e3aab8`` with the core bridge reset put back in the port masks. A copy without
+the port reset fails ``reset``, ``reset_min`` and the delay cases with "ready high under reset",
+and one with a third synchronizer flop fails at exactly the third edge. A copy without the core
+reset mask fails with "port still open just after rst_core_n fell".
+
+Three weaknesses of these checks are known. The index case shows its miss only as the timeout,
+since the scoreboard has no check of its own for a beat that the sender counted and the block
+dropped. After a release of ``rst_reg_n`` alone the bench checks only that the offers are taken
+within eight edges, not the exact edge at which the readies rise. The sender's re-sample after a
+reset assertion waits out the ready path in one delay, so a second reset falling within that
+path is not re-sampled; no run does that.
 
 In both reset runs the bench also checks the edge at which the readies rise after a release of
 ``rst_core_n`` alone: exactly three ``clk_core`` edges after it rises, as the interface gives
