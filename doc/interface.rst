@@ -315,13 +315,12 @@ Where requests meet
    * - ``rst_core_n`` alone
      - The core datapath, the register file and both halves of the register bridge are reset.
        Records in the buffer, and records, warps and drain beats in flight, are lost. The ready
-       outputs, ``drain_valid`` and ``reg_ack`` fall at once and stay low until the reset and its
-       synchronized copies are released.
+       outputs, ``drain_valid`` and ``reg_ack`` stay low until the reset and its synchronized
+       copies are released.
    * - ``rst_reg_n`` alone
      - Both halves of the register bridge are reset and a register access in flight is lost
-       (a write may or may not have taken effect). ``reg_ack`` falls at once. ``rec0_ready``,
-       ``rec1_ready`` and ``idx_ready`` fall at the third ``clk_core`` edge after ``rst_reg_n``
-       falls, so a transfer at the first two edges is processed. The datapath and the registers
+       (a write may or may not have taken effect). The record lanes and the index port close at
+       a ``clk_core`` edge, and a transfer before it is processed. The datapath and the registers
        keep their state and drain beats continue.
    * - Both resets together
      - As ``rst_core_n`` alone. Either order of release is allowed.

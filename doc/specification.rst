@@ -430,10 +430,9 @@ so that both halves return to idle together. ``rst_reg_n`` alone does not clear 
 datapath or the registers, and traffic in flight continues. While the core reset is active, no
 streaming port accepts a transfer and ``drain_valid`` is low. While the register reset is
 active, ``reg_ack`` is low. The port reset is a two-flop synchronizer of plain flops, so it
-asserts and releases at ``clk_core`` edges, and the record lanes and the index port close at
-the third ``clk_core`` edge after ``rst_reg_n`` falls. A transfer at the first two edges is
-processed, since nothing behind these ports is reset. The interface gives each output's
-behaviour as each reset asserts.
+asserts and releases at ``clk_core`` edges and closes the record lanes and the index port at an
+edge. A transfer before that edge is processed, since nothing behind these ports is reset. The
+interface gives each output's behaviour as each reset asserts.
 
 Each reset must be held low for at least 20 ns (four ``clk_reg`` periods) with both clocks
 running. This covers the register half's synchronous clear (one ``clk_reg`` edge after the
