@@ -152,10 +152,10 @@ These sign-off figures are of `ae7cc16`. The RTL of `4e3aab8` passes sign-off's 
 - Kadina is one flat level, so there is no flat timing across a hierarchy to write.
 - CI runs the flow with placement driven by wire length only and without setup repair, to save
   time; the physical runs use timing-driven placement, the stage's default. The flow runs beside
-  the function checks. `.ci/run` in a clean clone of `e464eab` with `CI=true` and an empty
-  `HOME` passed all ten steps in 36 minutes 18 seconds at the lowest priority beside N1's scan
-  stage (`e2a341d`: 43 minutes 42 seconds beside H1's route). The commits after it change only
-  the records and this README.
+  the function checks. `.ci/run` in a clean clone of `16facac` with `CI=true` and an empty
+  `HOME` passed all ten steps in 83 minutes 55 seconds at the lowest priority beside N1's
+  detailed route (`e464eab`: 36 minutes 18 seconds beside N1's scan stage). The commits after it
+  change only documents and records, and sign-off's lock and design checks pass on them.
 
 ## Documents
 
