@@ -161,7 +161,11 @@ yet stitched; it is to be run again on the routed one.
 
 At the global route N1's worst path is again the pick loop (``u_bank_picker.pending[29]`` to
 ``in_dest[28]``, -139.6 ps), 95 ps better than R12's on the tree of the frozen RTL. Why the new
-placement and tree gain there was not traced. The detailed route started at 20:35 with 14
-threads; it was still running when this record was written, so N1 has no extracted timing yet,
-and the ECO, the threshold voltage stage and sign-off's slack, clocks, electrical, routing, drc,
-lvs and structure checks of ``4e3aab8``'s layout remain to be run.
+placement and tree gain there was not traced.
+
+The detailed route runs with 14 threads and jemalloc. Its first two iterations ended with
+77,495 and 15,802 violations (D1 and K0: 76,034 and 14,764) and took about 50 and 60 minutes,
+the first beside the clean CI run at the lowest priority. The third was running when this record
+was written, so N1 has no extracted timing yet, and the ECO, the threshold voltage stage and
+sign-off's slack, clocks, electrical, routing, drc, lvs and structure checks of ``4e3aab8``'s
+layout remain to be run.

@@ -647,7 +647,7 @@ each run is named by its commit.
      - -61,261
      - -85.8 (FF -85.3) at the global route
      - 0
-     - 
+     - 77,495 and 15,802 after the router's first two iterations
      - 49,321
      - Port reset, run N1
    * - H1

@@ -49,8 +49,9 @@ untouched wire (Routing of the full design, runs K0 and H1). The machine was rep
 H1's route ended, and no figure in the table below comes from it. Run N1 lays out `4e3aab8` from
 synthesis with the flow of `e464eab` (Port reset record, run N1): placed, scan-stitched, its tree
 built and routed globally without overflow (setup at SS -139.6 ps and hold -85.8 ps at the global
-route, against -234.8 and -123.4 ps for the frozen RTL's tree in R12), its detailed route running
-when this README was written. No layout of `4e3aab8` has been through sign-off yet.
+route, against -234.8 and -123.4 ps for the frozen RTL's tree in R12), and its detailed route,
+with 77,495 and 15,802 violations after its first two iterations (D1: 76,034 and 14,764), was
+running when this README was written. No layout of `4e3aab8` has been through sign-off yet.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -94,6 +95,9 @@ These sign-off figures are of `ae7cc16`. The RTL of `4e3aab8` passes sign-off's 
   sees the readies through 300 ps counted beats that the block refused. The outline
   is 423.4 by 220.4 um (93,317 um2), from the 48% starting utilization (runs W5 and W6).
   A later RTL change needs a reason from a report, a review finding or a failing test.
+- Open: the layout of `4e3aab8`. Run N1 is in its detailed route; its ECO, ECO route,
+  threshold voltage stage, GDS and sign-off's layout, timing, clock and electrical checks are
+  still to run, and until then every such figure in this README is of `ae7cc16`.
 - Closed: the full RTL at 16 lanes with every unit and macro, its bench on RTL (and on the
   synthesized and routed netlists of `ae7cc16`), coverage and mutants, the warp rate (9.95 cycles a warp), the
   reference and cycle models, the latency probe, the four-state reset check, the size bar,
