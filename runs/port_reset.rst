@@ -163,9 +163,83 @@ At the global route N1's worst path is again the pick loop (``u_bank_picker.pend
 ``in_dest[28]``, -139.6 ps), 95 ps better than R12's on the tree of the frozen RTL. Why the new
 placement and tree gain there was not traced.
 
-The detailed route runs with 14 threads and jemalloc. Its first two iterations ended with
-77,495 and 15,802 violations (D1 and K0: 76,034 and 14,764) and took about 50 and 60 minutes,
-the first beside the clean CI run at the lowest priority. The third was running when this record
-was written, so N1 has no extracted timing yet, and the ECO, the threshold voltage stage and
-sign-off's slack, clocks, electrical, routing, drc, lvs and structure checks of ``4e3aab8``'s
-layout remain to be run.
+The detailed route runs with 14 threads and jemalloc. Its first start ended with the machine's
+session in its third iteration, after 77,495 and 15,802 violations (D1 and K0: 76,034 and
+14,764). It was started again from the global route (``DETAILED_ONLY=1 make route``) and
+repeated those counts exactly, then converged in its eighth iteration:
+
+::
+
+    violations after each iteration: 77,495 15,802 13,224 476 20 2 2 0
+    elapsed 3:53:58 at 14 threads, peak 47,835 MB (D1: 3:12 in the same eight iterations)
+    total wire length 1,935,340 um (F2: 1,981,758 um)
+    design area 49,327 um^2, 54% utilization
+
+Its extraction at the end of the stage (the route stage's own summary, not sign-off's) reads:
+
+::
+
+    route slow setup_wns_ps -179.7 setup_tns_ps -55370.9 hold_wns_ps -92.7 hold_tns_ps -13648.2
+    route fast setup_wns_ps 96.9  setup_tns_ps 0.0      hold_wns_ps -94.1 hold_tns_ps -52813.2
+
+D1 read -230.2 ps of setup and -125.1 ps of hold at SS in the same place, on the tree of the
+frozen RTL. The worst setup path is again the pick loop, ``u_bank_picker.pending[7]`` to
+``u_bank_picker.in_valid[11]``.
+
+The route was streamed to GDS as it stood (``klayout -zz -rd def_file=build/flow/routed.def -rd
+gds_file=build/flow/routed.gds -r scripts/write_gds.py``), and sign-off was run on it from a
+worktree of ``b1fb490`` (the flow and configuration of ``e464eab``) whose ``signoff.odb`` and
+``signoff.gds`` are N1's ``routed.odb`` and that GDS: ``--only
+slack,electrical,routing,lvs,drc,structure`` with 11 jobs, ``--only clocks`` with two, and
+``--only equiv,gatesim,crossings`` with three, side by side with the ECO stage. This is the
+layout before the ECO stages, so its slack and electrical figures are the ones that those stages
+repair, and the layout checks say nothing of the route that the ECO route will make.
+
+::
+
+    PASS  structure    7 of 7 items passed, 107 s
+    PASS  drc          3 of 3 items passed, 1578 s
+            note: the deck ran on 198 of the die's 989 windows; --seed draws others
+    PASS  lvs          7 of 7 items passed, 2109 s
+    OPEN  electrical   0 of 13 items passed, 3431 s
+            fail slew/func/SS: 54 pins over; worst _176190_/A 0.443 ns (at most 0.32)
+            fail capacitance/func/SS: 2 pins over; worst _178458_/Y 27.93 fF (at most 23.04)
+            fail slew/func/TT: 32 pins over ...   fail slew/func/FF: 25 pins over ...
+    OPEN  slack        32 of 39 items passed, 3435 s
+            fail setup/func/SS: -0.17973 ns, u_bank_picker.pending[7] to
+                 u_bank_picker.in_valid[11]; 791 of 61249 endpoints miss
+            fail hold/func/SS: -0.092717 ns, u_staging_writer.buffer_data[4343] to
+                 u_staging_writer.buffer_data[7660]/SI; 1127 endpoints miss
+            fail hold/func/TT: -0.090311 ns; 2298 endpoints miss
+            fail hold/func/FF: -0.094092 ns; 3958 endpoints miss (shift mode the same)
+    PASS  equiv        6 of 6 items passed, 194 s
+    PASS  crossings    6 of 6 items passed, 210 s
+            note: mode shift only shifts scan chains, and was not searched
+    PASS  gatesim      24 of 24 items passed, 454 s
+
+The routing check of the first run and the clocks check had not ended when this record was
+written, and have no figure here.
+
+Setup at TT and FF passes (worst +71.9 and +117.5 ps, against V1's +11.7 ps at TT). Sign-off's
+setup and hold at SS equal the route stage's own extraction to the tenth of a picosecond.
+Structure now passes with the chains stitched, the bench passes on the routed netlist, and that
+netlist equals the synthesized one.
+
+The ECO stage (``make build/flow/eco.odb``, 14 threads, 23 minutes) then repaired ``routed.odb``
+on the route stage's extraction. Its summary, on its own estimate with the touched nets'
+wires removed:
+
+::
+
+    before       slow setup_wns_ps -179.7 setup_tns_ps -55370.9 hold_wns_ps -92.7 hold_tns_ps -13648.2
+    port_clocks  slow setup_wns_ps -179.7 setup_tns_ps -55322.4 hold_wns_ps -92.7 hold_tns_ps -13667.1
+    repair_setup slow setup_wns_ps -98.3  setup_tns_ps -46571.5 hold_wns_ps -92.7 hold_tns_ps -13834.2
+    repair_hold  slow setup_wns_ps -98.3  setup_tns_ps -46491.3 hold_wns_ps 5.1   hold_tns_ps 0.0
+    repair_hold  fast setup_wns_ps 87.4   setup_tns_ps 0.0      hold_wns_ps 5.0   hold_tns_ps 0.0
+    port registers: 1276, worst 83.4 ps from the mean arrival; 8 clock pins moved
+    14 port buffers, 5,171 instances new, resized or moved, 10,273 nets touched
+
+The ECO route of ``eco.odb`` (every signal net routed again; F2's took 3 hours 10 minutes and
+N1's route stage 3 hours 54) was not started after it: it would not have ended in the time
+left on the machine, and a route that stops leaves nothing. It, the threshold voltage stage, the GDS and sign-off of the result,
+including the clocks check's port skew after the ECO's clock pin moves, remain to be run.

@@ -642,13 +642,13 @@ each run is named by its commit.
      - Routing of the full design, run H1
    * - N1
      - ``4e3aab8``, flow of ``e464eab``
-     - synthesis (144,490 cells, 29,420 flops), placement and the scan stage (12 threads), then the clock tree and route stages (14 threads), by make; global route without overflow (2,308,435 um), the detailed route running when this row was written
-     - -139.6 at the global route (-39.7 after the tree, -14.2 after the scan stage)
-     - -61,261
-     - -85.8 (FF -85.3) at the global route
+     - synthesis (144,490 cells, 29,420 flops), placement and the scan stage (12 threads), then the clock tree and route stages (14 threads), by make; global route without overflow (2,308,435 um); the detailed route, started again from the global route, converged in its eighth iteration (3 hours 54 minutes, 1,935,340 um), fill
+     - -179.7 extracted in the stage (-139.6 at the global route, -39.7 after the tree, -14.2 after the scan stage)
+     - -55,371
+     - -92.7 (FF -94.1) extracted in the stage
      - 0
-     - 77,495 and 15,802 after the router's first two iterations
-     - 49,321
+     - 0 (router; 77,495, 15,802, 13,224, 476, 20, 2, 2, 0)
+     - 49,327
      - Port reset, run N1
    * - H1
      - ``ae7cc16``, flow of ``079ff96``

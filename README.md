@@ -10,14 +10,13 @@ about 145,000 (see the specification, Size).
 
 ![Routed design](doc/images/routed.png)
 
-The routed layout of run V1, which is run F2's (the RTL of commit `ae7cc16`, before the port reset change, clock tree
-C10; F1's route repaired for hold, slew and capacitance by the ECO stage and routed again in full
-by the ECO route stage of `71c97b1`, 423.4 x 220.4 um) with threshold voltage swaps only, so
-that the picture drawn from V1's GDS equals F2's byte for byte. It is drawn from the GDS by `scripts/gds_picture.py`
-with the signal layers M2 to M7 only: M2 blue, M3 green, M4 red, M5 purple, M6 orange, M7 cyan. The wide regular stripes are the power
-grid's M6 and M7 straps. The twelve macros stand along the north edge in mirrored pairs, and the
-dense M6 band below them carries the record and staging words between the macros and the logic.
-The router ended with no violation.
+The routed layout of run N1 (the RTL of commit `4e3aab8`, flow of `e464eab`, 423.4 x 220.4 um)
+as its route stage left it, before the ECO stages: `routed.def` streamed to GDS by
+`scripts/write_gds.py` and drawn by `scripts/gds_picture.py` with the signal layers M2 to M7
+only: M2 blue, M3 green, M4 red, M5 purple, M6 orange, M7 cyan. The wide regular stripes are the
+power grid's M6 and M7 straps. The twelve macros stand along the north edge in mirrored pairs,
+and the dense M6 band below them carries the record and staging words between the macros and
+the logic. The router ended with no violation in its eighth iteration.
 
 ## Targets and results
 
@@ -36,7 +35,7 @@ now stands: the stage removes every signal wire of the repaired database and rou
 again in full. F1 is judged by sign-off's slack, electrical, routing, drc, lvs and clocks
 checks (Sign-off checks of run F1). Run F2 repeats the ECO on F1's route
 with hold, slew and capacitance repair only, and is judged by the same checks
-(Sign-off checks of run F2). Run V1, the newest, is F2's route after the threshold voltage stage
+(Sign-off checks of run F2). Run V1, the newest of `ae7cc16`, is F2's route after the threshold voltage stage
 (`make eco-vt`), which swaps cells between LVT and SLVT and moves no wire; sign-off now reads its
 `signoff.odb` (Sign-off checks of run V1). Trials L1 and L2 held the bank picker in a placement
 region and made placed timing worse (Placement of the full design), and runs K0 to K3 placed a candidate
@@ -49,9 +48,13 @@ untouched wire (Routing of the full design, runs K0 and H1). The machine was rep
 H1's route ended, and no figure in the table below comes from it. Run N1 lays out `4e3aab8` from
 synthesis with the flow of `e464eab` (Port reset record, run N1): placed, scan-stitched, its tree
 built and routed globally without overflow (setup at SS -139.6 ps and hold -85.8 ps at the global
-route, against -234.8 and -123.4 ps for the frozen RTL's tree in R12), and its detailed route,
-with 77,495 and 15,802 violations after its first two iterations (D1: 76,034 and 14,764), was
-running when this README was written. No layout of `4e3aab8` has been through sign-off yet.
+route, against -234.8 and -123.4 ps for the frozen RTL's tree in R12). Its detailed route
+converged in its eighth iteration (3 hours 54 minutes at 14 threads), and sign-off's structure,
+drc, lvs, slack, electrical, equiv, gatesim and crossings checks were run on that route before
+the ECO stages (Port reset record, run N1); its routing and clocks checks had not ended when
+this README was written. Its ECO stage has run (setup at SS -179.7 to -98.3 ps
+and hold -92.7 to +5.1 ps on its estimate); its ECO route, threshold voltage stage and GDS, and
+sign-off of the result, have not.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -59,21 +62,21 @@ running when this README was written. No layout of `4e3aab8` has been through si
 | Endless stream, `+test=stream` | shown beside the target | 17.81 cycles a warp | function run of `4e3aab8` (and W6) | lane-bound, see specification |
 | Sustained one warp every 10 cycles, `+test=sustained` | passes | passes | function run of `4e3aab8` (and W6) | met |
 | Index beat to first staging word | at most 17 cycles | 16 | `make latency` on `4e3aab8` (and W6) | met |
-| Bench on RTL, synthesized and routed netlists | all pass | 16 of 16 bench items on RTL (function run of `4e3aab8`); gatesim 24 of 24 on the synthesized and placed netlists of `4e3aab8` (N1) and on W6's | function run of `4e3aab8`, N1 placed, W6 | met on RTL and N1's placed netlist; N1's routed netlist not yet run |
+| Bench on RTL, synthesized and routed netlists | all pass | 16 of 16 bench items on RTL (function run of `4e3aab8`); gatesim 24 of 24 on the synthesized, placed and routed netlists of `4e3aab8` (N1, routed before the ECO stages) and on W6's | function run of `4e3aab8`, N1 placed and routed, W6 | met; N1's netlist after the ECO stages not yet run |
 | Coverage | 90% lines and branches | 99.8% lines, 99.7% branches | function run of `4e3aab8` (and M6, W6) | met |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; four survivors traced in the verification note | function run of `4e3aab8` (M6, W6 and `fc0476f`: 26 of 30) | met |
 | Four-state reset check | no unknown control output | none | `make xcheck` on `4e3aab8` (and W6) | met |
 | Cells | 150,000 logic cells at most (1.5 x 100,000) | 144,490 (143,911 without buffers), 29,420 flops | N1 synthesis (W6: 144,479 and 29,418) | met |
 | Outline | 2:1 at 48% starting utilization | 423.4 x 220.4 um (93,317 um2), 46.5% after the snap to the bump grid | W6 floorplan | met |
 | Placed setup at SS, 1.0 ns, scan flops in | WNS no worse than -50 ps | -14.2 ps after scan stitching, -60.6 ps placed before it (W5 and W6: -0.2 and -33.7 ps) | N1 | met |
-| Equivalence, routed netlist to synthesized netlist and RTL | proved | pass; 7 of 91,185 RTL compare points by 20,000 random cycles (W6); on N1's placed netlist of `4e3aab8`, 7 of 91,191 | W6, N1 placed | met on W6; N1's routed netlist not yet checked |
+| Equivalence, routed netlist to synthesized netlist and RTL | proved | pass; 7 of 91,185 RTL compare points by 20,000 random cycles (W6); on N1's placed netlist of `4e3aab8`, 7 of 91,191; N1's routed netlist before the ECO stages equals its synthesized netlist (equiv) | W6, N1 placed and routed | met on W6; on N1 the routed netlist's comparison with the RTL (rtl) and the netlist after the ECO stages not yet checked |
 | Scan shift through every chain | intact | pass, 16 chains, 83 to 1,956 flops, 29,412 flops | `make check-scan` on V1 (and F2, F1, R10) | met |
 | SLVT share | at most 28% | 7.05% (13,489 of 191,215 cells) | `make check-slvt` on V1 (F2: 4.57%; F1: 4.51%) | met |
 | Global routing | no overflow | 0 overflow, 2,304,375 um | R9 (R10 routes its global route) | met |
 | Setup and hold after the tree, placement estimates | no miss | setup SS -32.1 ps; hold SS -69.0 ps, FF -56.0 ps (B8); with the stage of `8993297`, setup -34.9 ps, hold SS -48.5 ps, FF -54.9 ps (C10) | B8, C10 | open |
-| Setup and hold, both modes, extracted | no miss | setup SS -152.1 ps (627 endpoints, the pick loop), met at TT (+11.7 ps) and FF; hold SS -19.9 ps (8 endpoints), TT -25.9 ps (66), FF -40.4 ps (372), the same in the shift mode, all in the bank picker | V1 (F2 before the swaps: setup SS -195.8 ps on 1,426 endpoints, hold the same; F1: setup SS -141.3 ps, TT -3.2 ps; hold SS -60.2 ps, FF -51.6 ps) | open |
+| Setup and hold, both modes, extracted | no miss | setup SS -152.1 ps (627 endpoints, the pick loop), met at TT (+11.7 ps) and FF; hold SS -19.9 ps (8 endpoints), TT -25.9 ps (66), FF -40.4 ps (372), the same in the shift mode, all in the bank picker | V1 (F2 before the swaps: setup SS -195.8 ps on 1,426 endpoints, hold the same; F1: setup SS -141.3 ps, TT -3.2 ps; hold SS -60.2 ps, FF -51.6 ps); N1 routed before its ECO stages: setup SS -179.7 ps (791 endpoints, the pick loop), TT +71.9 ps, FF +117.5 ps; hold SS -92.7 ps (1,127 endpoints), TT -90.3 ps, FF -94.1 ps (3,958), worst at scan inputs in the staging writer | open |
 | Clock tree | slew at most 60 ps at TT; port skew at most 50 ps | no flop clock pin over 60 ps at TT, worst 40.8 ps; port skew of `clk_core` 84.8 ps at SS (5 of 1,276 port registers over), 81.0 ps at TT (2), 78.7 ps at FF (2); `clk_reg` 11.6 ps against 250 ps; the reset synchronizer's second stage, clocked early on purpose, is listed as clocked apart | V1 (F2: the same within 0.04 ps; F1, the same tree routed before: 73.4 ps at SS, 56.3 ps at TT, 46.4 ps at FF) | slew met, port skew open |
-| Slew and capacitance | Liberty and SDC limits | 18 pins over 320 ps at SS (worst 337 ps), 12 at TT, 18 at FF; 1 output over its capacitance at every corner (26.35 fF at most, against 23.0 fF); every port meets a buffer | V1 (F2: 90, 14 and 18 pins, worst 354 ps; F1: 346, 80 and 81 pins) | open |
+| Slew and capacitance | Liberty and SDC limits | 18 pins over 320 ps at SS (worst 337 ps), 12 at TT, 18 at FF; 1 output over its capacitance at every corner (26.35 fF at most, against 23.0 fF); every port meets a buffer | V1 (F2: 90, 14 and 18 pins, worst 354 ps; F1: 346, 80 and 81 pins); N1 routed before its ECO stages: 54, 32 and 25 pins (worst 443 ps at SS), 2 outputs over their capacitance (27.9 fF at most) | open |
 | Detailed routing, DRC, LVS | clean | router converged in its eighth iteration (76,522, 15,362, 12,448, 458, 22, 3, 3, 0 violations; 3 hours 10 minutes at 14 threads, 1,981,758 um); sign-off's routing, drc and lvs checks pass every item (no marker, short or open; drc on its default sample of 198 of 989 windows) | F2, and V1 with the same wires (F1 and D1: the same, in 3 hours 12 and 3 hours 10 minutes) | met |
 | Idle power against sustained power | at most 15% | 12.2% at TT, where sign-off measures power (5.57 mW against 45.84 mW); 20.2% at SS (8.21 against 40.74 mW), printed beside it and not judged | `make check-power` on V1 with sign-off's parasitics of V1 (F2: 12.0% and 19.4%; F1: 12.1% and 19.4%); split by cell in Idle power: where it goes | met at TT; SS over, listed |
 | IR drop, both rails fed only at their bumps | at most 2.4% at the peak power (3% at 1.25 times it) | 1.71% (11.98 mV); maps by `make check-ir` | W6I (`signoff run --only ir` on W6 with the grid's sources) | met |
@@ -84,20 +87,26 @@ running when this README was written. No layout of `4e3aab8` has been through si
 
 The design is **not signed off**. The last whole run, W6, ended `SIGNOFF FAIL` with routing, drc,
 lvs, slack, clocks, electrical, ir (on stale power sources; W6I passes) and record open. The
-checks of V1, the newest routed layout (`--only slack,electrical,routing,lvs,drc` and `--only
+checks of V1, the newest layout through every stage of the flow (`--only slack,electrical,routing,lvs,drc` and `--only
 clocks`), ended `SIGNOFF PARTIAL`: routing, drc and lvs pass, slack and electrical are open,
 and the clocks check is open on the port skew of `clk_core`. Every miss stands in `signoff/pending` with its figure.
 These sign-off figures are of `ae7cc16`. The RTL of `4e3aab8` passes sign-off's function group
-(lock, design, bench, coverage, mutants); its layout (run N1) has not been through sign-off.
+(lock, design, bench, coverage, mutants). Its layout, run N1, has been through sign-off's layout,
+timing and logic checks only as routed before the ECO stages: structure, drc, lvs, equiv,
+gatesim and crossings pass, and slack and electrical are open (setup at SS -179.7 ps, hold
+-92.7 ps at SS and -94.1 ps at FF, 54 slew pins at SS), figures that the ECO stages exist to
+repair.
 
 - RTL freeze was declared at commit `ae7cc16` (specification, section RTL freeze), and the RTL
   changed once since, at `4e3aab8`, for a failing test: with `rst_reg_n` alone a sender that
   sees the readies through 300 ps counted beats that the block refused. The outline
   is 423.4 by 220.4 um (93,317 um2), from the 48% starting utilization (runs W5 and W6).
   A later RTL change needs a reason from a report, a review finding or a failing test.
-- Open: the layout of `4e3aab8`. Run N1 is in its detailed route; its ECO, ECO route,
-  threshold voltage stage, GDS and sign-off's layout, timing, clock and electrical checks are
-  still to run, and until then every such figure in this README is of `ae7cc16`.
+- Open: the layout of `4e3aab8`. Run N1 is routed and repaired by the ECO stage (`eco.odb`);
+  its ECO route (every signal net routed again, about 3 to 4 hours at 14 threads), threshold
+  voltage stage, GDS and sign-off of the result are still to run. Until then the table's layout,
+  timing, clock and electrical figures are V1's, of `ae7cc16`, with N1's routed figures beside
+  them where they were measured.
 - Closed: the full RTL at 16 lanes with every unit and macro, its bench on RTL (and on the
   synthesized and routed netlists of `ae7cc16`), coverage and mutants, the warp rate (9.95 cycles a warp), the
   reference and cycle models, the latency probe, the four-state reset check, the size bar,
