@@ -217,8 +217,8 @@ repair, and the layout checks say nothing of the route that the ECO route will m
             note: mode shift only shifts scan chains, and was not searched
     PASS  gatesim      24 of 24 items passed, 454 s
 
-The routing check of the first run and the clocks check had not ended when this record was
-written, and have no figure here.
+The first run's routing check then passed too (``PASS  routing  5 of 5 items passed, 5216 s``).
+The clocks check had not ended when this record was written, and has no figure here.
 
 Setup at TT and FF passes (worst +71.9 and +117.5 ps, against V1's +11.7 ps at TT). Sign-off's
 setup and hold at SS equal the route stage's own extraction to the tenth of a picosecond.

@@ -50,9 +50,9 @@ synthesis with the flow of `e464eab` (Port reset record, run N1): placed, scan-s
 built and routed globally without overflow (setup at SS -139.6 ps and hold -85.8 ps at the global
 route, against -234.8 and -123.4 ps for the frozen RTL's tree in R12). Its detailed route
 converged in its eighth iteration (3 hours 54 minutes at 14 threads), and sign-off's structure,
-drc, lvs, slack, electrical, equiv, gatesim and crossings checks were run on that route before
-the ECO stages (Port reset record, run N1); its routing and clocks checks had not ended when
-this README was written. Its ECO stage has run (setup at SS -179.7 to -98.3 ps
+routing, drc, lvs, slack, electrical, equiv, gatesim and crossings checks were run on that route
+before the ECO stages (Port reset record, run N1); its clocks check had not ended when this
+README was written. Its ECO stage has run (setup at SS -179.7 to -98.3 ps
 and hold -92.7 to +5.1 ps on its estimate); its ECO route, threshold voltage stage and GDS, and
 sign-off of the result, have not.
 
@@ -77,7 +77,7 @@ sign-off of the result, have not.
 | Setup and hold, both modes, extracted | no miss | setup SS -152.1 ps (627 endpoints, the pick loop), met at TT (+11.7 ps) and FF; hold SS -19.9 ps (8 endpoints), TT -25.9 ps (66), FF -40.4 ps (372), the same in the shift mode, all in the bank picker | V1 (F2 before the swaps: setup SS -195.8 ps on 1,426 endpoints, hold the same; F1: setup SS -141.3 ps, TT -3.2 ps; hold SS -60.2 ps, FF -51.6 ps); N1 routed before its ECO stages: setup SS -179.7 ps (791 endpoints, the pick loop), TT +71.9 ps, FF +117.5 ps; hold SS -92.7 ps (1,127 endpoints), TT -90.3 ps, FF -94.1 ps (3,958), worst at scan inputs in the staging writer | open |
 | Clock tree | slew at most 60 ps at TT; port skew at most 50 ps | no flop clock pin over 60 ps at TT, worst 40.8 ps; port skew of `clk_core` 84.8 ps at SS (5 of 1,276 port registers over), 81.0 ps at TT (2), 78.7 ps at FF (2); `clk_reg` 11.6 ps against 250 ps; the reset synchronizer's second stage, clocked early on purpose, is listed as clocked apart | V1 (F2: the same within 0.04 ps; F1, the same tree routed before: 73.4 ps at SS, 56.3 ps at TT, 46.4 ps at FF) | slew met, port skew open |
 | Slew and capacitance | Liberty and SDC limits | 18 pins over 320 ps at SS (worst 337 ps), 12 at TT, 18 at FF; 1 output over its capacitance at every corner (26.35 fF at most, against 23.0 fF); every port meets a buffer | V1 (F2: 90, 14 and 18 pins, worst 354 ps; F1: 346, 80 and 81 pins); N1 routed before its ECO stages: 54, 32 and 25 pins (worst 443 ps at SS), 2 outputs over their capacitance (27.9 fF at most) | open |
-| Detailed routing, DRC, LVS | clean | router converged in its eighth iteration (76,522, 15,362, 12,448, 458, 22, 3, 3, 0 violations; 3 hours 10 minutes at 14 threads, 1,981,758 um); sign-off's routing, drc and lvs checks pass every item (no marker, short or open; drc on its default sample of 198 of 989 windows) | F2, and V1 with the same wires (F1 and D1: the same, in 3 hours 12 and 3 hours 10 minutes) | met |
+| Detailed routing, DRC, LVS | clean | router converged in its eighth iteration (76,522, 15,362, 12,448, 458, 22, 3, 3, 0 violations; 3 hours 10 minutes at 14 threads, 1,981,758 um); sign-off's routing, drc and lvs checks pass every item (no marker, short or open; drc on its default sample of 198 of 989 windows) | F2, and V1 with the same wires (F1 and D1: the same, in 3 hours 12 and 3 hours 10 minutes); N1 before its ECO stages: converged in its eighth iteration (3 hours 54 minutes, 1,935,340 um), routing, drc and lvs pass | met |
 | Idle power against sustained power | at most 15% | 12.2% at TT, where sign-off measures power (5.57 mW against 45.84 mW); 20.2% at SS (8.21 against 40.74 mW), printed beside it and not judged | `make check-power` on V1 with sign-off's parasitics of V1 (F2: 12.0% and 19.4%; F1: 12.1% and 19.4%); split by cell in Idle power: where it goes | met at TT; SS over, listed |
 | IR drop, both rails fed only at their bumps | at most 2.4% at the peak power (3% at 1.25 times it) | 1.71% (11.98 mV); maps by `make check-ir` | W6I (`signoff run --only ir` on W6 with the grid's sources) | met |
 | Floorplan, pin sides, bump map as used | as planned | pass | `make check-floorplan` in CI of `9f384c4` | met |
@@ -92,8 +92,8 @@ clocks`), ended `SIGNOFF PARTIAL`: routing, drc and lvs pass, slack and electric
 and the clocks check is open on the port skew of `clk_core`. Every miss stands in `signoff/pending` with its figure.
 These sign-off figures are of `ae7cc16`. The RTL of `4e3aab8` passes sign-off's function group
 (lock, design, bench, coverage, mutants). Its layout, run N1, has been through sign-off's layout,
-timing and logic checks only as routed before the ECO stages: structure, drc, lvs, equiv,
-gatesim and crossings pass, and slack and electrical are open (setup at SS -179.7 ps, hold
+timing and logic checks only as routed before the ECO stages: structure, routing, drc, lvs,
+equiv, gatesim and crossings pass, and slack and electrical are open (setup at SS -179.7 ps, hold
 -92.7 ps at SS and -94.1 ps at FF, 54 slew pins at SS), figures that the ECO stages exist to
 repair.
 
