@@ -239,7 +239,93 @@ wires removed:
     port registers: 1276, worst 83.4 ps from the mean arrival; 8 clock pins moved
     14 port buffers, 5,171 instances new, resized or moved, 10,273 nets touched
 
-The ECO route of ``eco.odb`` (every signal net routed again; F2's took 3 hours 10 minutes and
-N1's route stage 3 hours 54) was not started after it: it would not have ended in the time
-left on the machine, and a route that stops leaves nothing. It, the threshold voltage stage, the GDS and sign-off of the result,
-including the clocks check's port skew after the ECO's clock pin moves, remain to be run.
+The ECO route (``make build/flow/final.odb``, 14 threads, jemalloc) was started from that
+database in the next session of the machine. It removed the wires of every signal net (181,521)
+and routed the design again, and converged in its eighth iteration:
+
+::
+
+    violations after each iteration: 79,121 15,232 12,847 512 21 4 4 0
+    detailed route 3:36:48 at 14 threads, peak 47,811 MB; stage 3 hours 58 minutes
+    total wire length 1,955,635 um (N1's route stage: 1,935,340 um)
+    design area 49,852 um^2, 55% utilization
+    eco slow setup_wns_ps -195.4 setup_tns_ps -52994.2 hold_wns_ps -23.9 hold_tns_ps -126.2
+    eco fast setup_wns_ps 100.5 setup_tns_ps 0.0      hold_wns_ps -40.6 hold_tns_ps -4191.9
+
+The ECO stage's estimate did not hold on the new wires. Setup at SS came out 97 ps worse than
+the estimate (-98.3 ps) and 15.7 ps worse than the route before the ECO; hold improved from
+-92.7 to -23.9 ps at SS and from -94.1 to -40.6 ps at FF, but did not meet, as in F2 and V1,
+whose full routes also lengthened the repaired hold paths again. The threshold voltage stage
+(``make build/flow/signoff.odb``, 6 minutes) then swapped 3,164 cells on failing setup paths and
+21 drivers of slew misses to SLVT and reverted one for hold, with no wire moved:
+
+::
+
+    before   slow setup_wns_ps -195.4 setup_tns_ps -52994.2 hold_wns_ps -23.9 slew_violations 48
+    vt_hold  slow setup_wns_ps -146.4 setup_tns_ps -19800.3 hold_wns_ps -23.9 slew_violations 25
+    vt_hold  fast setup_wns_ps 101.4  setup_tns_ps 0.0      hold_wns_ps -40.6 hold_tns_ps -4193.1
+    SLVT cells 13,453 (sign-off's cells, ``make check-slvt``: 13,454 of 191,776, 7.02%)
+
+The worst setup path at SS is the pick loop again, into ``u_bank_picker.out_valid[1]``, and the
+worst hold path at FF ends at the scan input of ``u_index_expander.stage1_warp[2]``. The GDS
+(``make build/flow/signoff.gds``) took a minute.
+
+Sign-off of the result
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off was run on N1's ``signoff.odb`` and ``signoff.gds`` from a worktree of ``6728371`` (the
+flow and configuration of ``e464eab``), in runs side by side: ``--only
+slack,electrical,routing,structure`` with seven jobs, ``--only clocks`` with two, ``--only
+equiv,gatesim,crossings,rtl`` with three and ``--only drc,lvs`` with two; then ``--only power,ir`` with two.
+
+::
+
+    PASS  structure    7 of 7 items passed, 91 s
+    PASS  lvs          7 of 7 items passed, 572 s
+    PASS  equiv        6 of 6 items passed, 264 s
+    PASS  crossings    6 of 6 items passed, 272 s
+            note: mode shift only shifts scan chains, and was not searched
+    PASS  gatesim      24 of 24 items passed, 555 s
+    PASS  rtl          7 of 7 items passed, 1392 s
+            note: not a full proof: 7 of 91191 compare points rest on 20000 random cycles
+                  (u_bank_picker.row_open[0], ...)
+    PASS  power        4 of 4 items passed, 843 s
+            total: 138.8 mW on the run test=peak, mode func, corner TT
+    PASS  ir           2 of 2 items passed, 1833 s
+            drop/VDD: 1.605 % (at most 2.4), 11.2 mV; drop/VSS: 1.73 %, 12.1 mV
+    OPEN  electrical   1 of 13 items passed, 3350 s
+            fail slew/func/SS: 13 pins over; worst wire3529/A 0.4159 ns (at most 0.32)
+            fail capacitance/func/SS: 1 pins over; worst _179057_/Y 24.27 fF (at most 23.04)
+            fail slew/func/TT: 11 pins over ...   fail slew/func/FF: 14 pins over ...
+            fail capacitance/func/FF: 1 pins over; worst _179057_/Y 24.38 fF (shift mode the same)
+    OPEN  slack        32 of 39 items passed, 3354 s
+            fail setup/func/SS: -0.14639 ns, u_bank_picker.pending[22] to
+                 u_bank_picker.out_valid[1]; 370 of 61249 endpoints miss, by 17.83 ns in all
+            fail hold/func/SS: -0.023949 ns, u_benes.data_stage[3].data[113] to
+                 u_benes.net_data[105]/SI; 57 endpoints miss
+            fail hold/func/TT: -0.028098 ns, to u_bank_picker.entry[8].depend[19]/SI; 186 miss
+            fail hold/func/FF: -0.04063 ns, u_index_expander.idx_ready to
+                 u_index_expander.stage1_warp[2]/SI; 444 endpoints miss (shift mode the same)
+
+Setup at TT and FF passes (worst +50.2 and +99.0 ps). Sign-off's setup and hold at SS and FF
+equal the threshold voltage stage's own figures to the tenth of a picosecond. Against the route
+before the ECO stages, setup at SS gained 33.3 ps (-179.7 to -146.4 ps) and the failing endpoints
+fell from 791 to 370; hold at FF improved from -94.1 to -40.6 ps and its failing endpoints from
+3,958 to 444, and the slew pins at SS from 54 to 13. What the ECO stage met on its estimate (hold
++5.1 ps at SS and +5.0 ps at FF) the full ECO route did not keep, as in F2 and V1 of the frozen
+RTL; a further ECO round needs a route that keeps the wires it does not touch.
+
+The routing, drc and clocks checks had not ended when this record was written.
+
+The project's own checks on the same database, from the main tree:
+
+::
+
+    make check-scan   SCAN PASS 16 chains, 29414 flops, lengths 83 to 1956, 3930 bits checked
+                      in 2084 cycles; the chains match the scan stage's report
+    make check-slvt   SLVT PASS 7.02% of 191776 cells (limit 28%)
+    make check-power  POWER PASS at TT: idle 5.50 mW, sustained 45.83 mW, ratio 12.0% (cap 15%)
+                      at SS, not judged: idle 8.15 mW, sustained 40.73 mW, ratio 20.0% (over the cap)
+
+``make check-power`` read sign-off's typical-corner parasitics of this run
+(``CHECK_SPEF`` set to them); it took 13 minutes to build its bench, 14 to simulate and 5 for power.

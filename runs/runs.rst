@@ -650,6 +650,16 @@ each run is named by its commit.
      - 0 (router; 77,495, 15,802, 13,224, 476, 20, 2, 2, 0)
      - 49,327
      - Port reset, run N1
+   * - N1F
+     - ``4e3aab8``, flow of ``e464eab``
+     - N1's ECO stage (23 minutes), its ECO route (every signal net routed again; 79,121, 15,232, 12,847, 512, 21, 4, 4, 0 violations; 3 hours 58 minutes at 14 threads, 1,955,635 um), the threshold voltage stage (6 minutes: 3,164 setup and 21 slew swaps to SLVT, 1 back), GDS
+     - -146.4 sign-off SS (-195.4 after the ECO route, before the swaps); TT +50.2, FF +99.0
+     - -19,800 (stage); sign-off 17,830 over 370 endpoints
+     - -23.9 (TT -28.1, FF -40.6), scan inputs; sign-off
+     - 0
+     - 0 (router); sign-off's lvs passes
+     - 49,852 (cells, 55% of the core)
+     - Port reset, run N1
    * - H1
      - ``ae7cc16``, flow of ``079ff96``
      - ECO on K0's route (port register clocks, port buffers, slew, setup, hold), then the held-wire ECO route of the 9,116 open nets; the route ended with the machine, not converging
