@@ -281,6 +281,9 @@ equiv,gatesim,crossings,rtl`` with three and ``--only drc,lvs`` with two; then `
 ::
 
     PASS  structure    7 of 7 items passed, 91 s
+    PASS  routing      5 of 5 items passed, 5027 s
+    PASS  drc          3 of 3 items passed, 5023 s
+            note: the deck ran on 198 of the die's 989 windows; --seed draws others
     PASS  lvs          7 of 7 items passed, 572 s
     PASS  equiv        6 of 6 items passed, 264 s
     PASS  crossings    6 of 6 items passed, 272 s
@@ -315,7 +318,7 @@ fell from 791 to 370; hold at FF improved from -94.1 to -40.6 ps and its failing
 +5.1 ps at SS and +5.0 ps at FF) the full ECO route did not keep, as in F2 and V1 of the frozen
 RTL; a further ECO round needs a route that keeps the wires it does not touch.
 
-The routing, drc and clocks checks had not ended when this record was written.
+The clocks check had not ended when this record was written.
 
 The project's own checks on the same database, from the main tree:
 

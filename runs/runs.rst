@@ -657,7 +657,7 @@ each run is named by its commit.
      - -19,800 (stage); sign-off 17,830 over 370 endpoints
      - -23.9 (TT -28.1, FF -40.6), scan inputs; sign-off
      - 0
-     - 0 (router); sign-off's lvs passes
+     - 0; sign-off's routing, drc and lvs checks pass every item
      - 49,852 (cells, 55% of the core)
      - Port reset, run N1
    * - H1

@@ -50,7 +50,7 @@ trees, routes and trials that the table of runs lists with their records.
 | Setup and hold, both modes, extracted | no miss | setup SS -146.4 ps (370 endpoints, the pick loop), met at TT (+50.2 ps) and FF (+99.0 ps); hold SS -23.9 ps (57 endpoints), TT -28.1 ps (186), FF -40.6 ps (444), the same in the shift mode, at scan inputs (V1: setup SS -152.1 ps on 627 endpoints, TT +11.7 ps; hold SS -19.9 ps, TT -25.9 ps, FF -40.4 ps) | N1 | open |
 | Clock tree | slew at most 60 ps at TT; port skew at most 50 ps | no flop clock pin over 60 ps at TT, worst 40.8 ps; port skew of `clk_core` 84.8 ps at SS (5 of 1,276 port registers over), 81.0 ps at TT (2), 78.7 ps at FF (2); `clk_reg` 11.6 ps against 250 ps; the reset synchronizer's second stage, clocked early on purpose, is listed as clocked apart | V1 (F2: the same within 0.04 ps; F1, the same tree routed before: 73.4 ps at SS, 56.3 ps at TT, 46.4 ps at FF) | slew met, port skew open; N1's clocks check had not ended when this README was written |
 | Slew and capacitance | Liberty and SDC limits | 13 pins over 320 ps at SS (worst 415.9 ps), 11 at TT, 14 at FF; 1 output over its capacitance at every corner (24.38 fF at most, against 23.04 fF); every port meets a buffer (V1: 18, 12 and 18 pins, worst 337 ps; 1 output at 26.35 fF) | N1 | open |
-| Detailed routing, DRC, LVS | clean | the ECO route converged in its eighth iteration (79,121, 15,232, 12,847, 512, 21, 4, 4, 0 violations; 3 hours 37 minutes at 14 threads, 1,955,635 um); sign-off's lvs check passes every item; its routing and drc checks on N1 had not ended when this README was written (V1: routing, drc and lvs pass) | N1 (and V1) | router and lvs met; routing and drc checks of N1 not ended |
+| Detailed routing, DRC, LVS | clean | the ECO route converged in its eighth iteration (79,121, 15,232, 12,847, 512, 21, 4, 4, 0 violations; 3 hours 37 minutes at 14 threads, 1,955,635 um); sign-off's routing, drc and lvs checks pass every item (no marker, short or open; drc on its default sample of 198 of 989 windows) | N1 (and V1, F2, F1, D1) | met |
 | Idle power against sustained power | at most 15% | 12.0% at TT, where sign-off measures power (5.50 mW against 45.83 mW); 20.0% at SS (8.15 against 40.73 mW), printed beside it and not judged | `make check-power` on N1 with its sign-off parasitics (V1: 12.2% and 20.2%); split by cell in Idle power: where it goes | met at TT; SS over, listed |
 | IR drop, both rails fed only at their bumps | at most 2.4% at the peak power (3% at 1.25 times it) | 1.73% on VSS (12.1 mV), 1.61% on VDD, at 138.8 mW on the peak workload at TT (W6I: 1.71%, 11.98 mV) | N1 (`signoff run --only power,ir`) | met |
 | Floorplan, pin sides, bump map as used | as planned | pass | `make check-floorplan` in CI of `6728371` | met |
@@ -61,9 +61,9 @@ trees, routes and trials that the table of runs lists with their records.
 The design is **not signed off**. Run N1, the layout of `4e3aab8` through every stage of the
 flow, went to sign-off's structure, routing, drc, lvs, slack, electrical, clocks, equiv,
 rtl, gatesim, crossings, power and ir checks, in `--only` runs from a worktree of `6728371`
-(Port reset record, run N1): structure, lvs, equiv, rtl, gatesim, crossings, power and
-ir pass, and slack and electrical are open; the routing, drc and clocks checks had not ended when
-this README was written. Every miss stands in `signoff/pending` with its
+(Port reset record, run N1): structure, routing, drc, lvs, equiv, rtl, gatesim, crossings,
+power and ir pass, and slack and electrical are open; the clocks check had not ended when this
+README was written. Every miss stands in `signoff/pending` with its
 figure. No whole run has been made on N1; the last one, W6 of `ae7cc16`, ended `SIGNOFF FAIL`.
 The RTL of `4e3aab8` passes sign-off's function group (lock, design, bench, coverage, mutants).
 
@@ -91,8 +91,8 @@ The RTL of `4e3aab8` passes sign-off's function group (lock, design, bench, cove
   constrained, exceptions and crossings pass in W6; sdc, constrained and exceptions also in an
   early run on the synthesis of `4e3aab8`, and crossings on N1), placement, macros, the supply
   grid's connections and static drop, the SLVT share, global routing without overflow, and the
-  flow's whole route to GDS: N1 passes sign-off's lvs check, and F1, F2 and V1 of
-  `ae7cc16` passed its routing, drc and lvs checks, as D1 did.
+  flow's whole route to GDS: N1 passes sign-off's routing, drc and lvs checks, as F1, F2
+  and V1 of `ae7cc16` and D1 did.
 - The flow ends with two ECO stages on the routed database. The first (`flow/eco.tcl`,
   `flow/eco_route.tcl`) moves the clock pins of port registers far from their mean arrival, adds
   port buffers and repairs slew, capacitance, setup and hold on the extracted wires. By default it
