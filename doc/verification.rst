@@ -46,8 +46,14 @@ Bench runs
        show ``STATUS[0]`` for exactly two adjacent takes, from the take to the bank write.
    * - ``+test=bist``
      - BIST on all twelve macros, ready outputs low while it runs, a start refused during traffic.
+       Then a BIST cut by a core reset: the length of the run is taken at the ports, from the edge
+       at which the readies fall to the edge at which they rise, and five more runs are each cut
+       by a core reset first seen 4, 3, 2, 1 and 0 edges before their readies would rise. Every
+       run after a reset must keep the readies low until it is cut, and a last run, not cut, must
+       take the measured length (5,131 edges) and set ``STATUS[2]``.
    * - ``+test=bist +mem_fault=staging``
-     - A fault in every staging macro's model, reported by BIST as ``0xF00``.
+     - A fault in every staging macro's model, reported by BIST as ``0xF00``, with the same runs
+       cut by a core reset.
    * - ``+test=reset``
      - Each reset alone in mid-traffic and an access in the first cycle after each reset ends. A
        request raised at a reset release, or held through a core reset, must be acknowledged
@@ -206,6 +212,17 @@ On the RTL and bench of ``4e3aab8`` (the port reset synchronizer and the two del
 ``+test=reset``) the draw caught 27 of 30 (90%) and 19 of 20 in control (95%), with 99.8% of
 lines and 99.7% of branches covered. Survivor 12 is now caught by ``+test=reset``, and 16, 24,
 25 and 93 remain, with the findings above.
+
+The ``bist`` runs catch a copy of the RTL with the reset value of the BIST engine's drain flag
+(``draining`` in ``kadina_mbist``) at 1, made by hand. The flag then comes out of every core
+reset set, and it ends the next run early only if the drain counter, which has no reset, holds
+1: the reset must be first seen at the last drain edge, one edge before the readies would rise.
+The next start then ends in its first cycle, before any operation, with the readies open and
+``STATUS[2]`` set. On that copy both ``bist`` runs fail with "ready high while the ports are
+closed (rec0 1 rec1 1 idx 1)" at edge 27,012, in the run after the cut at edge 5,130, and the
+RTL passes them. The same early end would follow the first start after power-up if the counter
+came up at 1. The runs start from Verilator's random initial values, and seeds 1 and 2, the
+ones run on that copy, do not give it.
 
 Sign-off's mutant check reads the RTL with Slang, which keeps the arguments of a static Verilog
 function as module state. In that reading the bank picker's ``read_flag``, ``owns`` and

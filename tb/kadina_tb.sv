@@ -1944,12 +1944,113 @@ module kadina_tb;
     $display("bist: done %0d edges after the acknowledge of the start, BIST_RESULT %03h",
              int'(cycle) - start_cycle, expected_result);
     stall_check = 1'b1;
+    bist_cut_by_reset(expected_result);
 
     // traffic after BIST
     wait_idle(2000);
     /*verilator unroll_disable*/
     for (int w = 0; w < 3; w++)
       queue_random_warp(60, -1);
+  endtask
+
+  // BIST CUT BY A CORE RESET
+  // A core reset that meets one of the last edges of a BIST run must leave nothing of that run
+  // behind: the next accepted start runs its full length. The length of a run is measured at
+  // the ports, from the edge at which the readies fall after its start to the edge at which they
+  // rise at its end. Each later run is cut by a core reset first seen at one of its last
+  // BIST_CUT_EDGES edges, the last of them the edge at which its readies would rise, one offset
+  // to a run. Each run after a reset must keep the readies low until it is itself cut, and the
+  // last one, which is not cut, must take the measured length.
+
+  localparam int BIST_CUT_EDGES = 5;        // resets 4, 3, 2, 1 and 0 edges before the readies would rise
+
+  int ready_fall_edge = -1;                 // last edge after which every ready was low
+  int ready_rise_edge = -1;                 // last edge after which a ready was high
+  bit ready_seen_open = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (rec0_ready || rec1_ready || idx_ready) begin
+      if (!ready_seen_open)
+        ready_rise_edge = cycle;
+      ready_seen_open = 1'b1;
+    end else begin
+      if (ready_seen_open)
+        ready_fall_edge = cycle;
+      ready_seen_open = 1'b0;
+    end
+  end
+
+  // Writes a BIST start for all twelve macros and returns the edge at which the readies fell.
+  task automatic bist_start_all(output int fall_edge);
+    int previous_fall;
+    logic [31:0] status;
+    previous_fall = ready_fall_edge;
+    if (!ready_seen_open)
+      fail("readies low before a BIST start on an idle block");
+    reg_store(ADDR_BIST_CONTROL, 32'h0001_0FFF);
+    if (ready_fall_edge == previous_fall)
+      fail("readies did not fall for a BIST start");
+    fall_edge = ready_fall_edge;
+    ports_closed = 1'b1;
+    stall_check = 1'b0;
+    reg_load(ADDR_STATUS, status);
+    if (status[STATUS_BIST_BUSY] !== 1'b1 || status[STATUS_BIST_DONE] !== 1'b0)
+      fail($sformatf("STATUS %08h during a BIST run, expected busy and not done", status));
+  endtask
+
+  // Waits with the readies low until the falling edge after edge last_edge.
+  task automatic bist_hold_closed(input int fall_edge, input int last_edge);
+    while (int'(cycle) < last_edge) begin
+      @(negedge clk_core);
+      if (rec0_ready || rec1_ready || idx_ready)
+        fail($sformatf("readies rose %0d edges into a BIST run, expected closed until edge %0d of it",
+                       int'(cycle) - fall_edge, last_edge - fall_edge));
+    end
+  endtask
+
+  // Follows a completed BIST run on an idle block, whose ready edges give the length.
+  task automatic bist_cut_by_reset(input logic [31:0] expected_result);
+    int fall_edge;
+    int length;
+    int cut_edge;
+
+    length = ready_rise_edge - ready_fall_edge;
+    $display("bist: the readies are low for %0d edges of a BIST run", length);
+    if (!ready_seen_open || length < MARCH_CYCLES || length > MARCH_CYCLES + 20)
+      fail($sformatf("BIST run of %0d edges, expected %0d operations and a short drain", length, MARCH_CYCLES));
+
+    // runs cut by a core reset at each of the last edges
+    bist_start_all(fall_edge);
+    /*verilator unroll_disable*/
+    for (int offset = BIST_CUT_EDGES - 1; offset >= 0; offset--) begin
+      cut_edge = fall_edge + length - offset;
+      bist_hold_closed(fall_edge, cut_edge - 1);
+      #(0.2 * period_ns);
+      rst_core_n = 1'b0;
+      #(25.0);
+      @(negedge clk_reg);
+      #0.2;
+      ports_closed = 1'b0;
+      stall_check = 1'b1;
+      rst_core_n = 1'b1;
+      tick(6);
+      check_reset_values();
+      $display("bist: core reset first seen at edge %0d of a %0d-edge BIST run", cut_edge - fall_edge, length);
+      bist_start_all(fall_edge);
+    end
+
+    // the last run is not cut
+    bist_hold_closed(fall_edge, fall_edge + length - 1);
+    ports_closed = 1'b0;
+    @(negedge clk_core);
+    #(0.1 * period_ns);                     // after the ready monitor at the same falling edge
+    if (!ready_seen_open || ready_rise_edge != fall_edge + length)
+      fail($sformatf("readies still low at edge %0d of a BIST run after core resets, the first run rose at %0d",
+                     int'(cycle) - fall_edge, length));
+    stall_check = 1'b1;
+    reg_expect(ADDR_STATUS, 32'h4, '1);
+    reg_expect(ADDR_BIST_RESULT, expected_result, '1);
+    reg_expect(ADDR_BIST_CONTROL, 32'h0000_0FFF, '1);
   endtask
 
   // RESETS
