@@ -211,7 +211,9 @@ of branches.
 On the RTL and bench of ``4e3aab8`` (the port reset synchronizer and the two delay cases of
 ``+test=reset``) the draw caught 27 of 30 (90%) and 19 of 20 in control (95%), with 99.8% of
 lines and 99.7% of branches covered. Survivor 12 is now caught by ``+test=reset``, and 16, 24,
-25 and 93 remain, with the findings above.
+25 and 93 remain, with the findings above. Run M7, the same draw with the bench of ``1733bfc``
+(the ``bist`` runs cut by core resets), gave the same figures and survivors, with the twelve runs
+taking 10.8 s of simulation.
 
 The ``bist`` runs catch a copy of the RTL with the reset value of the BIST engine's drain flag
 (``draining`` in ``kadina_mbist``) at 1, made by hand. The flag then comes out of every core

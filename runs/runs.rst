@@ -660,6 +660,16 @@ each run is named by its commit.
      - 0; sign-off's routing, drc and lvs checks pass every item
      - 49,852 (cells, 55% of the core)
      - Port reset, run N1
+   * - M7
+     - ``4e3aab8``, bench of ``1733bfc``
+     - ``signoff run --only lock,design,bench,coverage,mutants`` with the ``bist`` runs' cuts by a core reset (8 minutes; 10.8 s of RTL simulation)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench 16 of 16; mutants 27 of 30, 19 of 20 in control; 99.8% lines, 99.7% branches (verification note)
    * - H1
      - ``ae7cc16``, flow of ``079ff96``
      - ECO on K0's route (port register clocks, port buffers, slew, setup, hold), then the held-wire ECO route of the 9,116 open nets; the route ended with the machine, not converging

@@ -31,13 +31,13 @@ trees, routes and trials that the table of runs lists with their records.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| Warp rate, `+test=throughput` | at most 10 cycles a warp | 9.95 | function run of `4e3aab8` (and W6) | met |
-| Endless stream, `+test=stream` | shown beside the target | 17.81 cycles a warp | function run of `4e3aab8` (and W6) | lane-bound, see specification |
-| Sustained one warp every 10 cycles, `+test=sustained` | passes | passes | function run of `4e3aab8` (and W6) | met |
+| Warp rate, `+test=throughput` | at most 10 cycles a warp | 9.95 | M7, the function run of `4e3aab8` with the bench of `1733bfc` (and the earlier function run of `4e3aab8`, W6) | met |
+| Endless stream, `+test=stream` | shown beside the target | 17.81 cycles a warp | M7 (and the earlier function run of `4e3aab8`, W6) | lane-bound, see specification |
+| Sustained one warp every 10 cycles, `+test=sustained` | passes | passes | M7 (and the earlier function run of `4e3aab8`, W6) | met |
 | Index beat to first staging word | at most 17 cycles | 16 | `make latency` on `4e3aab8` (and W6) | met |
-| Bench on RTL, synthesized and routed netlists | all pass | 16 of 16 bench items on RTL; gatesim 24 of 24 on the synthesized, placed and final netlists (W6: the same) | function run of `4e3aab8`, N1 | met |
-| Coverage | 90% lines and branches | 99.8% lines, 99.7% branches | function run of `4e3aab8` (and M6, W6) | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; four survivors traced in the verification note | function run of `4e3aab8` (M6, W6 and `fc0476f`: 26 of 30) | met |
+| Bench on RTL, synthesized and routed netlists | all pass | 16 of 16 bench items on RTL with the bench of `1733bfc`, whose `bist` runs also cut BIST runs by core resets; gatesim 24 of 24 on the synthesized, placed and final netlists with the bench before those cases (W6: the same) | M7; N1 | met on RTL; the new `bist` cases not yet run on the netlists |
+| Coverage | 90% lines and branches | 99.8% lines, 99.7% branches | M7 (and the earlier function run of `4e3aab8`, M6, W6) | met |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; four survivors traced in the verification note | M7 (the earlier function run of `4e3aab8`: the same; M6, W6 and `fc0476f`: 26 of 30) | met |
 | Four-state reset check | no unknown control output | none | `make xcheck` on `4e3aab8` (and W6) | met |
 | Cells | 150,000 logic cells at most (1.5 x 100,000) | 144,490 (143,911 without buffers), 29,420 flops | N1 synthesis (W6: 144,479 and 29,418) | met |
 | Outline | 2:1 at 48% starting utilization | 423.4 x 220.4 um (93,317 um2), 46.5% after the snap to the bump grid | N1 floorplan (and W6) | met |
@@ -65,7 +65,8 @@ rtl, gatesim, crossings, power and ir checks, in `--only` runs from a worktree o
 power and ir pass, and slack and electrical are open; the clocks check had not ended when this
 README was written. Every miss stands in `signoff/pending` with its
 figure. No whole run has been made on N1; the last one, W6 of `ae7cc16`, ended `SIGNOFF FAIL`.
-The RTL of `4e3aab8` passes sign-off's function group (lock, design, bench, coverage, mutants).
+The RTL of `4e3aab8` passes sign-off's function group (lock, design, bench, coverage, mutants)
+with the bench of `1733bfc` (run M7).
 
 - RTL freeze was declared at commit `ae7cc16` (specification, section RTL freeze), and the RTL
   changed once since, at `4e3aab8`, for a failing test: with `rst_reg_n` alone a sender that
@@ -84,7 +85,8 @@ The RTL of `4e3aab8` passes sign-off's function group (lock, design, bench, cove
   need another ECO round, and the flow has no ECO route yet that keeps the untouched wires and
   ends clean (next item).
 - Closed: the full RTL at 16 lanes with every unit and macro, its bench on RTL and on the
-  synthesized, placed and final netlists of `4e3aab8`, coverage and mutants, the warp rate (9.95
+  synthesized, placed and final netlists of `4e3aab8` (on the netlists without the `bist` runs'
+  reset cases), coverage and mutants, the warp rate (9.95
   cycles a warp), the reference and cycle models, the latency probe, the four-state reset check,
   the size bar, equivalence of the final netlist with the synthesized netlist and the RTL, scan
   shift through all 16 chains of the final netlist, the constraints of both modes (sdc,
